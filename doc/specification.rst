@@ -163,3 +163,140 @@ Errors, resets and back-pressure
 Blocks are never stalled part way through a pass. When egress back-pressure delays a block's start, the block may overrun its 8,832 cycles, and when no input buffer is free for an arriving block the parser drops it and counts it. A TABLE packet to a record slot in use is refused and counted. To change a user, the host writes a spare slot and selects it (interface, section Record slots and the table).
 
 A core reset alone empties the FIFO on both sides, resets the parser and every core unit, and sets the mask to zero, so blocks pass through uncancelled until the host enables users. An ingress reset alone empties the FIFO on both sides and resets the parser's packet state. The block that is running and the egress packets go on. A SAMPLES packet cut by either reset is dropped and counted.
+
+Units
+-----
+
+============================ ========== ==========================================================================
+Unit (module)                Domain     Function
+============================ ========== ==========================================================================
+ingress FIFO                 both       16 entries of 49 bits, Gray pointers through two-stage synchronizers,
+(``ingress_fifo``)                      framing flag at the pins
+packet parser                clk        headers, sample words into the free input buffer, table write queue,
+(``packet_parser``)                     mask, weights and record pointers, counters
+stage scheduler              clk        pass sequence, groups, arbitration of every memory port, carry-valid bits
+(``stage_scheduler``)
+residual fan-out             clk        source select per antenna and broadcast to the correlator lanes
+(``residual_fanout``)
+correlator lane              clk        one finger on both antennas: code generator, phase select, despreading
+(``correlator_lane``)
+code generator               clk        scrambling and OVSF chips from the finger's chip-0 state
+(``code_generator``)
+combiner (``combiner``)      clk        finger and user estimates, carry words, stage 2 add-back
+regenerator lane             clk        one finger on both antennas: weighted value once a symbol, spread once a chip
+(``regenerator_lane``)
+regeneration tree            clk        adder trees per antenna and phase, read-add-write of the regeneration sums
+(``regeneration_tree``)
+residual update              clk        half-chip interpolation, subtraction and saturation
+(``residual_update``)
+egress packer                clk        STATUS, SYMBOLS and RESIDUAL packets, skid buffer, output register
+(``egress_packer``)
+============================ ========== ==========================================================================
+
+``LANES`` (default 12, range 8 to 14) sets both the correlator and the regenerator lane count, and it is the parameter that moves the area. SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_1p_256x48``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
+
+Memories
+--------
+
+========================================== ================================ ===== ==========================================
+Instances                                  Macro                            Count Contents
+========================================== ================================ ===== ==========================================
+``u_residual_a{0,1}_in{0,1}``              RM_IHPSG13_1P_256x48_c2_bm_bist  4     input pair per antenna, one chip a word
+``u_residual_a{0,1}_sic``                  RM_IHPSG13_1P_256x48_c2_bm_bist  2     successive tier
+``u_residual_a{0,1}_pic{1,2}``             RM_IHPSG13_1P_256x48_c2_bm_bist  4     after each parallel stage
+``u_regeneration_a{0,1}_p{0,1}``           RM_IHPSG13_2P_256x32_c2_bm_bist  4     summed regeneration per antenna and phase
+``u_finger_table``                         RM_IHPSG13_1P_256x64_c2_bm_bist  1     32 record slots of 8 words
+``u_decision_buffer``                      RM_IHPSG13_1P_256x32_c2_bm_bist  1     estimates and carry words
+========================================== ================================ ===== ==========================================
+
+Each wrapper holds its macro's port registers (address, enables, write data) and the capture register of its read data, so that both are placed at the macro's pins. A read requested in cycle c returns data in cycle c+2. Every ``*_DLY`` pin is tied to 1 and the BIST inputs to their inactive values. Chip and write enables are held off while ``scan_en`` is 1.
+
+At the slow corner a read takes about 5.3 ns from the macro's clock, or 5.6 ns with the 5% derate. With the capture register at the pins, that leaves about 1.5 ns at 7.548 ns and 1.2 ns at 7.233 ns after uncertainty and setup. The inputs have over 5 ns of spare setup but need long hold times, 1.04 to 1.25 ns on ``*_DIN`` and about 0.85 ns on ``*_ADDR`` at the slow corner, and about 0.4 ns at the fast corner. The macros' clock pins are therefore taken from the tree 0.2 to 0.25 ns ahead of the registers, and one delay cell (``sg13g2_dlygate4sd3_1``) is budgeted on each data and address pin, about 900 in all, placed in the cell band in front of the macro.
+
+Designed paths
+--------------
+
+1. Every SRAM output goes to a capture register at the macro. The per-antenna source select is an OR of the capture registers, whose unselected copies hold zero, followed by a register at the centre of the antenna's buffers and one register for each group of three or four lanes.
+2. The scheduler decides grants one cycle ahead, and each macro has its own port register, so no path runs from the arbitration logic to a macro pin in one cycle.
+3. The regeneration trees are registered after every two adder levels, and the read-add-write of the regeneration sums adds in its own cycle after the read capture.
+4. The combiner's multipliers have two pipeline stages and are shared in time across lanes.
+5. Ingress inputs and egress outputs are registered at the pins. ``egr_ready`` and ``egr_valid`` form the output register's load enable in one gate (about 3.8 ns of budget at 138.24 MHz), and a registered copy of ``egr_ready`` drives the packer behind the skid buffer, so no beat is lost or repeated.
+
+The RTL is pipelined for 7.233 ns, the period of the second revision, so that revision can be reached by ECO.
+
+Clocks and modes
+----------------
+
+========== ================= ===================== ===========================================
+Clock      Frequency         Source                Notes
+========== ================= ===================== ===========================================
+``clk``    132.48 MHz        chip clock generator  enters at the south-west corner
+``ing_clk`` 61.44 MHz        front end             asynchronous to ``clk``, west edge
+========== ================= ===================== ===========================================
+
+Two modes are signed off. In ``func`` the clocks run at their own rates with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the slow and fast corners for hold, with a setup uncertainty of 3% of the period and a hold uncertainty of 50 ps.
+
+The only crossings are the ingress FIFO's Gray pointers, its discarded-packet count, and the two resets. Each crossing is bounded by a maximum delay of 7.0 ns, under the faster core period of either revision.
+
+Port budgets
+~~~~~~~~~~~~
+
+================================= =========== ==================================================
+Ports                             Clock       Budget outside the block
+================================= =========== ==================================================
+``ing_valid``, ``ing_last``,      ing_clk     input delay 7.3 ns
+``ing_data``
+``ing_ready``                     ing_clk     output delay 6.5 ns
+``egr_valid``, ``egr_last``,      clk         output delay 50% of the period (3.774 ns)
+``egr_data``
+``egr_ready``                     clk         input delay 45% of the period (3.397 ns)
+every port in ``shift``           both        25% of the period (10 ns)
+================================= =========== ==================================================
+
+Budgets count from the mean clock arrival at the block's registers. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. The core clock's insertion delay is at most 3.0 ns, matched to the rake receiver on the same root, with a skew of at most 0.6 ns over every sink.
+
+Test
+----
+
+Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains, each in one clock domain and none ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with their test enable driven by ``scan_en`` or ``test_mode``. SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). With about 0.85 mm2 of cells after scan, the core is (0.85 + 1.236) / 0.52 = 4.0 mm2, about 2.53 mm by 1.58 mm. The first synthesis fixes the figure.
+
+.. code-block:: none
+
+    north +--------------------------------------------------------------------+
+          | a0.in0 | a0.in1 | a0.sic |        | decision |                     |  outer row, pins face south
+          |  cell band, about 120 um: port and capture registers, hold delays   |
+          |                           | a0.pic1 | a0.pic2 |                     |  inner row, pins face south
+    west  |  ingress FIFO,    lane band: correlator and regenerator lanes       |
+    ing_  |  parser,          combiner, trees  [regen a0.p0][regen a0.p1] egress|  east
+          |  finger table     update           [regen a1.p0][regen a1.p1] packer|  egr_
+          |                   lane band                                        |
+          |                           | a1.pic1 | a1.pic2 |                     |  inner row, pins face north
+          |  cell band, about 120 um: port and capture registers, hold delays   |
+          |     | a1.in0 | a1.in1 | a1.sic |                                   |  outer row, pins face north
+    south +-^-- clk at the south-west corner, rst_n, ing_rst_n, scan ----------+
+
+Every macro has all its signal pins on its lower edge in Metal2 and blocks Metal1 to Metal4. Antenna 0's buffers lie along the north edge and antenna 1's along the south edge, in processing order from west to east, so each antenna's broadcast bus runs along its own half and the lanes sit between them. The input pair is nearest the ingress pins on the west, and pic2 and the decision buffer are nearest the egress pins on the east. The regeneration sums sit at the centre beside the trees and the residual update. The south rows start about 200 um from the west edge, leaving the south-west corner to the clock entry and the reset and scan pins. Every pin edge faces a cell band of about 120 um or the lane band, never another macro's back, and macros are mirrored for that. Halos keep cells off the macro edges. The rows and bands take about 1,030 um of the core height, which leaves about 530 um for the two lane bands around the regeneration sums.
+
+Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
+
+Clock tree
+----------
+
+The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 5,000 registers, with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
+
+The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's Metal4 supply pins, and vertical TopMetal1 straps that are the block's supply pins. The chip feeds the block where its TopMetal2 straps cross the block's TopMetal1 straps. Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD. The static IR drop limit is 3% of the supply on each rail. That figure is the block's own share, since the chip's grid above it adds its drop to the block's.
+
+Second revision
+---------------
+
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
