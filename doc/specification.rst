@@ -209,7 +209,7 @@ Instances                                  Macro                            Coun
 ``u_decision_buffer``                      RM_IHPSG13_1P_256x32_c2_bm_bist  1     estimates and carry words
 ========================================== ================================ ===== ==========================================
 
-Each wrapper holds its macro's port registers (address, enables, write data) and the capture register of its read data, so that both are placed at the macro's pins. A read requested in cycle c returns data in cycle c+2. Every ``*_DLY`` pin is tied to 1 and the BIST inputs to their inactive values. Chip and write enables are held off while ``scan_en`` is 1.
+Each wrapper holds its macro's port registers (address, enables, write data) and the capture register of its read data, so that both are placed at the macro's pins. A read presented at a wrapper in cycle c is loaded into the port register at the end of that cycle, read by the macro at the next edge, captured at the edge after, and seen in cycle c+3. The read data is zero in every other cycle, which suits the OR select of the residual fan-out. Every ``*_DLY`` pin is tied to 1 and the BIST inputs to their inactive values. Chip and write enables are held off while ``scan_en`` is 1.
 
 At the slow corner a read takes about 5.3 ns from the macro's clock, or 5.6 ns with the 5% derate. With the capture register at the pins, that leaves about 1.5 ns at 7.548 ns and 1.2 ns at 7.233 ns after uncertainty and setup. The inputs have over 5 ns of spare setup but need long hold times, 1.04 to 1.25 ns on ``*_DIN`` and about 0.85 ns on ``*_ADDR`` at the slow corner, and about 0.4 ns at the fast corner. The macros' clock pins are therefore taken from the tree 0.2 to 0.25 ns ahead of the registers, and one delay cell (``sg13g2_dlygate4sd3_1``) is budgeted on each data and address pin, about 900 in all, placed in the cell band in front of the macro.
 
