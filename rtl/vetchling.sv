@@ -1,6 +1,6 @@
 module vetchling #(
   // 8 to 14, as a high-rate user's fingers take regenerator lanes 0 to 7
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
