@@ -19,52 +19,52 @@ First review
      - One voice user at stage weights 0.5 and 1. Stage 2 subtracted from ``pic1``, which already lacked half the user, and left the user inverted at -0.5a.
      - high
      - Both updates subtract from the stage 1 source, which stays intact to the end of the block, and stage 2 adds back the user's own stage 1 estimate.
-     - RUN_O1
+     - ``test=edges,seed=1``
    * - O2
      - An SF 256 finger at 200 chips despread 200 chips of the previous symbol with 56 of the current one, and regeneration left up to the whole user.
      - high
      - Finger delay at most 63 chips, each symbol integrated over its own chips, and the previous block's symbols regenerated on chips 0 to m-1.
-     - RUN_O2
+     - ``test=edges,seed=1``
    * - O3
      - SF 64 fingers at 10 to 202 chips needed at chip 0 estimates that were made after the previous pass's last read.
      - high
      - Chips 0 to m-1 use estimates completed early in the despread pass, and current symbols are first needed after chip 192.
-     - RUN_O2, scheduler assertion on decision reads
+     - ``test=edges,seed=1``, scheduler assertion on decision reads
    * - O4
      - At 12 lanes, users of 3, 4, 4, 4 and 2 fingers split one user over two groups, which was regenerated before its estimate existed.
      - high
      - Groups hold whole users, floor(``LANES``/4) four-finger users a pass. 8 to 11 lanes carry 18 voice users.
-     - RUN_WORKLOAD, RUN_O4
+     - ``test=workload,seed=1``, ``test=traffic,seed=1``
    * - O5
      - Pass 1's lanes were loaded before the mask was sampled, and nothing initialized the regeneration sums.
      - high
      - Pass 1 is loaded after the block starts, and each stage's first regeneration pass writes without reading.
-     - RUN_O5, gate simulation from random starts
+     - ``test=traffic,seed=1``, gate simulation from random starts
    * - E1
      - Egress at one beat in four needed 1,536 cycles for a residual, and a light next block overwrote ``pic2`` after about 1,400.
      - high
      - The stage 2 update waits at its start until the previous ``pic2`` has been read.
-     - RUN_E1
+     - ``test=stalls,seed=1``
    * - E2
      - From random memory contents the first update subtracted garbage, and a mid-stage core reset carried partial sums into the next block.
      - high
      - As O5.
-     - RUN_RESET_CORE, gate simulation from random starts
+     - ``test=core_reset,seed=1``, gate simulation from random starts
    * - E3
      - The host disabled a user, rewrote its entries and enabled it during stage 1, and the running block used the new delays with the old estimates.
      - medium
      - Writes to a record slot in use are refused and counted.
-     - RUN_CONFIG
+     - ``test=config,seed=1``, ``test=traffic,seed=1``
    * - E4
      - After a core reset alone the host resumed a packet at beat 4 and the parser took a payload beat as a header. After an ingress reset alone the parser stayed mid-packet.
      - high
      - Framing flag at the ingress pins reset only by ``ing_rst_n``, parser packet state reset by either reset, and a reset STATUS packet first on egress.
-     - RUN_RESET_CORE, RUN_RESET_INGRESS
+     - ``test=core_reset,seed=1``, ``test=ingress_reset,seed=1``
    * - E5
      - With ready 1, 0, 1, 1 an output register advancing on the registered ready dropped the second beat and sent the third twice.
      - high
      - ``egr_ready`` drives the output register's load enable directly, and the registered copy goes behind the skid buffer.
-     - RUN_STALLS
+     - ``test=stalls,seed=1``, ``test=stalls,seed=2``
    * - B1
      - ``*_DIN`` hold is 1.04 to 1.25 ns at the slow corner. With a 0.3 ns lead a register driving it had -0.49 ns of slack on 864 pins.
      - high
@@ -107,29 +107,29 @@ Second review
      - An SF 8 user with every finger at 63 chips put symbols 25 to 31 wholly in the next block's chips 0 to 62, which no finger integrated, so 7 of 32 symbols were decided from no signal.
      - high
      - A symbol that crosses the block edge is carried as a partial estimate and completed from the next block's chips 0 to m-1, then decided and sent there.
-     - RUN_EDGE
+     - ``test=edges,seed=1``
    * - R2
      - A receiver that raises ``egr_ready`` only after it sees ``egr_valid`` never got a beat, since the output register loaded only on ``egr_ready``.
      - high
      - The output register loads when ``egr_ready`` is high or ``egr_valid`` is low.
-     - RUN_STALLS
+     - ``test=stalls,seed=1``, ``test=stalls,seed=2``
    * - R3
      - A finger at delay 0 was regenerated into the phase 0 sum only, so the phase 1 samples kept the whole user.
      - high
      - A half-chip interpolation tap h feeds each phase's sum into the other phase before the subtraction.
-     - RUN_PHASE
+     - ``test=edges,seed=1``
    * - R4
      - A channel-weight update needed the user disabled for a block or two, losing 10 to 20% of its symbols.
      - high
      - 32 record slots. The host writes a spare slot and moves the user to it with SELECT at the next block start.
-     - RUN_CONFIG
+     - ``test=config,seed=1``, ``test=traffic,seed=1``
    * - R5
      - After a dropped block, an enable or a reset, the edge chips were regenerated from estimates of another block.
      - high
      - Carry words count only when the user ran in the block just before, with the same record and consecutive block numbers.
-     - RUN_CARRY
+     - ``test=overflow,seed=1``, ``test=core_reset,seed=1``, ``test=traffic,seed=1``
    * - R6
      - An ingress reset alone withdrew an offered egress beat, which was then lost.
      - high
      - Only a core reset holds ``egr_valid`` low. An ingress reset clears the FIFO and the parser's packet state alone.
-     - RUN_RESET_INGRESS
+     - ``test=ingress_reset,seed=1``

@@ -70,7 +70,7 @@ Type   Name      Beats   Header fields
 5      WEIGHTS   1       ``[31:24]`` mu_sic, ``[23:16]`` mu_1, ``[15:8]`` mu_2, ``[7:0]`` h
 ====== ========= ======= ==================================================================
 
-Header bits not listed are ignored. A packet of another type, of another length, or a SELECT naming a user above 22, is discarded whole and counted as a dropped packet. A SAMPLES packet that is discarded, for any reason, is counted as a dropped block instead.
+Header bits not listed are ignored. A packet of another type, of another length, or a SELECT naming a user above 22, is discarded whole and counted as a dropped packet. A SAMPLES packet that the parser discards is counted as a dropped block instead. The rest of a packet that is discarded at the ingress pins after a core reset is counted as a dropped packet, whatever its type.
 
 SAMPLES payload beat 2n is chip n of antenna 0 and beat 2n+1 is chip n of antenna 1, for n from 0 to 255. A sample word holds the two half-chip samples of one chip, each as 12-bit two's complement I and Q:
 

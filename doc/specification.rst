@@ -162,7 +162,7 @@ Errors, resets and back-pressure
 
 Blocks are never stalled part way through a pass. When egress back-pressure delays a block's start, the block may overrun its 8,832 cycles, and when no input buffer is free for an arriving block the parser drops it and counts it. A TABLE packet to a record slot in use is refused and counted. To change a user, the host writes a spare slot and selects it (interface, section Record slots and the table).
 
-A core reset alone empties the FIFO on both sides, resets the parser and every core unit, and sets the mask to zero, so blocks pass through uncancelled until the host enables users. An ingress reset alone empties the FIFO on both sides and resets the parser's packet state. The block that is running and the egress packets go on. A SAMPLES packet cut by either reset is dropped and counted.
+A core reset alone empties the FIFO on both sides, resets the parser and every core unit, and sets the mask to zero, so blocks pass through uncancelled until the host enables users. An ingress reset alone empties the FIFO on both sides and resets the parser's packet state. The block that is running and the egress packets go on. A SAMPLES packet cut by an ingress reset is dropped and counted as a dropped block, and the rest of any packet cut by a core reset is dropped at the pins and counted as a dropped packet.
 
 Units
 -----
