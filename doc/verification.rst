@@ -93,7 +93,7 @@ Run                             What it covers
                                 and between packets with a header held through it (E4)
 =============================== ===========================================================================================
 
-The ten runs took 17.5 s of processor time together in Verilator against the RTL at 12 lanes, between 174 and 293 us of simulated time each.
+In the sign-off bench check at 8 lanes the ten runs took 10.2 s of simulation together in Verilator, and the workload run measured ``bench_block_cycles`` at 7,734 against the limit of 8,192.
 
 Readings of the specification
 -----------------------------
