@@ -1,0 +1,17 @@
+# synthesis, layout, equivalence and simulation commands
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS_RUN = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+LAYOUT_HOOKS_FILE := tools/layout_hooks.tcl
+LAYOUT_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) $(LAYOUT) -no_splash -threads $(THREADS) -exit
+REFERENCE_RUN = $(SYNTHESIS) ref --top $(TOP) --threads $(THREADS)
+EQUIVALENCE_RUN = $(EQUIVALENCE) --config
+
+EQUIVALENCE_NETLIST_SCRIPT := tools/equivalence_netlist.tcl
+EQUIVALENCE_JOB := tools/equivalence.yaml
+EQUIVALENCE_WALL_S := 900
