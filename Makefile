@@ -1,0 +1,132 @@
+include tools/tools.mk
+
+TOP := vetchling
+BUILD := build/$(TOP)
+THREADS := 8
+PERIOD ?= 7.548
+
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+export TOP THREADS PERIOD
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export BUILD_DIR := $(abspath $(BUILD))
+export MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export RTL_SOURCES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+export SDC_FUNC := $(CURDIR)/constraints/vetchling_func.sdc
+
+STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial
+LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
+STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
+
+.PHONY: all ci ci-flow flow $(STAGES) checks cts-modes check-constraints check-floorplan check-floorplan-bad \
+  equivalence early bench picture route signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+flow: cts_trial cts-modes
+
+# stages: each is redone when the content of its inputs changes
+$(BUILD)/synth.hash: FORCE
+	@scripts/stamp $@ $(RTL_SOURCES) $(SYNTHESIS_SCRIPT) constraints/vetchling_func.sdc tools/tools.mk $(STAMP_WORDS)
+$(BUILD)/synth.done: $(BUILD)/synth.hash
+	@echo "synthesis: $(words $(RTL_SOURCES)) sources"
+	@test -n "$(RTL_SOURCES)" || { echo "synthesis: no RTL in rtl/"; false; }
+	@rm -rf $(BUILD)/stages $(BUILD)/hints
+	@$(SYNTHESIS_RUN) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; false; }
+	@grep -E "FLOW-040|Chip area" $(BUILD)/synth.log || true
+	@touch $@
+
+define layout_stage
+$(BUILD)/$(1).hash: FORCE | $(BUILD)/$(2).done
+	@scripts/stamp $$@ flow/$(1).tcl $(LAYOUT_COMMON) $(3) $(BUILD)/$(4) $(STAMP_WORDS)
+$(BUILD)/$(1).done: $(BUILD)/$(1).hash
+	@echo "layout: $(1)"
+	@$(LAYOUT_RUN) flow/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; false; }
+	@touch $$@
+endef
+
+$(eval $(call layout_stage,floorplan,synth,,synth.v))
+$(eval $(call layout_stage,scan_insert,floorplan,,floorplan.odb))
+$(eval $(call layout_stage,pdn,scan_insert,,scan_insert.odb))
+$(eval $(call layout_stage,place,pdn,,pdn.odb))
+$(eval $(call layout_stage,scan_stitch,place,flow/timing_report.tcl flow/report_procs.tcl,place.odb))
+$(eval $(call layout_stage,cts_trial,scan_stitch,flow/report_procs.tcl flow/clock_report.tcl flow/timing_report.tcl,scan_stitch.odb))
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage).done))
+
+# checks of the placed design
+check-constraints: $(BUILD)/scan_stitch.done
+	MODE=func $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/check_func.log 2>&1 || { tail -30 $(BUILD)/check_func.log; false; }
+	MODE=shift $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/check_shift.log 2>&1 || { tail -30 $(BUILD)/check_shift.log; false; }
+	@grep -h "^check_constraints:" $(BUILD)/check_func.log $(BUILD)/check_shift.log
+
+check-floorplan: $(BUILD)/scan_stitch.done
+	openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || { grep "^check_floorplan" $(BUILD)/check_floorplan.log; tail -5 $(BUILD)/check_floorplan.log; false; }
+	@grep "^check_floorplan" $(BUILD)/check_floorplan.log
+
+# the check must fail on a flipped macro and on a signal layer above Metal5
+check-floorplan-bad: $(BUILD)/scan_stitch.done
+	@sed -e '/u_residual_a0_sic.u_macro RM_IHPSG13/s/ N ;/ FS ;/' $(BUILD)/scan_stitch.def > $(BUILD)/bad_macro.def
+	@! CHECK_DEF=$(BUILD)/bad_macro.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_bad_macro.log 2>&1
+	@grep -q "FAIL.*u_residual_a0_sic" $(BUILD)/check_bad_macro.log
+	@! CHECK_SETTINGS=tests/cases/layers_above_metal5.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_bad_layers.log 2>&1
+	@grep -q "FAIL.*layer" $(BUILD)/check_bad_layers.log
+	@echo "check_floorplan: fails as it should on tests/cases"
+
+checks: check-constraints check-floorplan check-floorplan-bad
+
+# both modes read again behind the trial tree
+cts-modes: $(BUILD)/cts_trial.done
+	STAGE=cts_trial MODE=func $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/cts_func.log 2>&1 || { tail -30 $(BUILD)/cts_func.log; false; }
+	STAGE=cts_trial MODE=shift $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/cts_shift.log 2>&1 || { tail -30 $(BUILD)/cts_shift.log; false; }
+	@grep -h "^check_constraints:" $(BUILD)/cts_func.log $(BUILD)/cts_shift.log
+
+# Equivalence of the stitched netlist with the RTL, with scan off. The checker runs in the build's real folder, with its
+# inputs one level below.
+EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
+EQUIVALENCE_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+equivalence: $(BUILD)/scan_stitch.done
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	@cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIVALENCE_DIR)/in/sg13g2_stdcell.lib
+	@$(foreach macro,$(MACROS),cp $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib $(EQUIVALENCE_DIR)/in/$(macro).lib;)
+	@cp -r $(BUILD)/hints $(EQUIVALENCE_DIR)/in/hints
+	@$(REFERENCE_RUN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out --findings $(EQUIVALENCE_DIR)/findings.txt \
+	  -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_SOURCES) > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; false; }
+	@EQUIVALENCE_STAGE=scan_stitch EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v $(LAYOUT_RUN) $(EQUIVALENCE_NETLIST_SCRIPT) \
+	  > $(EQUIVALENCE_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/netlist.log; false; }
+	@sed -e 's/^budget_wall_s: .*/budget_wall_s: $(EQUIVALENCE_WALL_S)/' -e 's/^threads: .*/threads: $(THREADS)/' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
+	@cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1 || { grep -v "search is at work" run.log | tail -20; false; }
+	@grep "Verdict" $(EQUIVALENCE_DIR)/run.log | sed 's/.*Verdict/equivalence: verdict/'
+
+# sign-off's early checks on the placed DEF, and the bench
+early: $(BUILD)/scan_stitch.done
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(BUILD)/scan_stitch.def --out build/signoff/$(TOP).early
+
+# lock, design, bench, coverage and mutants need only the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).bench
+
+ci-flow: scan_stitch checks
+
+ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest
+
+picture: $(BUILD)/scan_stitch.done
+	PICTURE_DEF=$(BUILD)/scan_stitch.def PICTURE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@echo "picture: $(BUILD)/placement.png"
+
+route signoff:
+	@echo "$@: not implemented yet"; false
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+include scripts/checks.mk

@@ -1,0 +1,42 @@
+set previous_stage floorplan
+source flow/open.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "scan_insert: no net scan_en"
+}
+
+# Each plain flop is swapped for its scan twin under the same name, and its scan data pin stays open until the chains
+# are stitched. swapMaster refuses a master with other pins, so the twin is a new instance wired pin by pin.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $scan_twins $master_name]} continue
+  set name [$inst getName]
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] "${name}__scan"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$twin findITerm $pin] connect $net
+  }
+  [$twin findITerm SCE] connect $scan_enable
+  odb::dbInst_destroy $inst
+  $twin rename $name
+  incr swapped
+}
+puts "scan_insert: $swapped flops swapped"
+
+set left 0
+foreach inst [$block getInsts] {
+  if {[dict exists $scan_twins [[$inst getMaster] getName]]} { incr left }
+}
+if {$left} {
+  error "scan_insert: $left flops left without scan"
+}
+
+write_db $build_dir/scan_insert.odb
+write_def $build_dir/scan_insert.def

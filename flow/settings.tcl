@@ -1,0 +1,93 @@
+set design vetchling
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# libraries
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set corners {slow fast}
+set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(fast) fast_1p32V_m40C
+set macro_corner_suffix(slow) slow_1p08V_125C
+set macro_corner_suffix(fast) fast_1p32V_m55C
+set func_sdc constraints/vetchling_func.sdc
+set shift_sdc constraints/vetchling_shift.sdc
+set bounded_ports {rst_n ing_rst_n scan_in* scan_out*}
+set dont_use_cells {
+  sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
+  sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+}
+
+# floorplan
+set site CoreSite
+set target_utilization 0.52
+set aspect_ratio 1.6
+set core_margin_x 10.08
+set core_margin_y 11.34
+set cell_band 120.0
+set macro_gap 20.16
+set macro_halo 10.0
+set south_row_offset 200.16
+set finger_table_space 40.32
+set egress_band 240.0
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set south_pin_span 180.0
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.16
+set macro_strap_offset 5.0
+
+# routing
+set signal_layers Metal1-Metal5
+set layer_adjustment {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains 16
+set ingress_chains {15}
+set synchronizer_first_stage {*first_stage*}
+
+# placement
+set placement_density 0.62
+
+# clock tree
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 500.0
+set trunk_layers Metal4-Metal5
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_tool_options {}
+set macro_lead_target {0.20 0.25}
+set macro_clock_reach 700.0
+set macro_clock_buffer sg13g2_buf_8
+set macro_buffer_delay 0.16
+set macro_clock_passes 4
+set insertion_limit 3.0
+set skew_limit 0.6
+
+# reports
+set report_periods {7.548 7.233}
+set report_paths 20
