@@ -1,0 +1,24 @@
+# gate-level checks of scan and reset, included by Makefile after its own variables
+
+DFT_DIR := $(BUILD)/dft
+DFT_NETLIST := $(DFT_DIR)/scan_stitch.v
+XCHECK_NETLIST ?= $(BUILD)/synth.v
+CHECK_THREADS := 4
+CHECK_RUN = SIMULATOR=$(SIMULATOR) SIMULATION_THREADS=$(CHECK_THREADS)
+
+.PHONY: scan-shift reset-xcheck checks-selftest
+
+# the stitched netlist from the placed DEF
+$(DFT_NETLIST): $(BUILD)/scan_stitch.done scripts/write_netlist.tcl
+	@mkdir -p $(DFT_DIR)
+	THREADS=$(CHECK_THREADS) NETLIST_DEF=$(BUILD)/scan_stitch.def NETLIST_VERILOG=$@ \
+	  openroad -no_splash -exit scripts/write_netlist.tcl > $(DFT_DIR)/write_netlist.log 2>&1 || { tail -20 $(DFT_DIR)/write_netlist.log; false; }
+
+scan-shift: $(DFT_NETLIST)
+	$(CHECK_RUN) scripts/scan_shift --chain-report $(BUILD)/scan_stitch.log --work $(DFT_DIR)/scan_shift $(DFT_NETLIST)
+
+reset-xcheck: $(BUILD)/synth.done
+	$(CHECK_RUN) scripts/reset_xcheck --work $(DFT_DIR)/reset_xcheck $(XCHECK_NETLIST)
+
+checks-selftest: $(DFT_NETLIST) $(BUILD)/synth.done
+	$(CHECK_RUN) tests/checks_selftest.sh $(DFT_NETLIST) $(XCHECK_NETLIST) $(DFT_DIR)/selftest
