@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Figures are at the slow corner with OCV and uncertainty unless a column says otherwise. WNS and TNS are setup slack in ns at 7.548 ns, with the 7.233 ns figure of the second revision in brackets. Hold is the worst hold slack in ns at the slow and fast corners. Overflow is global-route overflow, and DRC is the router's violation count. Area is the die.
+
+=== ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
+Run Commit     Stage reached                    WNS             TNS            Hold         Overflow DRC   Area                  Record
+=== ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
+1   75bca92    synthesis, ``LANES`` = 12        (estimate only) none           none         none     none  2.908 mm2 of cells    `001-cell-count.rst`_
+                                                                                                          and macros
+2   69f6dbe    global placement, stitched       -0.19 (-0.50)   -0.19 (-1.06)  -0.72, -0.30 0        none  2960.2 x 1859.8 um    `002-first-placement.rst`_
+3   69f6dbe    trial clock tree, global route   -0.39 (-0.69)   -0.39 (-3.04)  -0.76, -0.62 0        none  2960.2 x 1859.8 um    `002-first-placement.rst`_
+4   6867cc0    sign-off: bench, coverage,       none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
+               mutants
+=== ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
+
+.. _001-cell-count.rst: 001-cell-count.rst
+.. _002-first-placement.rst: 002-first-placement.rst
+.. _003-bench-and-mutants.rst: 003-bench-and-mutants.rst
