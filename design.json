@@ -71,7 +71,9 @@
       "+test=config +seed=1",
       "+test=overflow +seed=1",
       "+test=core_reset +seed=1",
-      "+test=ingress_reset +seed=1"
+      "+test=ingress_reset +seed=1",
+      "+test=saturation +seed=1",
+      "+test=lanes +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,9 +91,15 @@ Run                             What it covers
 ``+test=ingress_reset +seed=1`` ingress reset alone mid-SAMPLES with a block running and the next header held through it,
                                 with egress held mid-RESIDUAL and the offered beat kept (R6), mid-TABLE to a spare slot,
                                 and between packets with a header held through it (E4)
+``+test=saturation +seed=1``    estimates, carry words and both sides of the stage 2 add-back beyond 16 bits, q' and x at
+                                their limits with mu up to 255 and weights near 127, and a residual held at its 12-bit
+                                limits, from users at the largest gain behind strong and weak signals
+``+test=lanes +seed=1``         users 21 and 22, a high-rate user of two fingers that leaves lanes spare, a full group with
+                                every finger at 63 chips, and SF 256 users that complete their symbols at a pass end
+                                behind six SF 64 users
 =============================== ===========================================================================================
 
-In the sign-off bench check at 8 lanes the ten runs took 10.2 s of simulation together in Verilator, and the workload run measured ``bench_block_cycles`` at 7,734 against the limit of 8,192.
+In the sign-off bench check at 8 lanes the twelve runs took 11.2 s of simulation together in Verilator, and the workload run measured ``bench_block_cycles`` at 7,734 against the limit of 8,192.
 
 Readings of the specification
 -----------------------------
@@ -118,3 +124,30 @@ Not checked by the bench
 ------------------------
 
 The bench sees the ports alone. The order of decision-buffer reads and writes (O3) and the high-rate subtract turnaround of at most 12 cycles (B4) are left to the assertions in the stage scheduler. Gate simulation from random and all-ones starts (O5, E2) is run by sign-off on the netlists. The dropped-block counter is not driven to saturation, which would take 256 SAMPLES packets.
+
+The despread value y' = sat_16(y >> s) cannot reach its limits. The two chips of a pair share c2e, so only one of them can add 4,096 and a pair adds at most 8,191 in either direction, which keeps y >> s within 32,764 of zero at every spreading factor.
+
+Known mutation survivors
+------------------------
+
+The sign-off mutation check leaves five mutants alive. None of them changes an output that the interface fixes, so no test at the ports can catch them.
+
+=================================================== ===================================================================
+Mutant                                              Why the ports cannot show it
+=================================================== ===================================================================
+upper bound of one user held true in the first      A load starts at an enabled user inside its own range (the
+lookup of the table loader (``stage_scheduler``)    high-rate user or the group's first user), so the bound of a later
+                                                    user never decides that lookup.
+``regen_request_enable`` raised at chip 202 of a    The regenerator lanes hold their first symbols long before the
+high-rate despread pass instead of chip 200         pass's last chip, so the subtract pass starts in the same cycle.
+(``stage_scheduler``)
+accumulator clock gate of lane 6 on the inverted    The accumulator loads on the falling edge of the same cycle with the
+clock (``correlator_lane``)                         same enable and data, and it is read only at later rising edges.
+                                                    This is a timing fault, which zero-delay simulation cannot show.
+first stage of the core-side ingress reset          The core side of the FIFO leaves an ingress reset one core cycle
+synchronizer stuck at 1 (``reset_sync``)            earlier, while the FIFO is empty and its ingress side is still in
+                                                    reset. At most this moves the rise of ``ing_ready``, whose time the
+                                                    interface leaves open.
+``!load_busy`` held true in ``load_start``          A voice group's load is started only after its pass, when no earlier
+(``stage_scheduler``)                               load is running, so ``load_busy`` is always low there.
+=================================================== ===================================================================
