@@ -12,6 +12,7 @@ Run Commit     Stage reached                    WNS             TNS            H
 3   69f6dbe    trial clock tree, global route   -0.39 (-0.69)   -0.39 (-3.04)  -0.76, -0.62 0        none  2960.2 x 1859.8 um    `002-first-placement.rst`_
 4   6867cc0    sign-off: bench, coverage,       none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
                mutants
+5   3209547    sign-off: bench, mutants         none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst

@@ -13,8 +13,8 @@ The design is **not signed off**. It has been synthesized, placed and given a tr
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Full load within a block | at most 8,192 cycles | 7,734 cycles (3 high-rate and 18 voice users) | 4 |
-| Bench, coverage | every run passes, 90% of lines and branches | 10 of 10 pass, lines 98.3%, branches 97.1% | 4 |
-| Mutants | 85% of 30, 70% of 20 | 83.3% and 85% (open) | 4 |
+| Bench, coverage | every run passes, 90% of lines and branches | 12 of 12 pass (run 5), lines 98.3%, branches 97.1% (run 4) | 4, 5 |
+| Mutants | 85% of 30, 70% of 20 | 90% and 90% | 5 |
 | Cells | about 33,000 | 84,465 at `LANES` = 8 (open) | 1 |
 | SRAM macros | 16 | 16 | 2 |
 | Core clock, setup | 7.548 ns, WNS within 5% after placement | WNS -0.19 ns placed, -0.39 ns behind the trial tree | 2, 3 |
