@@ -11,9 +11,8 @@ module code_generator (
   output logic [7:0]  phase,
   output logic [7:0]  ovsf_mask,
   output logic [32:0] state,
-  output logic        scramble_i_negative,
-  output logic        scramble_q_negative,
-  output logic        ovsf_negative
+  output logic        chip_i_negative,
+  output logic        chip_q_negative
 );
 
   logic [15:0] state_a;
@@ -85,21 +84,22 @@ module code_generator (
     end
   end
 
-  // the chip signs come from registers, taken from the next state
+  // the chip signs, scrambling and OVSF together, come from registers taken from the next state
   logic c2_even_d;
+  logic ovsf_d;
 
   assign c2_even_d = phase_d[0] ? c2_d : c2_of(a_d[1], b_d[0], d_d[0]);
+  assign ovsf_d    = ^(phase_d & mask_d);
 
   always_ff @(posedge clk) begin
-    phase               <= phase_d;
-    state_a             <= a_d;
-    state_b             <= b_d;
-    state_d             <= d_d;
-    state_c2            <= c2_d;
-    ovsf_mask           <= mask_d;
-    scramble_i_negative <= c1_of(a_d[1:0], b_d[0], d_d[0]);
-    scramble_q_negative <= c1_of(a_d[1:0], b_d[0], d_d[0]) ^ phase_d[0] ^ c2_even_d;
-    ovsf_negative       <= ^(phase_d & mask_d);
+    phase           <= phase_d;
+    state_a         <= a_d;
+    state_b         <= b_d;
+    state_d         <= d_d;
+    state_c2        <= c2_d;
+    ovsf_mask       <= mask_d;
+    chip_i_negative <= ovsf_d ^ c1_of(a_d[1:0], b_d[0], d_d[0]);
+    chip_q_negative <= ovsf_d ^ c1_of(a_d[1:0], b_d[0], d_d[0]) ^ phase_d[0] ^ c2_even_d;
   end
 
 endmodule

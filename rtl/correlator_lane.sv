@@ -54,18 +54,18 @@ module correlator_lane (
   output logic        user_carry_valid
 );
 
-  // acc + (+-a) + (+-b), each negation as an inversion and a carry in
-  function automatic logic signed [21:0] accumulate(input logic signed [21:0] base,
-                                                    input logic [11:0] first, input logic first_negative,
-                                                    input logic [11:0] second, input logic second_negative);
-    return base + (22'($signed(first)) ^ {22{first_negative}}) + (22'($signed(second)) ^ {22{second_negative}})
-         + 22'(first_negative) + 22'(second_negative);
+  // (+-a) + (+-b), each negation as an inversion and a carry in
+  function automatic logic signed [13:0] despread(input logic [11:0] first, input logic first_negative,
+                                                  input logic [11:0] second, input logic second_negative);
+    return (14'($signed(first)) ^ {14{first_negative}}) + (14'($signed(second)) ^ {14{second_negative}})
+         + 14'(first_negative) + 14'(second_negative);
   endfunction
 
   logic        gated_clk;
   logic        clock_enable;
+  logic        term_valid;
 
-  assign clock_enable = config_clear | config_finger | (finger_enable & active) | dump_valid | acc_pending;
+  assign clock_enable = config_clear | config_finger | (finger_enable & active) | term_valid | dump_valid | acc_pending;
 
   clock_gate u_clock_gate (
     .clk       (clk),
@@ -77,28 +77,26 @@ module correlator_lane (
 
   // code generator
   logic chip_step;
-  logic scramble_i_negative;
-  logic scramble_q_negative;
-  logic ovsf_negative;
+  logic flip_i;
+  logic flip_q;
 
   assign chip_step = chip_valid & finger_enable;
 
   code_generator u_code_generator (
-    .clk                 (gated_clk),
-    .load                (config_finger),
-    .step                (chip_step),
-    .load_phase          (config_phase),
-    .load_a              (config_a),
-    .load_b              (config_b),
-    .load_d              (config_d),
-    .load_c2             (config_c2),
-    .load_ovsf_mask      (config_ovsf_mask),
-    .phase               (finger_phase),
-    .ovsf_mask           (finger_ovsf_mask),
-    .state               ({finger_a, finger_b, finger_d, finger_c2}),
-    .scramble_i_negative (scramble_i_negative),
-    .scramble_q_negative (scramble_q_negative),
-    .ovsf_negative       (ovsf_negative)
+    .clk             (gated_clk),
+    .load            (config_finger),
+    .step            (chip_step),
+    .load_phase      (config_phase),
+    .load_a          (config_a),
+    .load_b          (config_b),
+    .load_d          (config_d),
+    .load_c2         (config_c2),
+    .load_ovsf_mask  (config_ovsf_mask),
+    .phase           (finger_phase),
+    .ovsf_mask       (finger_ovsf_mask),
+    .state           ({finger_a, finger_b, finger_d, finger_c2}),
+    .chip_i_negative (flip_i),
+    .chip_q_negative (flip_q)
   );
 
   // finger and user fields, each group on its own clock gate
@@ -147,17 +145,9 @@ module correlator_lane (
   assign sample_0 = finger_half ? chip_words[71:48] : chip_words[95:72];
   assign sample_1 = finger_half ? chip_words[23:0]  : chip_words[47:24];
 
-  // despreading, y_I += o (r_I S_I + r_Q S_Q) and y_Q += o (r_Q S_I - r_I S_Q)
-  logic flip_i;
-  logic flip_q;
-
-  assign flip_i = ovsf_negative ^ scramble_i_negative;
-  assign flip_q = ovsf_negative ^ scramble_q_negative;
-
   // piece boundaries
   logic [7:0] chip_count;
   logic       old_region;
-  logic       fresh;
   logic [7:0] symbol_span;
   logic [4:0] symbol_position;
   logic       piece_end;
@@ -181,24 +171,53 @@ module correlator_lane (
   assign final_chip = chip_count == 8'd255;
   assign piece_end  = ((finger_phase & symbol_span) == symbol_span) | final_chip;
 
-  // integrate and dump
+  always_ff @(posedge gated_clk) begin
+    if (config_finger) begin
+      chip_count <= 8'd0;
+      old_region <= config_phase != 8'd0;
+    end else if (chip_step) begin
+      chip_count <= chip_count + 8'd1;
+      if (finger_phase == 8'd255) begin
+        old_region <= 1'b0;
+      end
+    end
+  end
+
+  // Despreading, y_I += o (r_I S_I + r_Q S_Q) and y_Q += o (r_Q S_I - r_I S_Q). The chip terms are registered
+  // with their piece boundary ahead of the accumulator, so everything from here on runs a cycle behind the code
+  // generator.
+  logic signed [13:0] term [4];
+  logic               term_piece_end;
+  logic               term_final;
+  logic [4:0]         term_symbol;
+  logic               term_old;
+
+  always_ff @(posedge gated_clk) begin
+    term[0]        <= despread(sample_0[23:12], flip_i, sample_0[11:0], flip_q);
+    term[1]        <= despread(sample_0[11:0], flip_i, sample_0[23:12], ~flip_q);
+    term[2]        <= despread(sample_1[23:12], flip_i, sample_1[11:0], flip_q);
+    term[3]        <= despread(sample_1[11:0], flip_i, sample_1[23:12], ~flip_q);
+    term_piece_end <= piece_end;
+    term_final     <= final_chip;
+    term_symbol    <= symbol_position;
+    term_old       <= old_region;
+  end
+
+  // Integrate and dump. The accumulator is cleared as a piece is dumped, and at the load, so that the adder
+  // needs no select in front of it.
   logic signed [21:0] accumulator [4];
   logic signed [21:0] sums [4];
   logic               move_pending;
-
-  logic signed [21:0] base [4];
+  logic               piece_clear;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      base[c] = fresh ? 22'sd0 : accumulator[c];
+      sums[c] = accumulator[c] + 22'(term[c]);
     end
-    sums[0] = accumulate(base[0], sample_0[23:12], flip_i, sample_0[11:0], flip_q);
-    sums[1] = accumulate(base[1], sample_0[11:0], flip_i, sample_0[23:12], ~flip_q);
-    sums[2] = accumulate(base[2], sample_1[23:12], flip_i, sample_1[11:0], flip_q);
-    sums[3] = accumulate(base[3], sample_1[11:0], flip_i, sample_1[23:12], ~flip_q);
   end
 
   assign move_pending = acc_pending & (~dump_valid | dump_take);
+  assign piece_clear  = config_finger | (term_piece_end & ~term_final);
 
   // accumulator and dump register, each on its own clock gate
   logic accumulate_now;
@@ -206,8 +225,8 @@ module correlator_lane (
   logic accumulator_clk;
   logic dump_clk;
 
-  assign accumulate_now = chip_step & (~piece_end | final_chip);
-  assign dump_now       = (chip_step & piece_end & ~final_chip) | move_pending;
+  assign accumulate_now = config_finger | term_valid;
+  assign dump_now       = (term_valid & term_piece_end & ~term_final) | move_pending;
 
   clock_gate u_accumulator_gate (
     .clk       (clk),
@@ -227,25 +246,14 @@ module correlator_lane (
 
   always_ff @(posedge accumulator_clk) begin
     for (int c = 0; c < 4; c++) begin
-      accumulator[c] <= sums[c];
+      accumulator[c] <= piece_clear ? 22'sd0 : sums[c];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (config_finger) begin
-      chip_count <= 8'd0;
-      old_region <= config_phase != 8'd0;
-      fresh      <= 1'b1;
-    end else if (chip_step) begin
-      chip_count <= chip_count + 8'd1;
-      fresh      <= piece_end;
-      if (finger_phase == 8'd255) begin
-        old_region <= 1'b0;
-      end
-      if (final_chip) begin
-        pending_symbol <= symbol_position;
-        pending_old    <= old_region;
-      end
+    if (term_valid && term_final) begin
+      pending_symbol <= term_symbol;
+      pending_old    <= term_old;
     end
   end
 
@@ -256,8 +264,8 @@ module correlator_lane (
       dump_old    <= pending_old;
     end else begin
       dump_sum    <= {sums[0], sums[1], sums[2], sums[3]};
-      dump_symbol <= symbol_position;
-      dump_old    <= old_region;
+      dump_symbol <= term_symbol;
+      dump_old    <= term_old;
     end
   end
 
@@ -265,10 +273,12 @@ module correlator_lane (
   always_ff @(posedge gated_clk or negedge reset_n) begin
     if (!reset_n) begin
       finger_enable <= 1'b0;
+      term_valid    <= 1'b0;
       dump_valid    <= 1'b0;
       dump_event    <= 1'b0;
       acc_pending   <= 1'b0;
     end else begin
+      term_valid <= chip_step;
       dump_event <= 1'b0;
       if (config_clear) begin
         finger_enable <= 1'b0;
@@ -277,12 +287,12 @@ module correlator_lane (
       end
       if (config_finger) begin
         acc_pending <= 1'b0;
-      end else if (chip_step && final_chip) begin
+      end else if (term_valid && term_final) begin
         acc_pending <= 1'b1;
       end else if (move_pending) begin
         acc_pending <= 1'b0;
       end
-      if (chip_step && piece_end && !final_chip) begin
+      if (term_valid && term_piece_end && !term_final) begin
         dump_valid <= 1'b1;
         dump_event <= 1'b1;
       end else if (move_pending) begin
@@ -296,6 +306,6 @@ module correlator_lane (
 
   // a piece ends only after the combiner has taken the one before
   dump_free : assert property (@(posedge clk)
-    chip_step && piece_end && !final_chip |-> !dump_valid || dump_take);
+    term_valid && term_piece_end && !term_final |-> !dump_valid || dump_take);
 
 endmodule

@@ -88,28 +88,26 @@ module regenerator_lane (
   // code generator
   logic       chip_step;
   logic [7:0] phase;
-  logic       scramble_i_negative;
-  logic       scramble_q_negative;
-  logic       ovsf_negative;
+  logic       flip_i;
+  logic       flip_q;
 
   assign chip_step = chip_valid & finger_enable;
 
   code_generator u_code_generator (
-    .clk                 (gated_clk),
-    .load                (config_copy),
-    .step                (chip_step),
-    .load_phase          (copy_phase),
-    .load_a              (copy_a),
-    .load_b              (copy_b),
-    .load_d              (copy_d),
-    .load_c2             (copy_c2),
-    .load_ovsf_mask      (copy_ovsf_mask),
-    .phase               (phase),
-    .ovsf_mask           (),
-    .state               (),
-    .scramble_i_negative (scramble_i_negative),
-    .scramble_q_negative (scramble_q_negative),
-    .ovsf_negative       (ovsf_negative)
+    .clk             (gated_clk),
+    .load            (config_copy),
+    .step            (chip_step),
+    .load_phase      (copy_phase),
+    .load_a          (copy_a),
+    .load_b          (copy_b),
+    .load_d          (copy_d),
+    .load_c2         (copy_c2),
+    .load_ovsf_mask  (copy_ovsf_mask),
+    .phase           (phase),
+    .ovsf_mask       (),
+    .state           (),
+    .chip_i_negative (flip_i),
+    .chip_q_negative (flip_q)
   );
 
   // finger fields, on their own clock gate
@@ -266,18 +264,16 @@ module regenerator_lane (
     end
   end
 
-  assign ready = ~finger_enable | (x_count == 2'd2) | (cursor_done & (outstanding == 2'd0));
+  // The lane copies a cycle after the scheduler gives the copy, so in that cycle it does not report the old
+  // group as ready.
+  assign ready = ~config_copy & (~finger_enable | (x_count == 2'd2) | (cursor_done & (outstanding == 2'd0)));
 
   // spreading
-  logic        flip_i;
-  logic        flip_q;
   logic [15:0] value_0i;
   logic [15:0] value_0q;
   logic [15:0] value_1i;
   logic [15:0] value_1q;
 
-  assign flip_i   = ovsf_negative ^ scramble_i_negative;
-  assign flip_q   = ovsf_negative ^ scramble_q_negative;
   assign value_0i = x_current[63:48];
   assign value_0q = x_current[47:32];
   assign value_1i = x_current[31:16];

@@ -4,7 +4,7 @@ module residual_update (
   input  logic            test_mode,
   input  logic            active,
 
-  input  logic [1:0]      source_select,
+  input  logic [3:0][1:0] source_select,
   input  logic [3:0][31:0] tree_sum,
   input  logic [3:0][31:0] sum_write,
   input  logic [3:0][31:0] sum_read,
@@ -38,12 +38,15 @@ module residual_update (
   logic [31:0]      current [4];
   logic [31:0]      previous [4];
 
+  // one copy of the select for each sum
   always_comb begin
-    case (source_select)
-      2'd1:    regeneration = tree_sum;
-      2'd2:    regeneration = sum_write;
-      default: regeneration = sum_read;
-    endcase
+    for (int s = 0; s < 4; s++) begin
+      case (source_select[s])
+        2'd1:    regeneration[s] = tree_sum[s];
+        2'd2:    regeneration[s] = sum_write[s];
+        default: regeneration[s] = sum_read[s];
+      endcase
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -70,6 +73,16 @@ module residual_update (
     end
   end
 
+  // The tap changes only at a block start, when no update runs, so each sum reads a registered copy of it. The
+  // copies run on the ungated clock to follow the tap between updates.
+  logic [7:0] tap_copy [4];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      tap_copy[s] <= tap;
+    end
+  end
+
   // interpolation tap in two 8-bit halves, with G(n) added to the upper product
   // G + ((h s) >> 8) = (G + h s_high) + ((h s_low) >> 8)
   logic [15:0]        low_2 [4][2];
@@ -79,8 +92,8 @@ module residual_update (
   always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 2; c++) begin
-        low_2[s][c]      <= neighbours[s][c][7:0] * tap;
-        high_2[s][c]     <= 18'($signed(neighbours[s][c][16:8]) * $signed({1'b0, tap})) + 18'(own_1[s][c]);
+        low_2[s][c]      <= neighbours[s][c][7:0] * tap_copy[s];
+        high_2[s][c]     <= 18'($signed(neighbours[s][c][16:8]) * $signed({1'b0, tap_copy[s]})) + 18'(own_1[s][c]);
         filtered_3[s][c] <= high_2[s][c] + 18'(low_2[s][c][15:8]);
       end
     end

@@ -66,7 +66,7 @@ module stage_scheduler #(
   output logic [7:0]             decision_address,
   output logic [31:0]            decision_data,
 
-  output logic [1:0]             stage,
+  output logic [1:0]             combiner_stage,
   output logic [7:0]             sampled_mu_sic,
   output logic [7:0]             sampled_mu_1,
   output logic [7:0]             sampled_mu_2,
@@ -107,10 +107,10 @@ module stage_scheduler #(
   output logic                   regen_paired,
   output logic                   regen_request_enable,
   input  logic [LANES-1:0]       regen_ready,
-  output logic                   regen_chip_valid,
+  output logic                   regen_chip_next,
   output logic                   tree_active,
   output logic                   update_active,
-  output logic [1:0]             update_source_select
+  output logic [3:0][1:0]        update_source_select
 );
 
   localparam logic [1:0] STAGE_HIGH_RATE = 2'd0;
@@ -194,6 +194,9 @@ module stage_scheduler #(
 
   state_t state;
 
+  // the combiner reads a duplicate of the pass stage, which keeps the fan-out of the stage register in the scheduler
+  logic [1:0] stage;
+
   // block state
   logic              running;
   logic [15:0]       block_number;
@@ -260,7 +263,6 @@ module stage_scheduler #(
   logic       regen_read_sums;
   logic       regen_store_sums;
   logic       update_sums;
-  logic [1:0] regeneration_source;
   logic [1:0] regeneration_source_next;
   logic       fused_update;
   logic       zero_busy;
@@ -301,6 +303,7 @@ module stage_scheduler #(
       symbols_pending      <= 1'b0;
       pic2_pending         <= 1'b0;
       stage                <= STAGE_HIGH_RATE;
+      combiner_stage       <= STAGE_HIGH_RATE;
       sampled_mu_sic       <= 8'd128;
       sampled_mu_1         <= 8'd128;
       sampled_mu_2         <= 8'd128;
@@ -367,6 +370,7 @@ module stage_scheduler #(
           high_rate_target     <= BUFFER_SUCCESSIVE;
           stage_source         <= {2'b00, block_ready_buffer};
           stage                <= STAGE_HIGH_RATE;
+          combiner_stage       <= STAGE_HIGH_RATE;
           prepare_phase        <= PREPARE_NONE;
           regen_request_enable <= 1'b0;
           state                <= (enable_mask[2:0] != '0) ? STATE_HIGH_RATE_LOAD : STATE_STAGE_ENTER;
@@ -401,6 +405,7 @@ module stage_scheduler #(
         STATE_STAGE_ENTER: begin
           if (prepare_ready && !prepare_census && !prepare_load && combiner_idle && !despread_running && !regen_running) begin
             stage                <= (stage == STAGE_1) ? STAGE_2 : STAGE_1;
+            combiner_stage       <= (stage == STAGE_1) ? STAGE_2 : STAGE_1;
             sums_valid           <= 1'b0;
             first_regeneration   <= 1'b1;
             regen_request_enable <= 1'b0;
@@ -668,26 +673,28 @@ module stage_scheduler #(
     end
   end
 
-  assign regen_active     = regen_busy | regen_running;
-  assign tree_active      = regen_busy | regen_running;
-  assign regen_chip_valid = regen_running && regen_count < 9'd256;
+  assign regen_active = regen_busy | regen_running;
+  assign tree_active  = regen_busy | regen_running;
+
+  // chip valid a cycle ahead, registered at each regenerator lane
+  assign regen_chip_next = regen_start || (regen_running && regen_count < 9'd255);
 
   // update stream, source read three cycles after the sums and residual written five after that
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      update_running <= 1'b0;
-      update_count   <= '0;
-      update_sums    <= 1'b0;
-      regeneration_source <= '0;
-      write_buffer   <= '0;
+      update_running       <= 1'b0;
+      update_count         <= '0;
+      update_sums          <= 1'b0;
+      update_source_select <= '0;
+      write_buffer         <= '0;
     end else begin
       if (update_start) begin
-        update_running <= 1'b1;
-        update_count   <= '0;
-        update_sums    <= update_read_sums;
-        regeneration_source <= regeneration_source_next;
-        write_buffer   <= update_target;
+        update_running       <= 1'b1;
+        update_count         <= '0;
+        update_sums          <= update_read_sums;
+        update_source_select <= {4{regeneration_source_next}};
+        write_buffer         <= update_target;
       end else if (update_running) begin
         update_count <= update_count + 9'd1;
         if (update_count == 9'd265) begin
@@ -705,8 +712,7 @@ module stage_scheduler #(
     end
   end
 
-  assign update_active        = update_running;
-  assign update_source_select = regeneration_source;
+  assign update_active = update_running;
 
   // regeneration sums port
   always_comb begin
@@ -1112,7 +1118,7 @@ module stage_scheduler #(
   logic subtract_first_read;
 
   assign despread_last_read  = despread_running && despread_count == 9'd255 && stage == STAGE_HIGH_RATE;
-  assign subtract_first_read = update_running && regeneration_source == 2'd1 && update_count == 9'd3;
+  assign subtract_first_read = update_running && update_source_select[0] == 2'd1 && update_count == 9'd3;
 
   subtract_turnaround : assert property (@(posedge clk)
     subtract_first_read |-> $past(despread_last_read, 1) || $past(despread_last_read, 2)

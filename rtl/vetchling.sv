@@ -217,7 +217,7 @@ module vetchling #(
   logic              decision_write_enable;
   logic [7:0]        decision_address;
   logic [31:0]       decision_data;
-  logic [1:0]        stage;
+  logic [1:0]        combiner_stage;
   logic [7:0]        sampled_mu_sic;
   logic [7:0]        sampled_mu_1;
   logic [7:0]        sampled_mu_2;
@@ -257,10 +257,10 @@ module vetchling #(
   logic              regen_paired;
   logic              regen_request_enable;
   logic [LANES-1:0]  regen_ready;
-  logic              regen_chip_valid;
+  logic              regen_chip_next;
   logic              tree_active;
   logic              update_active;
-  logic [1:0]        update_source_select;
+  logic [3:0][1:0]   update_source_select;
 
   stage_scheduler #(
     .LANES (LANES)
@@ -323,7 +323,7 @@ module vetchling #(
     .decision_write_enable      (decision_write_enable),
     .decision_address           (decision_address),
     .decision_data              (decision_data),
-    .stage                      (stage),
+    .combiner_stage             (combiner_stage),
     .sampled_mu_sic             (sampled_mu_sic),
     .sampled_mu_1               (sampled_mu_1),
     .sampled_mu_2               (sampled_mu_2),
@@ -363,7 +363,7 @@ module vetchling #(
     .regen_paired               (regen_paired),
     .regen_request_enable       (regen_request_enable),
     .regen_ready                (regen_ready),
-    .regen_chip_valid           (regen_chip_valid),
+    .regen_chip_next            (regen_chip_next),
     .tree_active                (tree_active),
     .update_active              (update_active),
     .update_source_select       (update_source_select)
@@ -611,6 +611,28 @@ module vetchling #(
     // a high-rate finger f runs on regenerator lanes f and f + 4, which take alternate symbols
     localparam int SOURCE = (l >= 4 && l < 8) ? l - 4 : l;
 
+    // The regeneration controls are registered at each lane, so that no scheduler signal reaches all lanes in one
+    // cycle. Copy and clear take effect a cycle after the scheduler gives them, and the chip valid is taken a cycle
+    // early to keep its timing.
+    logic lane_clear;
+    logic lane_copy;
+    logic lane_paired;
+    logic lane_chip_valid;
+
+    always_ff @(posedge clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        lane_clear      <= 1'b0;
+        lane_copy       <= 1'b0;
+        lane_paired     <= 1'b0;
+        lane_chip_valid <= 1'b0;
+      end else begin
+        lane_clear      <= regen_clear;
+        lane_copy       <= regen_copy;
+        lane_paired     <= regen_paired;
+        lane_chip_valid <= regen_chip_next;
+      end
+    end
+
     logic copy_from_pair;
     logic copy_enable;
     logic copy_second;
@@ -627,9 +649,9 @@ module vetchling #(
     logic [5:0]  copy_crossing;
     logic [3:0]  copy_slot;
 
-    assign copy_from_pair = regen_paired && l >= 4 && l < 8;
+    assign copy_from_pair = lane_paired && l >= 4 && l < 8;
     assign copy_second    = copy_from_pair;
-    assign copy_enable    = regen_paired ? (l < 8 && finger_enable[SOURCE]) : finger_enable[l];
+    assign copy_enable    = lane_paired ? (l < 8 && finger_enable[SOURCE]) : finger_enable[l];
     assign copy_phase     = copy_from_pair ? finger_phase[SOURCE]     : finger_phase[l];
     assign copy_a         = copy_from_pair ? finger_a[SOURCE]         : finger_a[l];
     assign copy_b         = copy_from_pair ? finger_b[SOURCE]         : finger_b[l];
@@ -701,9 +723,9 @@ module vetchling #(
       .scan_en        (scan_en),
       .test_mode      (test_mode),
       .active         (regen_active),
-      .config_clear   (regen_clear),
-      .config_copy    (regen_copy),
-      .config_paired  (regen_paired),
+      .config_clear   (lane_clear),
+      .config_copy    (lane_copy),
+      .config_paired  (lane_paired),
       .config_second  (copy_second),
       .copy_enable    (copy_enable),
       .copy_phase     (copy_phase),
@@ -730,7 +752,7 @@ module vetchling #(
       .user_number    (regen_user[l]),
       .user_crossing  (regen_crossing[l]),
       .user_slot      (regen_slot[l]),
-      .chip_valid     (regen_chip_valid),
+      .chip_valid     (lane_chip_valid),
       .finger_half    (regen_half[l]),
       .regen_a0       (regen_a0[l]),
       .regen_a1       (regen_a1[l])
@@ -742,7 +764,7 @@ module vetchling #(
   ) u_combiner (
     .clk                 (clk),
     .reset_n             (core_reset_n),
-    .stage               (stage),
+    .stage               (combiner_stage),
     .mu_sic              (sampled_mu_sic),
     .mu_1                (sampled_mu_1),
     .mu_2                (sampled_mu_2),
