@@ -99,7 +99,7 @@ Run                             What it covers
                                 behind six SF 64 users
 =============================== ===========================================================================================
 
-In the sign-off bench check at 8 lanes the twelve runs took 11.2 s of simulation together in Verilator, and the workload run measured ``bench_block_cycles`` at 7,734 against the limit of 8,192.
+In the sign-off bench check at 8 lanes the twelve runs took 12.0 s of simulation together in Verilator on commit e8b2316, and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 
 Readings of the specification
 -----------------------------

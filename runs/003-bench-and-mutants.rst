@@ -28,3 +28,5 @@ mutants, control        18 of 20 caught (90%)         70%
 ======================= ============================= ===================
 
 The five survivors left each change only timing inside the block or a bound that no reachable state decides, and the verification document gives the reason for each.
+
+After the lane pipelining of commit e8b2316 (run 6) the twelve runs pass in 12.0 s, the full load takes 7,752 cycles, lines and branches reach 98.36% and 97.14%, and the mutation check catches 28 of 30 (93.3%) and 19 of 20 (95%).

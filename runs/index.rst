@@ -13,6 +13,8 @@ Run Commit     Stage reached                    WNS             TNS            H
 4   6867cc0    sign-off: bench, coverage,       none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
                mutants
 5   3209547    sign-off: bench, mutants         none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
+6   e8b2316    sign-off: bench, coverage,       none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
+               mutants
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst

@@ -12,9 +12,9 @@ The design is **not signed off**. It has been synthesized, placed and given a tr
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Full load within a block | at most 8,192 cycles | 7,734 cycles (3 high-rate and 18 voice users) | 4 |
-| Bench, coverage | every run passes, 90% of lines and branches | 12 of 12 pass (run 5), lines 98.3%, branches 97.1% (run 4) | 4, 5 |
-| Mutants | 85% of 30, 70% of 20 | 90% and 90% | 5 |
+| Full load within a block | at most 8,192 cycles | 7,752 cycles (3 high-rate and 18 voice users) | 6 |
+| Bench, coverage | every run passes, 90% of lines and branches | 12 of 12 pass, lines 98.4%, branches 97.1% | 6 |
+| Mutants | 85% of 30, 70% of 20 | 93.3% and 95% | 6 |
 | Cells | about 33,000 | 84,465 at `LANES` = 8 (open) | 1 |
 | SRAM macros | 16 | 16 | 2 |
 | Core clock, setup | 7.548 ns, WNS within 5% after placement | WNS -0.19 ns placed, -0.39 ns behind the trial tree | 2, 3 |
@@ -26,7 +26,7 @@ The design is **not signed off**. It has been synthesized, placed and given a tr
 | Outline | about 1.6:1, long side east-west | 2960.2 x 1859.8 um, 1.60:1 | 2 |
 | Signal layers | Metal1 to Metal5 | Metal1 to Metal5 by the flow's settings | 2 |
 | Scan | full scan, 16 chains, one clock domain each | 16 chains (15 on `clk`, 1 on `ing_clk`), shift simulation passes | 2 |
-| Subtract turnaround | at most 12 cycles | assertion holds in every bench run | 4 |
+| Subtract turnaround | at most 12 cycles | assertion holds in every bench run | 6 |
 | Static IR drop | 3% per rail | not measured yet | |
 
 Port budgets, uncertainties and derates stand in the constraints (`constraints/`) as the specification gives them, and sign-off's early checks pass on the placed design.
