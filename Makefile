@@ -9,6 +9,7 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 export TOP THREADS PERIOD
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -18,12 +19,12 @@ export MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export RTL_SOURCES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 export SDC_FUNC := $(CURDIR)/constraints/vetchling_func.sdc
 
-STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial
+STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt final
 LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
-.PHONY: all ci ci-flow flow $(STAGES) checks cts-modes check-constraints check-floorplan check-floorplan-bad \
-  equivalence early bench picture route signoff clean FORCE
+.PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
+  equivalence early bench picture route-picture clock-report route signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -50,12 +51,30 @@ $(BUILD)/$(1).done: $(BUILD)/$(1).hash
 	@touch $$@
 endef
 
+CLOCK_TREE := flow/tree_procs.tcl flow/clock_trunk.tcl flow/macro_clock.tcl flow/macro_lead.tcl
+REPORTS := flow/report_procs.tcl flow/clock_report.tcl flow/timing_report.tcl
+
 $(eval $(call layout_stage,floorplan,synth,,synth.v))
 $(eval $(call layout_stage,scan_insert,floorplan,,floorplan.odb))
-$(eval $(call layout_stage,pdn,scan_insert,,scan_insert.odb))
-$(eval $(call layout_stage,place,pdn,,pdn.odb))
+$(eval $(call layout_stage,pdn,scan_insert,flow/supplies.tcl,scan_insert.odb))
+$(eval $(call layout_stage,place,pdn,flow/tree_procs.tcl,pdn.odb))
 $(eval $(call layout_stage,scan_stitch,place,flow/timing_report.tcl flow/report_procs.tcl,place.odb))
-$(eval $(call layout_stage,cts_trial,scan_stitch,flow/report_procs.tcl flow/clock_report.tcl flow/timing_report.tcl,scan_stitch.odb))
+$(eval $(call layout_stage,cts_trial,scan_stitch,$(CLOCK_TREE) $(REPORTS),scan_stitch.odb))
+$(eval $(call layout_stage,cts,scan_stitch,$(CLOCK_TREE) flow/reset_tree.tcl $(REPORTS),scan_stitch.odb))
+$(eval $(call layout_stage,grt,cts,flow/macro_lead.tcl $(REPORTS),cts.odb))
+$(eval $(call layout_stage,drt,grt,$(REPORTS),grt.odb))
+$(eval $(call layout_stage,final,drt,flow/supplies.tcl $(REPORTS),drt.odb))
+
+# GDS of the routed DEF with the cells' and SRAMs' own layouts
+$(BUILD)/gds.hash: FORCE | $(BUILD)/final.done
+	@scripts/stamp $@ flow/gds.py $(BUILD)/final/$(TOP).def $(STAMP_WORDS)
+$(BUILD)/gds.done: $(BUILD)/gds.hash
+	@echo "layout: gds"
+	@$(PYTHON_EXE) flow/gds.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; false; }
+	@tail -1 $(BUILD)/gds.log
+	@touch $@
+
+gds: $(BUILD)/gds.done
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage).done))
 
@@ -80,11 +99,16 @@ check-floorplan-bad: $(BUILD)/scan_stitch.done
 
 checks: check-constraints check-floorplan check-floorplan-bad
 
-# both modes read again behind the trial tree
+# both modes read again behind the trial tree, and on the global routes
 cts-modes: $(BUILD)/cts_trial.done
 	STAGE=cts_trial MODE=func $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/cts_func.log 2>&1 || { tail -30 $(BUILD)/cts_func.log; false; }
 	STAGE=cts_trial MODE=shift $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/cts_shift.log 2>&1 || { tail -30 $(BUILD)/cts_shift.log; false; }
 	@grep -h "^check_constraints:" $(BUILD)/cts_func.log $(BUILD)/cts_shift.log
+
+route-modes: $(BUILD)/grt.done
+	STAGE=grt MODE=func $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/grt_func.log 2>&1 || { tail -30 $(BUILD)/grt_func.log; false; }
+	STAGE=grt MODE=shift $(LAYOUT_RUN) flow/check_constraints.tcl > $(BUILD)/grt_shift.log 2>&1 || { tail -30 $(BUILD)/grt_shift.log; false; }
+	@grep -h "^check_constraints:" $(BUILD)/grt_func.log $(BUILD)/grt_shift.log
 
 # Equivalence of the stitched netlist with the RTL, with scan off. The checker runs in the build's real folder, with its
 # inputs one level below.
@@ -121,8 +145,24 @@ picture: $(BUILD)/scan_stitch.done
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@echo "picture: $(BUILD)/placement.png"
 
-route signoff:
-	@echo "$@: not implemented yet"; false
+route-picture: $(BUILD)/final.done
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$(BUILD)/final/layout.png PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	@echo "picture: $(BUILD)/final/layout.png"
+
+route: gds route-picture
+
+# clock tree, SRAM hold and setup of the routed design, on its extracted parasitics
+clock-report: $(BUILD)/final.done
+	$(LAYOUT_RUN) flow/route_report.tcl > $(BUILD)/final/clock_report.log 2>&1 || { tail -30 $(BUILD)/final/clock_report.log; false; }
+	@grep -h "^clock_report:\|^timing_report:" $(BUILD)/final/clock_report.log
+
+# Every part runs even when an earlier one fails, and the target fails if any did.
+signoff: route
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory scan-shift reset-xcheck clock-report || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -17,10 +17,11 @@ read_db $build_dir/$previous_stage.odb
 source $platform_dir/setRC.tcl
 
 # behind the tree the constraints are read again, with port budgets from the registers' mean clock arrival
-if {$previous_stage eq "cts_trial"} {
+set tree_built [expr {$previous_stage in {cts_trial cts grt}}]
+if {$tree_built} {
   set ::clock_tree_built 1
+  estimate_parasitics -placement
 }
-
 with_output_to_variable sdc_text { read_sdc [set ${mode}_sdc] }
 puts $sdc_text
 proc bounded {name} {
@@ -62,12 +63,12 @@ if {$problems} {
 }
 puts "check_constraints: $mode: every constraint matches and every endpoint is constrained"
 
-if {$previous_stage eq "cts_trial"} {
+if {$tree_built} {
   source flow/report_procs.tcl
   estimate_parasitics -placement
   foreach corner $corners {
     foreach {kind delay} {setup max hold min} {
-      puts "check_constraints: $mode: behind the trial tree, $kind at $corner, worst [worst_at $delay $corner] ns"
+      puts "check_constraints: $mode: behind the tree of $previous_stage, $kind at $corner, worst [worst_at $delay $corner] ns"
     }
   }
 }

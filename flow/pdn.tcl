@@ -1,13 +1,8 @@
 set previous_stage scan_insert
 source flow/open.tcl
 
-# supplies, with each SRAM's array and periphery supplies on VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
-global_connect
+source flow/supplies.tcl
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core: Metal1 rails under upright TopMetal1 straps, which are the block's supply pins

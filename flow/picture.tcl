@@ -7,5 +7,6 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-# two microns a pixel, since the default resolution gives an image too large to write
-save_image -resolution 2 $::env(PICTURE_PNG)
+# two microns a pixel by default, since the default resolution gives an image too large to write
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2}]
+save_image -resolution $resolution $::env(PICTURE_PNG)

@@ -9,6 +9,18 @@ proc clock_latency {pin corner} {
   return {}
 }
 
+# mean clock arrival at a clock's registers, without macros and clock gates
+proc register_mean {clock corner} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} continue
+    set arrival [clock_latency $pin $corner]
+    if {[lindex $arrival 0] eq $clock} { lappend latencies [lindex $arrival 1] }
+  }
+  mean $latencies
+}
+
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -27,4 +39,13 @@ proc worst_at {delay corner} {
     }
   }
   return $worst
+}
+
+# parasitics for reports: estimates until the design is routed, then the extracted SPEF
+proc load_parasitics {} {
+  switch -- $::parasitics {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default { read_spef $::parasitics }
+  }
 }

@@ -58,6 +58,10 @@ set macro_strap_offset 5.0
 # routing
 set signal_layers Metal1-Metal5
 set layer_adjustment {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set extraction_rules $platform_dir/rcx_patterns.rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
 set scan_twins {
@@ -72,6 +76,7 @@ set synchronizer_first_stage {*first_stage*}
 
 # placement
 set placement_density 0.62
+set tie_group_size 8
 
 # clock tree
 set trunk_buffer sg13g2_buf_16
@@ -79,15 +84,25 @@ set trunk_spacing 500.0
 set trunk_layers Metal4-Metal5
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+set max_clock_fanout 8
 set cts_tool_options {}
 set macro_lead_target {0.20 0.25}
 set macro_clock_reach 700.0
 set macro_clock_buffer sg13g2_buf_8
 set macro_buffer_delay 0.16
-set macro_clock_passes 4
+set macro_clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_passes 3
+set macro_clock_trials 8
+set gate_group_size 8
+set reset_cluster_size 8
+set reset_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_hold_cell sg13g2_dlygate4sd3_1
+set sram_hold_pins {^[AB]_(DIN|ADDR)\[}
+set hold_margin 0.1
 set insertion_limit 3.0
 set skew_limit 0.6
 
 # reports
+set parasitics placement
 set report_periods {7.548 7.233}
 set report_paths 20

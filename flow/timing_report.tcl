@@ -4,7 +4,7 @@ source flow/report_procs.tcl
 foreach period $report_periods {
   set ::env(PERIOD) $period
   read_sdc $func_sdc
-  estimate_parasitics -placement
+  load_parasitics
   with_output_to_variable text { report_tns -max -digits 3 }
   regexp {([-0-9.]+)\s*$} [string trim $text] -> total
   puts [format "timing_report: period %.3f ns, setup at slow, WNS %s ns, TNS %s ns" $period [worst_at max slow] $total]
@@ -12,7 +12,7 @@ foreach period $report_periods {
 }
 set ::env(PERIOD) [lindex $report_periods 0]
 read_sdc $func_sdc
-estimate_parasitics -placement
+load_parasitics
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout}
 foreach corner $corners {
   puts "timing_report: hold at $corner, worst [worst_at min $corner] ns"

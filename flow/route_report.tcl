@@ -1,0 +1,11 @@
+set ::clock_tree_built 1
+set previous_stage final/vetchling
+source flow/open.tcl
+
+set parasitics $build_dir/final/$design.spef
+source flow/report_procs.tcl
+load_parasitics
+read_sdc $func_sdc
+load_parasitics
+source flow/clock_report.tcl
+source flow/timing_report.tcl
