@@ -15,8 +15,10 @@ Run Commit     Stage reached                    WNS             TNS            H
 5   3209547    sign-off: bench, mutants         none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
 6   e8b2316    sign-off: bench, coverage,       none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
                mutants
+7   e8b2316    detailed route, GDS              +0.66 (+0.35)   0 (0)          +0.03, +0.05 0        0     2979.8 x 1871.1 um    `004-first-route.rst`_
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-bench-and-mutants.rst: 003-bench-and-mutants.rst
+.. _004-first-route.rst: 004-first-route.rst
