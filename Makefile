@@ -19,7 +19,7 @@ export MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export RTL_SOURCES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 export SDC_FUNC := $(CURDIR)/constraints/vetchling_func.sdc
 
-STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt final
+STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt eco final
 LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
@@ -60,10 +60,11 @@ $(eval $(call layout_stage,pdn,scan_insert,flow/supplies.tcl,scan_insert.odb))
 $(eval $(call layout_stage,place,pdn,flow/tree_procs.tcl,pdn.odb))
 $(eval $(call layout_stage,scan_stitch,place,flow/timing_report.tcl flow/report_procs.tcl,place.odb))
 $(eval $(call layout_stage,cts_trial,scan_stitch,$(CLOCK_TREE) $(REPORTS),scan_stitch.odb))
-$(eval $(call layout_stage,cts,scan_stitch,$(CLOCK_TREE) flow/reset_tree.tcl $(REPORTS),scan_stitch.odb))
-$(eval $(call layout_stage,grt,cts,flow/macro_lead.tcl $(REPORTS),cts.odb))
+$(eval $(call layout_stage,cts,scan_stitch,$(CLOCK_TREE) flow/reset_tree.tcl flow/port_buffers.tcl flow/shift_hold.tcl $(REPORTS),scan_stitch.odb))
+$(eval $(call layout_stage,grt,cts,flow/macro_lead.tcl flow/shift_hold.tcl $(REPORTS),cts.odb))
 $(eval $(call layout_stage,drt,grt,$(REPORTS),grt.odb))
-$(eval $(call layout_stage,final,drt,flow/supplies.tcl $(REPORTS),drt.odb))
+$(eval $(call layout_stage,eco,drt,flow/macro_lead.tcl flow/port_buffers.tcl flow/tree_procs.tcl flow/shift_hold.tcl $(REPORTS),drt.odb))
+$(eval $(call layout_stage,final,eco,flow/supplies.tcl $(REPORTS),eco.odb))
 
 # GDS of the routed DEF with the cells' and SRAMs' own layouts
 $(BUILD)/gds.hash: FORCE | $(BUILD)/final.done

@@ -57,8 +57,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
-# resets reach every flip-flop straight from the pins under test_mode, so only a bound on their spread is kept
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ing_rst_n}]
+# Under test_mode the resets reach every flip-flop straight from their pins. The tester changes rst_n and ing_rst_n
+# like its other inputs, within the quarter-period budget after a clock edge, and holds them through shift, so a
+# reset has the rest of the shift period to reach every flip-flop. It is bounded so, without clock latency, and has
+# no hold check, since it never changes near a capturing edge.
+set reset_bound [expr {$shift_period - $tester_budget}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ing_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ing_rst_n}]
 
 # clk and ing_clk stay unrelated in shift, as no chain mixes them, and the crossings keep the functional bound

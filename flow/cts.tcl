@@ -2,6 +2,7 @@ set previous_stage scan_stitch
 source flow/open.tcl
 
 source flow/reset_tree.tcl
+source flow/port_buffers.tcl
 
 # Clock gates are copied until each drives at most gate_group_size registers, cut by location. The tree builder puts
 # one buffer behind every gate, which then is the gate's leaf.
@@ -41,7 +42,7 @@ clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_s
 
 # clock gates and the reset tree have new loads, so their nets are buffered again
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 foreach net $tree_nets { $net setDoNotTouch 1 }
 
@@ -88,6 +89,9 @@ repair_timing -setup
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+set parasitics placement
+source flow/report_procs.tcl
+source flow/shift_hold.tcl
 detailed_placement
 check_placement
 

@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set previous_stage drt
+set previous_stage eco
 source flow/open.tcl
 
 # plain fill only, since decap cells break Metal1 spacing

@@ -18,11 +18,14 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set db [ord::get_db]
 source flow/macro_lead.tcl
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup
 read_sdc $func_sdc
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+set parasitics global_routing
+source flow/report_procs.tcl
+source flow/shift_hold.tcl
 detailed_placement
 global_route -end_incremental
 

@@ -21,6 +21,8 @@ set macro_corner_suffix(fast) fast_1p32V_m55C
 set func_sdc constraints/vetchling_func.sdc
 set shift_sdc constraints/vetchling_shift.sdc
 set bounded_ports {rst_n ing_rst_n scan_in* scan_out*}
+set clock_ports {clk ing_clk}
+set port_buffer_cell sg13g2_buf_4
 set dont_use_cells {
   sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp
   sg13g2_ebufn_* sg13g2_einvn_*
@@ -61,6 +63,8 @@ set layer_adjustment {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set extraction_rules $platform_dir/rcx_patterns.rules
+set repair_slew_margin 15
+set repair_cap_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # scan
@@ -99,6 +103,7 @@ set reset_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_hold_cell sg13g2_dlygate4sd3_1
 set sram_hold_pins {^[AB]_(DIN|ADDR)\[}
 set hold_margin 0.1
+set shift_hold_margin 0.05
 set insertion_limit 3.0
 set skew_limit 0.6
 

@@ -1,0 +1,86 @@
+# Repair on the routed database, with the parasitics extracted from its wires: the SRAMs' clock lead, slew and
+# capacitance, hold in both modes and setup. Cells that keep their master stay where they are; only new and resized
+# cells are legalized, and only nets whose pins changed or moved are routed again.
+set ::clock_tree_built 1
+set previous_stage drt
+source flow/open.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set parasitics $build_dir/drt.spef
+source flow/report_procs.tcl
+load_parasitics
+read_sdc $func_sdc
+load_parasitics
+
+# pins of a net, with their cells' masters and places
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] { lappend pins [list [$bterm getName]] }
+  lsort $pins
+}
+
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  return $signatures
+}
+
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+global_route -start_incremental
+source flow/macro_lead.tcl
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+source flow/port_buffers.tcl
+source flow/shift_hold.tcl
+
+# legalize what is new or resized, around the rest held in place
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco: $added cells added, $changed nets to route again"
+global_route -end_incremental
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+detailed_route -output_drc $build_dir/eco_violations.rpt -verbose 1
+check_antennas
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/eco.spef
+set parasitics $build_dir/eco.spef
+load_parasitics
+read_sdc $func_sdc
+load_parasitics
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/clock_report.tcl
+source flow/timing_report.tcl
