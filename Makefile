@@ -63,7 +63,7 @@ $(eval $(call layout_stage,cts_trial,scan_stitch,$(CLOCK_TREE) $(REPORTS),scan_s
 $(eval $(call layout_stage,cts,scan_stitch,$(CLOCK_TREE) flow/reset_tree.tcl flow/port_buffers.tcl flow/shift_hold.tcl $(REPORTS),scan_stitch.odb))
 $(eval $(call layout_stage,grt,cts,flow/macro_lead.tcl flow/shift_hold.tcl $(REPORTS),cts.odb))
 $(eval $(call layout_stage,drt,grt,$(REPORTS),grt.odb))
-$(eval $(call layout_stage,eco,drt,flow/macro_lead.tcl flow/port_buffers.tcl flow/tree_procs.tcl flow/shift_hold.tcl $(REPORTS),drt.odb))
+$(eval $(call layout_stage,eco,drt,flow/clock_balance.tcl flow/macro_lead.tcl flow/port_buffers.tcl flow/tree_procs.tcl flow/shift_hold.tcl $(REPORTS),drt.odb))
 $(eval $(call layout_stage,final,eco,flow/supplies.tcl $(REPORTS),eco.odb))
 
 # GDS of the routed DEF with the cells' and SRAMs' own layouts

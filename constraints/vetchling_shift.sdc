@@ -20,6 +20,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets are held inactive through scan shift. The test procedure asserts and releases them only with the
+# clocks stopped, so in this mode they carry no transition to time.
+set_case_analysis 1 [get_ports {rst_n ing_rst_n}]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -56,14 +60,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$chain_clock -max $tester_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
-
-# Under test_mode the resets reach every flip-flop straight from their pins. The tester changes rst_n and ing_rst_n
-# like its other inputs, within the quarter-period budget after a clock edge, and holds them through shift, so a
-# reset has the rest of the shift period to reach every flip-flop. It is bounded so, without clock latency, and has
-# no hold check, since it never changes near a capturing edge.
-set reset_bound [expr {$shift_period - $tester_budget}]
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ing_rst_n}]
-set_false_path -hold -from [get_ports {rst_n ing_rst_n}]
 
 # clk and ing_clk stay unrelated in shift, as no chain mixes them, and the crossings keep the functional bound
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ing_clk]

@@ -1,4 +1,4 @@
-# Repair on the routed database, with the parasitics extracted from its wires: the SRAMs' clock lead, slew and
+# Repair on the routed database, with the parasitics extracted from its wires: late tree branches, the SRAMs' clock lead, slew and
 # capacitance, hold in both modes and setup. Cells that keep their master stay where they are; only new and resized
 # cells are legalized, and only nets whose pins changed or moved are routed again.
 set ::clock_tree_built 1
@@ -37,6 +37,7 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 global_route -start_incremental
+source flow/clock_balance.tcl
 source flow/macro_lead.tcl
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 source flow/port_buffers.tcl

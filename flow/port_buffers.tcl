@@ -21,19 +21,17 @@ proc buffer_port {bterm index} {
   set net [$bterm getNet]
   set name [$bterm getName]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_cell] "port_buffer_$index"]
+  # The port keeps its net, whose name the netlist gives the port, and the cells behind it move to a new one.
   set inner [odb::dbNet_create $block "port_buffer_${index}_net"]
+  foreach iterm [$net getITerms] { move_iterm $iterm $inner }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] { move_iterm $iterm $inner }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $inner
-    set outer $net
   } else {
-    $bterm disconnect
-    set outer [odb::dbNet_create $block "port_buffer_${index}_out"]
-    $bterm connect $outer
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $outer
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
   }
+  set outer $net
   # at the pin, just inside the core
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
