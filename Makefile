@@ -24,7 +24,7 @@ LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc 
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
 .PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
-  equivalence early bench picture route-picture clock-report route signoff clean FORCE
+  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -153,16 +153,38 @@ route-picture: $(BUILD)/final.done
 
 route: gds route-picture
 
+# Views for the chip: GDS, abstract LEF, netlist, SPEF, the SDC of each mode, and a Liberty model for each corner,
+# each model written in a session of its own
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff: gds
+	@mkdir -p $(HANDOFF_DIR)
+	@sed '/set_driving_cell/d' constraints/vetchling_func.sdc > $(HANDOFF_DIR)/vetchling_view.sdc
+	@cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).spef $(HANDOFF_DIR)/
+	@cp constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(HANDOFF_DIR)/
+	HANDOFF=lef $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lef.log; false; }
+	HANDOFF=netlist $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/netlist.log 2>&1 || { tail -20 $(HANDOFF_DIR)/netlist.log; false; }
+	@$(foreach corner,$(HANDOFF_CORNERS),HANDOFF=lib CORNERS=$(corner) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/lib_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/lib_$(corner).log; false; } &&) true
+	@ls $(HANDOFF_DIR)
+
 # clock tree, SRAM hold and setup of the routed design, on its extracted parasitics
 clock-report: $(BUILD)/final.done
 	$(LAYOUT_RUN) flow/route_report.tcl > $(BUILD)/final/clock_report.log 2>&1 || { tail -30 $(BUILD)/final/clock_report.log; false; }
 	@grep -h "^clock_report:\|^timing_report:" $(BUILD)/final/clock_report.log
 
+# the clock report must fail on a skew limit that the tree misses
+clock-report-bad: $(BUILD)/final.done
+	@! SKEW_LIMIT_TEST=0.1 $(LAYOUT_RUN) flow/route_report.tcl > $(BUILD)/final/clock_report_bad.log 2>&1
+	@grep -q "clock_report: 1 figures over their limits" $(BUILD)/final/clock_report_bad.log
+	@echo "clock_report: fails as it should with a skew limit of 0.1 ns"
+
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: route
+signoff: route handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory scan-shift reset-xcheck clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift-final reset-xcheck-final clock-report clock-report-bad || status=1; \
 	exit $$status
 
 clean:

@@ -51,9 +51,18 @@ Ports                        Clock       Budget outside the block
 ``egr_ready``                clk         input delay 45% of the period
 ============================ =========== ==========================================
 
-Liberty views for each corner, the LEF abstract and the hand-off netlist and SPEF are not written yet.
+``make handoff`` writes the views of the routed block into ``build/vetchling/handoff/``: the GDS, the abstract LEF
+(``write_abstract_lef -bloat_occupied_layers``), the netlist with and without supply connections, the SPEF of the
+final extraction, both mode SDCs, and a Liberty model for each of the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C) corners. Each model is written in a session of its own with only that corner's libraries
+loaded, so no other corner's delays reach it, and from the functional SDC less its ``set_driving_cell`` lines, so
+that the chip's own drivers are not counted twice. The chip's clock tree should allow for the block's insertion
+delay that the models give.
+
+Every signal port but the clocks meets one buffer at its pin, so the chip sees one cell's input load on each input
+and one cell's drive on each output.
 
 Test
 ----
 
-Scan has 16 chains: chains 0 to 14 on ``clk`` with 928 to 929 flip-flops each (run 7), and chain 15 on ``ing_clk`` with 872. Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets are a quarter of the shift period at every scan port.
+Scan has 16 chains: chains 0 to 14 on ``clk`` with 928 to 929 flip-flops each (runs 7 and 10), and chain 15 on ``ing_clk`` with 872. Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets are a quarter of the shift period at every scan port. Both resets are held inactive through shift; the test procedure asserts and releases them only with the clocks stopped.

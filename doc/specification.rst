@@ -234,7 +234,7 @@ Clock      Frequency         Source                Notes
 ``ing_clk`` 61.44 MHz        front end             asynchronous to ``clk``, west edge
 ========== ================= ===================== ===========================================
 
-Two modes are signed off. In ``func`` the clocks run at their own rates with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the slow and fast corners for hold, with a setup uncertainty of 3% of the period and a hold uncertainty of 50 ps.
+Two modes are signed off. In ``func`` the clocks run at their own rates with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. Both resets are held inactive through shift, since the test procedure changes them only with the clocks stopped, so the shift mode times no path from a reset pin. Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the slow and fast corners for hold, with a setup uncertainty of 3% of the period and a hold uncertainty of 50 ps.
 
 The only crossings are the ingress FIFO's Gray pointers, its discarded-packet count, and the two resets. Each crossing is bounded by a maximum delay of 7.0 ns, under the faster core period of either revision.
 

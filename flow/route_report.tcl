@@ -9,3 +9,6 @@ read_sdc $func_sdc
 load_parasitics
 source flow/clock_report.tcl
 source flow/timing_report.tcl
+if {$failed} {
+  error "clock_report: $failed figures over their limits"
+}

@@ -13,13 +13,18 @@ set macro_masters {
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
+# the flow repairs at the slow and fast corners; a hand-off view is written with one corner loaded (CORNERS)
 set corners {slow fast}
+if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
 set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(typ) typ_1p20V_25C
 set corner_suffix(fast) fast_1p32V_m40C
 set macro_corner_suffix(slow) slow_1p08V_125C
+set macro_corner_suffix(typ) typ_1p20V_25C
 set macro_corner_suffix(fast) fast_1p32V_m55C
 set func_sdc constraints/vetchling_func.sdc
 set shift_sdc constraints/vetchling_shift.sdc
+set view_sdc $build_dir/handoff/vetchling_view.sdc
 set bounded_ports {rst_n ing_rst_n scan_in* scan_out*}
 set clock_ports {clk ing_clk}
 set port_buffer_cell sg13g2_buf_4
@@ -109,6 +114,8 @@ set clock_balance_rounds 3
 set clock_balance_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set insertion_limit 3.0
 set skew_limit 0.6
+# a tighter limit, for the report's own test only
+if {[info exists ::env(SKEW_LIMIT_TEST)]} { set skew_limit $::env(SKEW_LIMIT_TEST) }
 
 # reports
 set parasitics placement

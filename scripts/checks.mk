@@ -6,7 +6,7 @@ XCHECK_NETLIST ?= $(BUILD)/synth.v
 CHECK_THREADS := 4
 CHECK_RUN = SIMULATOR=$(SIMULATOR) SIMULATION_THREADS=$(CHECK_THREADS)
 
-.PHONY: scan-shift reset-xcheck checks-selftest
+.PHONY: scan-shift reset-xcheck checks-selftest scan-shift-final reset-xcheck-final
 
 # the stitched netlist from the placed DEF
 $(DFT_NETLIST): $(BUILD)/scan_stitch.done scripts/write_netlist.tcl
@@ -22,3 +22,17 @@ reset-xcheck: $(BUILD)/synth.done
 
 checks-selftest: $(DFT_NETLIST) $(BUILD)/synth.done
 	$(CHECK_RUN) tests/checks_selftest.sh $(DFT_NETLIST) $(XCHECK_NETLIST) $(DFT_DIR)/selftest
+
+# the same two checks on the routed netlist, without fill
+FINAL_NETLIST := $(DFT_DIR)/final.v
+
+$(FINAL_NETLIST): $(BUILD)/final.done scripts/write_netlist.tcl
+	@mkdir -p $(DFT_DIR)
+	THREADS=$(CHECK_THREADS) NETLIST_DEF=$(BUILD)/final/$(TOP).def NETLIST_VERILOG=$@ \
+	  openroad -no_splash -exit scripts/write_netlist.tcl > $(DFT_DIR)/write_final_netlist.log 2>&1 || { tail -20 $(DFT_DIR)/write_final_netlist.log; false; }
+
+scan-shift-final: $(FINAL_NETLIST)
+	$(CHECK_RUN) scripts/scan_shift --chain-report $(BUILD)/scan_stitch.log --work $(DFT_DIR)/scan_shift_final $(FINAL_NETLIST)
+
+reset-xcheck-final: $(FINAL_NETLIST)
+	$(CHECK_RUN) scripts/reset_xcheck --work $(DFT_DIR)/reset_xcheck_final $(FINAL_NETLIST)

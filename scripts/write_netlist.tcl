@@ -6,4 +6,11 @@ foreach macro $macro_masters {
   read_lef $sram_dir/lef/$macro.lef
 }
 read_def $::env(NETLIST_DEF)
-write_verilog $::env(NETLIST_VERILOG)
+# fill cells have no function and no simulation model
+set fill {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]]} { lappend fill [$master getName] }
+  }
+}
+write_verilog -remove_cells $fill $::env(NETLIST_VERILOG)
