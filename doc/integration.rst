@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Vetchling-MUD is delivered as one hardened block, ``vetchling``, for the small-cell NodeB receiver, which places two of them, one per carrier. This document gives what the chip needs to place, clock, power and time the block. Figures name the run of ``runs/index.rst`` that measured them.
+Vetchling-MUD is delivered as one hardened block, ``vetchling``, for the small-cell NodeB receiver, which places two of them, one per carrier. The block is flat, with no hardened partition inside it, so its timing needs no flat-timing step across levels. This document gives what the chip needs to place, clock, power and time the block. Figures name the run of ``runs/index.rst`` that measured them.
 
 Outline and pins
 ----------------
 
-The die is 2979.84 x 1871.10 um in run 7, long side east-west. Pins are on Metal3 along the west and east edges and on Metal4 along the south edge. The order of every pin is that of the final DEF, which ``make route`` writes as ``build/vetchling/final/vetchling.def``.
+The die is 2979.84 x 1871.10 um in runs 7 to 12, long side east-west. Pins are on Metal3 along the west and east edges and on Metal4 along the south edge. The order of every pin is that of the final DEF, which ``make route`` writes as ``build/vetchling/final/vetchling.def``.
 
 =============== ========= ======================================================================
 Edge            Layer     Pins

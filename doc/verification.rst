@@ -127,6 +127,17 @@ The bench sees the ports alone. The order of decision-buffer reads and writes (O
 
 The despread value y' = sat_16(y >> s) cannot reach its limits. The two chips of a pair share c2e, so only one of them can add 4,096 and a pair adds at most 8,191 in either direction, which keeps y >> s within 32,764 of zero at every spreading factor.
 
+Equivalence
+-----------
+
+The flow's equivalence check proves the stitched netlist equal to the RTL with ``scan_en`` at 0, with registers
+free to pair as the proof needs and an unknown of the RTL allowed to take either value. Sign-off's equiv check proves
+the final netlist equal to the synthesized one. Sign-off's rtl check pairs registers by name, and synthesis renames
+or recodes the registers of the combiner, the egress packer, the scheduler, the parser and the lanes' clear
+registers, so these are listed under ``[[retimed]]``. What they feed then rests on 20,000 random cycles, in which
+5,867 of the registers behind them never changed (run 12), so that check alone shows little there and the two
+proofs carry the comparison.
+
 Known mutation survivors
 ------------------------
 
