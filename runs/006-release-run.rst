@@ -39,6 +39,16 @@ equals the synthesized one carry the comparison (`005-whole-signoff.rst`_).
 
 .. _005-whole-signoff.rst: 005-whole-signoff.rst
 
+Slack at the second revision's period
+-------------------------------------
+
+Run 13 timed the same database with ``PERIOD=7.233`` (``signoff run --only slack``), as a measure of what the ECO
+rounds to 138.24 MHz have to recover, and not as a sign-off of that revision. One endpoint of 31,403 misses:
+``setup/func/slow_1p08V_125C: -0.14601 ns, u_combiner.x0_symbol[0]/Q to u_combiner.decision_data[18]/D``. Every
+other item, hold and recovery included, passes. Recovery on the core reset keeps 1.17 ns at 7.233 ns, though its
+distribution is deep: from the reset synchronizer to the far registers it runs through about 30 buffers, most of
+them inserted by repair on long tree branches, for about 5.5 ns.
+
 RTL freeze
 ----------
 

@@ -24,6 +24,8 @@ Run Commit     Stage reached                    WNS             TNS            H
                (fail: rtl)
 11  5f40c95    sign-off: rtl                    none            none           none         none     none  none                  `005-whole-signoff.rst`_
 12  5f40c95    ``make signoff``, clean checkout +0.16 (+0.18)   0 (0)          +0.08        0        0     2979.8 x 1871.1 um    `006-release-run.rst`_
+13  c17c58f    sign-off: slack at 7.233 ns      -0.15           -0.15          +0.08        0        0     2979.8 x 1871.1 um    `006-release-run.rst`_
+               (probe, fail)
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst

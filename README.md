@@ -22,7 +22,7 @@ Figures are from commit 5f40c95. Sign-off's figures are on its own extraction.
 | Cells | about 33,000 | 85,154 at `LANES` = 8 | 12 | open, see [signoff/pending](signoff/pending) |
 | SRAM macros | 16 | 16 | 12 | met |
 | Core clock, setup | 7.548 ns | slack +0.159 ns (func, slow) | 12 | met |
-| Second revision | 7.233 ns by ECO | flow's WNS +0.18 ns on the base revision's routed database; ECO rounds not run | 12 | open |
+| Second revision | 7.233 ns by ECO | on the base revision's routed database, sign-off's slack is -0.146 ns on 1 of 31,403 endpoints; ECO rounds not run | 13 | open |
 | Hold, slow and fast corners, both modes | no negative slack | +0.076 ns worst (shift, fast) | 12 | met |
 | Port budgets, uncertainty, derates | as specified | sdc and clocks checks pass, port register skew 0.124 ns | 12 | met |
 | Core insertion delay | at most 3.0 ns | 2.480 ns (project's clock report) | 12 | met |
