@@ -47,7 +47,7 @@ rounds to 138.24 MHz have to recover, and not as a sign-off of that revision. On
 ``setup/func/slow_1p08V_125C: -0.14601 ns, u_combiner.x0_symbol[0]/Q to u_combiner.decision_data[18]/D``. Every
 other item, hold and recovery included, passes. Recovery on the core reset keeps 1.17 ns at 7.233 ns, though its
 distribution is deep: from the reset synchronizer to the far registers it runs through about 30 buffers, most of
-them inserted by repair on long tree branches, for about 5.5 ns.
+them inserted by repair on long tree branches, for about 5.1 ns.
 
 RTL freeze
 ----------
