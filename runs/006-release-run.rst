@@ -39,6 +39,15 @@ equals the synthesized one carry the comparison (`005-whole-signoff.rst`_).
 
 .. _005-whole-signoff.rst: 005-whole-signoff.rst
 
+Clock tree
+----------
+
+The clk tree starts with the designed trunk of six ``sg13g2_buf_16`` from the south-west corner, and below it the tree
+builder's branches take 9 or 10 buffer levels to the registers (seen on the reported paths), against the plan's
+about five under the fanout limit of 8. Insertion delay stays within its limit at 2.480 ns. Of the 897 clock gates,
+826 stand one buffer level above their registers, 70 two levels and one three levels. A shallower tree would need
+the builder's branching set by hand, which this pass did not try.
+
 Slack at the second revision's period
 -------------------------------------
 
