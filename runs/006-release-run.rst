@@ -10,6 +10,10 @@ layout and every figure equal those of run 10 to the last digit, and the record 
 ``runs/signoff.csv``. The lines of the report are in ``runs/excerpts/run12-signoff.txt`` and those of the project's
 checks in ``runs/excerpts/run12-project-checks.txt``.
 
+The size check passed against the locked limits, which give 66,000 as the planned cell count and so allow 99,000.
+The specification plans about 33,000, against which the same check would allow 49,500 and fail at 80,947 logic cells.
+Both the cell count and this reading of the limit stand in ``signoff/pending``.
+
 ==================================== ======================= =========================================
 Figure                               Run 12                  Limit or target
 ==================================== ======================= =========================================

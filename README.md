@@ -6,7 +6,7 @@ Vetchling-MUD is the uplink interference canceller of one 5 MHz WCDMA carrier in
 
 The picture shows the routed design of run 12 in [runs/index.rst](runs/index.rst): antenna 0's buffers along the north edge, antenna 1's along the south edge, the regeneration sums at the centre, ingress pins on the west edge and egress pins on the east.
 
-The base revision at 132.48 MHz is **signed off**: `make signoff` from a clean checkout of commit 5f40c95 ended with SIGNOFF PASS in both modes at the slow, typical and fast corners, and the project's scan, reset and clock checks passed on the routed netlist (run 12, [runs/006-release-run.rst](runs/006-release-run.rst)). One planning figure stays open in [signoff/pending](signoff/pending): the cell count, at about 2.6 times the planned 33,000.
+The base revision at 132.48 MHz is **signed off**: `make signoff` from a clean checkout of commit 5f40c95 ended with SIGNOFF PASS in both modes at the slow, typical and fast corners, and the project's scan, reset and clock checks passed on the routed netlist (run 12, [runs/006-release-run.rst](runs/006-release-run.rst)). Two rows stay open in [signoff/pending](signoff/pending), both on size. The cell count is about 2.6 times the planned 33,000. The locked limits give 66,000 as the planned count, which sign-off allows 1.5 times, so its size check passes at 80,947 logic cells; with the specification's 33,000 it would fail.
 
 The RTL is frozen at commit e8b2316, with `LANES` = 8: 85,154 cells at synthesis (80,947 without buffers and ties), 14,798 registers, a die of 2979.84 x 1871.10 um (5.576 mm2), a core of 5.471 mm2, 52.0% utilization at the floorplan and 55.4% after routing. Later RTL changes need a reason from a report, a review or a failing test, named in their commit message. The ECO rounds to 138.24 MHz are still to come.
 
@@ -19,7 +19,7 @@ Figures are from commit 5f40c95. Sign-off's figures are on its own extraction.
 | Full load within a block | at most 8,192 cycles | 7,752 cycles (3 high-rate and 18 voice users) | 12 | met |
 | Bench, coverage | every run passes, 90% of lines and branches | 12 of 12 pass, lines 98.4%, branches 97.1% | 12 | met |
 | Mutants | 85% of 30, 70% of 20 | 93.3% and 95% | 12 | met |
-| Cells | about 33,000 | 85,154 at `LANES` = 8 | 12 | open, see [signoff/pending](signoff/pending) |
+| Cells | about 33,000 | 85,154 at `LANES` = 8 (80,947 without buffers and ties) | 12 | open, see [signoff/pending](signoff/pending) |
 | SRAM macros | 16 | 16 | 12 | met |
 | Core clock, setup | 7.548 ns | slack +0.159 ns (func, slow) | 12 | met |
 | Second revision | 7.233 ns by ECO | on the base revision's routed database, sign-off's slack is -0.146 ns on 1 of 31,403 endpoints; ECO rounds not run | 13 | open |
