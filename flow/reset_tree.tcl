@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
 # The repair chained up to 27 buffers on the core reset, which then missed the 7.0 ns bound in shift. Each root with
 # more loads than a leaf takes gets a tree of equal depth instead, cut by location into groups of reset_cluster_size.
 set tree_nets {}
+set tree_buffers {}
 foreach root_name [dict keys $roots] {
   if {[dict get $roots $root_name] <= $reset_cluster_size} continue
   set root [$block findNet $root_name]
@@ -94,6 +95,7 @@ foreach root_name [dict keys $roots] {
       lassign [centroid $group] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      lappend tree_buffers $buffer
       lappend next [$buffer findITerm A]
       lappend tree_nets $net
       incr index
@@ -102,6 +104,17 @@ foreach root_name [dict keys $roots] {
     incr level
   }
   move_iterm [lindex $nodes 0] $root
+
+  # the top buffer stands by the root's driver, so that the long wires hang on the strongest cell
+  set top [[lindex $nodes 0] getInst]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} { $top setLocation {*}[iterm_location $iterm] }
+  }
   puts "reset_tree: $root_name, [llength $loads] loads, [llength $buffers] buffers replaced by $level levels"
 }
 detailed_placement
+
+# Repair sized the tree's buffers down where recovery had slack and then chained slew buffers on their long nets, up
+# to 30 in series. The tree is built to the limits instead and kept as built.
+foreach buffer $tree_buffers { $buffer setDoNotTouch 1 }
+foreach net $tree_nets { $net setDoNotTouch 1 }
