@@ -19,7 +19,7 @@ export MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export RTL_SOURCES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 export SDC_FUNC := $(CURDIR)/constraints/vetchling_func.sdc
 
-STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt eco final
+STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt route_repair final
 LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
@@ -62,9 +62,9 @@ $(eval $(call layout_stage,scan_stitch,place,flow/timing_report.tcl flow/report_
 $(eval $(call layout_stage,cts_trial,scan_stitch,$(CLOCK_TREE) $(REPORTS),scan_stitch.odb))
 $(eval $(call layout_stage,cts,scan_stitch,$(CLOCK_TREE) flow/reset_tree.tcl flow/port_buffers.tcl flow/shift_hold.tcl $(REPORTS),scan_stitch.odb))
 $(eval $(call layout_stage,grt,cts,flow/macro_lead.tcl flow/shift_hold.tcl $(REPORTS),cts.odb))
-$(eval $(call layout_stage,drt,grt,$(REPORTS),grt.odb))
-$(eval $(call layout_stage,eco,drt,flow/clock_balance.tcl flow/macro_lead.tcl flow/port_buffers.tcl flow/tree_procs.tcl flow/shift_hold.tcl $(REPORTS),drt.odb))
-$(eval $(call layout_stage,final,eco,flow/supplies.tcl $(REPORTS),eco.odb))
+$(eval $(call layout_stage,drt,grt,flow/extract.tcl $(REPORTS),grt.odb))
+$(eval $(call layout_stage,route_repair,drt,flow/extract.tcl flow/clock_balance.tcl flow/macro_lead.tcl flow/port_buffers.tcl flow/tree_procs.tcl flow/shift_hold.tcl $(REPORTS),drt.odb))
+$(eval $(call layout_stage,final,route_repair,flow/extract.tcl flow/supplies.tcl $(REPORTS),route_repair.odb))
 
 # GDS of the routed DEF with the cells' and SRAMs' own layouts
 $(BUILD)/gds.hash: FORCE | $(BUILD)/final.done

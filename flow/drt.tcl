@@ -11,8 +11,8 @@ check_antennas
 write_db $build_dir/drt.odb
 write_def $build_dir/drt.def
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/drt.spef
+source flow/extract.tcl
+extract_wires $build_dir/drt.spef
 set parasitics $build_dir/drt.spef
 source flow/report_procs.tcl
 load_parasitics

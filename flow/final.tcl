@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set previous_stage eco
+set previous_stage route_repair
 source flow/open.tcl
 
 # plain fill only, since decap cells break Metal1 spacing
@@ -17,8 +17,8 @@ file mkdir $build_dir/final
 write_db $build_dir/final/$design.odb
 write_def $build_dir/final/$design.def
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/final/$design.spef
+source flow/extract.tcl
+extract_wires $build_dir/final/$design.spef
 set parasitics $build_dir/final/$design.spef
 source flow/report_procs.tcl
 load_parasitics

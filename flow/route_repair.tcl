@@ -67,18 +67,18 @@ foreach net [$block getNets] {
   incr changed
 }
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
-puts "eco: $added cells added, $changed nets to route again"
+puts "route_repair: $added cells added, $changed nets to route again"
 global_route -end_incremental
 set_routing_layers -signal $signal_layers -clock $trunk_layers
-detailed_route -output_drc $build_dir/eco_violations.rpt -verbose 1
+detailed_route -output_drc $build_dir/route_repair_violations.rpt -verbose 1
 check_antennas
 
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
+write_db $build_dir/route_repair.odb
+write_def $build_dir/route_repair.def
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build_dir/eco.spef
-set parasitics $build_dir/eco.spef
+source flow/extract.tcl
+extract_wires $build_dir/route_repair.spef
+set parasitics $build_dir/route_repair.spef
 load_parasitics
 read_sdc $func_sdc
 load_parasitics
