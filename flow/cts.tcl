@@ -4,16 +4,16 @@ source flow/open.tcl
 source flow/reset_tree.tcl
 source flow/port_buffers.tcl
 
-# Clock gates are copied until each drives at most gate_group_size registers, cut by location. The tree builder puts
-# one buffer behind every gate, which then is the gate's leaf.
+# Clock gates are copied until each drives at most gate_group_size registers within gate_group_span, cut by location.
+# The tree builder puts one buffer behind every gate, which then is the gate's leaf.
 set copies 0
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  if {[llength $sinks] <= $gate_group_size} continue
   set members [lmap iterm $sinks { concat [iterm_location $iterm] [list $iterm] }]
-  set groups [split_by_location $members $gate_group_size]
+  set groups [split_by_span $members $gate_group_size [expr {$gate_group_span * [$block getDbUnitsPerMicron]}]]
+  if {[llength $groups] <= 1} continue
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index

@@ -103,6 +103,7 @@ set macro_clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_passes 3
 set macro_clock_trials 8
 set gate_group_size 8
+set gate_group_span 150.0
 set reset_cluster_size 8
 set reset_buffers {sg13g2_buf_4 sg13g2_buf_16}
 set sram_hold_cell sg13g2_dlygate4sd3_1

@@ -40,3 +40,28 @@ proc move_iterm {iterm net} {
   if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
   $iterm connect $net
 }
+
+# Groups of split_by_location, each cut again at the median of its wider side until its sinks lie within span
+# (half perimeter, in database units).
+proc split_by_span {members size span} {
+  set groups {}
+  foreach group [split_by_location $members $size] {
+    set items [lmap member $members { if {[lindex $member 2] in $group} { set member } else continue }]
+    lappend groups {*}[split_group_by_span $items $span]
+  }
+  return $groups
+}
+
+proc split_group_by_span {members span} {
+  set xs [lmap member $members { lindex $member 0 }]
+  set ys [lmap member $members { lindex $member 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= 1 || $width + $height <= $span} {
+    return [list [lmap member $members { lindex $member 2 }]]
+  }
+  set members [lsort -real -index [expr {$width >= $height ? 0 : 1}] $members]
+  set cut [expr {[llength $members] / 2}]
+  concat [split_group_by_span [lrange $members 0 [expr {$cut - 1}]] $span] \
+    [split_group_by_span [lrange $members $cut end] $span]
+}
