@@ -7,6 +7,8 @@ SIMULATOR := poppy
 
 SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS_RUN = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+SIZE_SCRIPT := tools/size_report.tcl
+SIZE_RUN = $(SYNTHESIS) $(SIZE_SCRIPT)
 LAYOUT_HOOKS_FILE := tools/layout_hooks.tcl
 LAYOUT_RUN = LAYOUT_HOOKS=$(LAYOUT_HOOKS_FILE) $(LAYOUT) -no_splash -threads $(THREADS) -exit
 REFERENCE_RUN = $(SYNTHESIS) ref --top $(TOP) --threads $(THREADS)
