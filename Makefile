@@ -24,7 +24,8 @@ LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc 
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
 .PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
-  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff clean FORCE
+  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff clean FORCE \
+  size-report size-report-bad
 .DELETE_ON_ERROR:
 
 all: flow
@@ -128,6 +129,29 @@ equivalence: $(BUILD)/scan_stitch.done
 	@sed -e 's/^budget_wall_s: .*/budget_wall_s: $(EQUIVALENCE_WALL_S)/' -e 's/^threads: .*/threads: $(THREADS)/' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	@cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1 || { grep -v "search is at work" run.log | tail -20; false; }
 	@grep "Verdict" $(EQUIVALENCE_DIR)/run.log | sed 's/.*Verdict/equivalence: verdict/'
+
+# Cells, registers and buffers of each unit in the flow's netlist, beside a synthesis that keeps the module borders.
+# Cells with made-up names go with the unit that reads most of their output.
+SIZE_DIR := $(BUILD)/size
+SIZE_REPORT = scripts/size_report --top $(TOP) --borders $(SIZE_DIR)/borders.v --borders-log $(SIZE_DIR)/borders.log
+
+$(SIZE_DIR)/borders.done: $(BUILD)/synth.done $(SIZE_SCRIPT)
+	@mkdir -p $(SIZE_DIR)
+	@$(SIZE_RUN) > $(SIZE_DIR)/borders.log 2>&1 || { tail -30 $(SIZE_DIR)/borders.log; false; }
+	@touch $@
+
+size-report: $(SIZE_DIR)/borders.done
+	@$(SIZE_REPORT) --log $(BUILD)/synth.log --out $(SIZE_DIR)/units.txt $(BUILD)/synth.v
+
+# the report must fail on a register of no unit and on a count that the synthesis log does not give
+size-report-bad: $(SIZE_DIR)/borders.done
+	@sed -e '0,/^\( *sg13g2_dfrbpq_1 \\\)u_combiner\./s//\1u_unknown./' $(BUILD)/synth.v > $(SIZE_DIR)/bad_unit.v
+	@! $(SIZE_REPORT) --log $(BUILD)/synth.log $(SIZE_DIR)/bad_unit.v > $(SIZE_DIR)/bad_unit.log
+	@grep -q "FAIL.*u_unknown.*belongs to no unit" $(SIZE_DIR)/bad_unit.log
+	@sed -E 's/^cells ([0-9]+)$$/cells 1\1/' $(BUILD)/synth.log > $(SIZE_DIR)/bad_count.log
+	@! $(SIZE_REPORT) --log $(SIZE_DIR)/bad_count.log $(BUILD)/synth.v > $(SIZE_DIR)/bad_count.out
+	@grep -q "FAIL the flow netlist's .* differ from the log's" $(SIZE_DIR)/bad_count.out
+	@echo "size_report: fails as it should on a register of no unit and on a wrong cell count"
 
 # sign-off's early checks on the placed DEF, and the bench
 early: $(BUILD)/scan_stitch.done
