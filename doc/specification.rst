@@ -193,7 +193,7 @@ egress packer                clk        STATUS, SYMBOLS and RESIDUAL packets, sk
 (``egress_packer``)
 ============================ ========== ==========================================================================
 
-``LANES`` (default 12, range 8 to 14) sets both the correlator and the regenerator lane count, and it is the parameter that moves the area. SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_1p_256x48``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
+``LANES`` (range 8 to 14) sets both the correlator and the regenerator lane count. The block is built with 8, the default of the RTL. A lane pair holds about 3,300 logic cells, so the lanes move the area but make up only a third of it (section Size). SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_1p_256x48``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
 
 Memories
 --------
@@ -260,10 +260,43 @@ Test
 
 Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains, each in one clock domain and none ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with their test enable driven by ``scan_en`` or ``test_mode``. SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly.
 
+Size
+----
+
+The block is planned at 81,000 cells. Synthesis of the RTL at ``LANES`` = 8 gives 85,170 cells: 80,947 logic cells, 4,189 buffers, 18 tie cells and the 16 SRAM macros. Logic cells include the 14,798 registers and the 74 clock gates. The table splits the synthesized netlist by unit, as ``make size-report`` wrote it at commit f2834ab (RTL unchanged since commit e8b2316). Synthesis flattens the design, so a cell that keeps its RTL name, as every register, clock gate and macro does, is counted in its unit by its instance path, and every other cell goes with the unit that reads most of its output. The rows add up to the synthesized totals exactly.
+
+============================ ========= =========== ======= ======
+Unit                         Registers Logic cells Buffers Cells
+============================ ========= =========== ======= ======
+combiner                         2,443      21,372   1,224 22,596
+correlator lanes (8)             3,072      14,224     563 14,787
+regenerator lanes (8)            2,592      12,211     575 12,786
+regeneration tree                  512       6,219      24  6,243
+residual fan-out                   291         387       0    387
+residual update                    936       8,289      86  8,375
+stage scheduler                    715       3,519     170  3,689
+packet parser                      828       3,383     407  3,790
+ingress FIFO                       922       3,435     463  3,898
+egress packer                      846       4,026     469  4,495
+SRAM wrappers (16)               1,603       3,691     207  3,898
+reset and clock cells               38         191       1    192
+tie cells                                                       18
+SRAM macros                                                     16
+total                           14,798      80,947   4,189 85,170
+============================ ========= =========== ======= ======
+
+The regenerator lanes include the four control registers that each lane has at the top level. The reset and clock cells are the four reset synchronizers, the ingress FIFO's pointer and count synchronizers, and the 74 clock gates with the gates that form their test enables. Of the tie cells, 16 hold ``scan_out`` low until the chains are stitched, and two drive the macros' tied pins and the reset pins of registers without a reset. Apart from one buffer on ``scan_en``, the port buffers are added by the layout, not by synthesis. A second synthesis that keeps every module's border, run by the same target, gives 85,787 cells and the same registers in every unit. Its logic cells are within 1.4% of the table's for the combiner, lanes, tree, fan-out, update, FIFO and egress packer, and 2 to 16% lower for the parser, scheduler, SRAM wrappers and reset and clock cells, because 1,191 of its cells, half of them inverters at the module borders, stay at the top level.
+
+The count follows from the arithmetic of section Function. A correlator lane keeps two copies of the 22-bit despread sums of I and Q for both antennas, one integrating and one dumped (176 registers), besides its despread terms, its finger's weights, gain and user fields and a code generator (384 registers and 1,778 logic cells a lane). A regenerator lane holds the 16-bit x_I and x_Q of both antennas for the current and the next symbol, spreads them with 16-bit adders and holds its two 32-bit outputs (324 registers and 1,526 logic cells a lane). The combiner, a quarter of the logic cells, serves every lane with eight 16 x 8 multipliers, used in turn for y' w and q' wa, the 26-bit weighted sums, the product v g as two 26 x 8 products for each component, the stage weight products, and an 88-bit selector over the lanes' dump sums. It also keeps 768 bits of sums and queues in flip-flops: the 20-bit sums of each slot (320), the record sums (160) and a queue of eight 36-bit regeneration values (288). The regeneration tree adds the 16-bit I and Q values of eight lanes for two antennas and two phases in 56 adders, with 8 more for the read-add-write. The residual update forms the half-chip interpolation with eight 17 x 8 products and saturates eight 12-bit differences.
+
+Most registers of the edge units are storage: the ingress FIFO's 16 entries of 49 bits (784 registers), the packet parser's table write queue (512) and the egress packer's queue (512). The SRAM wrappers hold the port and capture registers of section Memories. The library has no flip-flop with an enable, so 4,869 registers that hold a value take a feedback multiplexer, most of them in the combiner, the edge units and the scheduler. The lanes, the tree and the update hold theirs mostly behind clock gates instead.
+
+The first estimate of about 33,000 cells, 0.85 mm2 after scan with more than 5,000 registers, took ``LANES`` as the parameter that sets the area, so that the lane count could bring the block to it. It left out the widths above, the 2,576 bits of buffers and queues in flip-flops, the 1,603 registers at the macros, the feedback multiplexers and the pipeline of section Designed paths. The registers alone are nearly three times the estimate's. The combiner, tree and update hold 35,880 logic cells, more than the whole estimate, and all units outside the lanes 54,512, while the lanes hold 26,435. ``LANES`` was set to 8, the lowest count, and no function was cut or added to move the count.
+
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). With about 0.85 mm2 of cells after scan, the core is (0.85 + 1.236) / 0.52 = 4.0 mm2, about 2.53 mm by 1.58 mm. The first synthesis fixes the figure.
+The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of section Size take 1.611 mm2 once the scan flip-flops are swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab).
 
 .. code-block:: none
 
@@ -280,14 +313,14 @@ The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% ut
           |     | a1.in0 | a1.in1 | a1.sic |                                   |  outer row, pins face north
     south +-^-- clk at the south-west corner, rst_n, ing_rst_n, scan ----------+
 
-Every macro has all its signal pins on its lower edge in Metal2 and blocks Metal1 to Metal4. Antenna 0's buffers lie along the north edge and antenna 1's along the south edge, in processing order from west to east, so each antenna's broadcast bus runs along its own half and the lanes sit between them. The input pair is nearest the ingress pins on the west, and pic2 and the decision buffer are nearest the egress pins on the east. The regeneration sums sit at the centre beside the trees and the residual update. The south rows start about 200 um from the west edge, leaving the south-west corner to the clock entry and the reset and scan pins. Every pin edge faces a cell band of about 120 um or the lane band, never another macro's back, and macros are mirrored for that. Halos keep cells off the macro edges. The rows and bands take about 1,030 um of the core height, which leaves about 530 um for the two lane bands around the regeneration sums.
+Every macro has all its signal pins on its lower edge in Metal2 and blocks Metal1 to Metal4. Antenna 0's buffers lie along the north edge and antenna 1's along the south edge, in processing order from west to east, so each antenna's broadcast bus runs along its own half and the lanes sit between them. The input pair is nearest the ingress pins on the west, and pic2 and the decision buffer are nearest the egress pins on the east. The regeneration sums sit at the centre beside the trees and the residual update. The south rows start about 200 um from the west edge, leaving the south-west corner to the clock entry and the reset and scan pins. Every pin edge faces a cell band of about 120 um or the lane band, never another macro's back, and macros are mirrored for that. Halos keep cells off the macro edges. The rows and bands take about 1,030 um of the core height, which leaves about 820 um for the two lane bands around the regeneration sums.
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
 Clock tree
 ----------
 
-The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 5,000 registers, with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
+The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 13,000 registers on ``clk`` (section Size), with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
 
 The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
 
