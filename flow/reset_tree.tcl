@@ -118,3 +118,10 @@ detailed_placement
 # to 30 in series. The tree is built to the limits instead and kept as built.
 foreach buffer $tree_buffers { $buffer setDoNotTouch 1 }
 foreach net $tree_nets { $net setDoNotTouch 1 }
+
+# The upper levels run for hundreds of microns beside switching wires, which coupled up to 0.7 of the supply onto
+# them. They get twice the spacing.
+create_ndr -name reset_tree -spacing *2
+foreach net $tree_nets {
+  if {[regexp {^reset_tree_\d+_([1-9]\d*)_\d+_out$} [$net getName]]} { assign_ndr -ndr reset_tree -net [$net getName] }
+}
