@@ -27,4 +27,13 @@ proc extract_wires {spef} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $spef
   dict for {name ohms} $estimates { [$tech findLayer $name] setResistance $ohms }
+
+  # the slow corner is timed with the most capacitance and the fast one with the least, as sign-off does
+  foreach corner [array names ::corner_capacitance] {
+    set scaled [file rootname $spef]_$corner.spef
+    exec sed -e "1,40s/^\\*C_UNIT 1 PF/*C_UNIT $::corner_capacitance($corner) PF/" $spef > $scaled
+    if {[catch {exec head -40 $scaled | grep -q "^\\*C_UNIT $::corner_capacitance($corner) PF"}]} {
+      error "extract_wires: no C_UNIT line to scale in $spef"
+    }
+  }
 }

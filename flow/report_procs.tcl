@@ -46,6 +46,11 @@ proc load_parasitics {} {
   switch -- $::parasitics {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    default { read_spef $::parasitics }
+    default {
+      foreach corner $::corners {
+        set scaled [file rootname $::parasitics]_$corner.spef
+        if {[file exists $scaled]} { read_spef -corner $corner $scaled } else { read_spef -corner $corner $::parasitics }
+      }
+    }
   }
 }

@@ -68,6 +68,8 @@ set layer_adjustment {Metal1 0.3 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set extraction_rules $platform_dir/rcx_patterns.rules
+# capacitance of the slow and fast corners against the extracted nominal, as sign-off reads its max and min corners
+array set corner_capacitance {slow 1.12 fast 0.88}
 set repair_slew_margin 15
 set repair_cap_margin 15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
