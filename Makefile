@@ -153,22 +153,6 @@ route-picture: $(BUILD)/final.done
 
 route: gds route-picture
 
-# Views for the chip: GDS, abstract LEF, netlist, SPEF, the SDC of each mode, and a Liberty model for each corner,
-# each model written in a session of its own
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_CORNERS := slow typ fast
-
-handoff: gds
-	@mkdir -p $(HANDOFF_DIR)
-	@sed '/set_driving_cell/d' constraints/vetchling_func.sdc > $(HANDOFF_DIR)/vetchling_view.sdc
-	@cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).spef $(HANDOFF_DIR)/
-	@cp constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(HANDOFF_DIR)/
-	HANDOFF=lef $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lef.log; false; }
-	HANDOFF=netlist $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/netlist.log 2>&1 || { tail -20 $(HANDOFF_DIR)/netlist.log; false; }
-	@$(foreach corner,$(HANDOFF_CORNERS),HANDOFF=lib CORNERS=$(corner) $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/lib_$(corner).log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/lib_$(corner).log; false; } &&) true
-	@ls $(HANDOFF_DIR)
-
 # clock tree, SRAM hold and setup of the routed design, on its extracted parasitics
 clock-report: $(BUILD)/final.done
 	$(LAYOUT_RUN) flow/route_report.tcl > $(BUILD)/final/clock_report.log 2>&1 || { tail -30 $(BUILD)/final/clock_report.log; false; }
@@ -193,3 +177,4 @@ clean:
 FORCE:
 
 include scripts/checks.mk
+include scripts/handoff.mk
