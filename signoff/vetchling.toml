@@ -104,3 +104,23 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1663.20], ["TopMetal1", 174.88, 1663.20], ["TopMetal1", 326.08, 1663.20], ["TopMetal1", 477.28, 1663.20], ["TopMetal1", 628.48, 1663.20], ["TopMetal1", 779.68, 1663.20], ["TopMetal1", 930.88, 1663.20], ["TopMetal1", 1082.08, 1663.20], ["TopMetal1", 1233.28, 1663.20], ["TopMetal1", 1384.48, 1663.20], ["TopMetal1", 1535.68, 1663.20], ["TopMetal1", 1686.88, 1663.20], ["TopMetal1", 1838.08, 1663.20], ["TopMetal1", 1989.28, 1663.20], ["TopMetal1", 2140.48, 1663.20], ["TopMetal1", 2291.68, 1663.20], ["TopMetal1", 2442.88, 1663.20], ["TopMetal1", 2594.08, 1663.20], ["TopMetal1", 2745.28, 1663.20], ["TopMetal1", 2896.48, 1663.20],
   ["TopMetal1", 23.68, 1814.40], ["TopMetal1", 174.88, 1814.40], ["TopMetal1", 326.08, 1814.40], ["TopMetal1", 477.28, 1814.40], ["TopMetal1", 628.48, 1814.40], ["TopMetal1", 779.68, 1814.40], ["TopMetal1", 930.88, 1814.40], ["TopMetal1", 1082.08, 1814.40], ["TopMetal1", 1233.28, 1814.40], ["TopMetal1", 1384.48, 1814.40], ["TopMetal1", 1535.68, 1814.40], ["TopMetal1", 1686.88, 1814.40], ["TopMetal1", 1838.08, 1814.40], ["TopMetal1", 1989.28, 1814.40], ["TopMetal1", 2140.48, 1814.40], ["TopMetal1", 2291.68, 1814.40], ["TopMetal1", 2442.88, 1814.40], ["TopMetal1", 2594.08, 1814.40], ["TopMetal1", 2745.28, 1814.40], ["TopMetal1", 2896.48, 1814.40],
 ]
+
+[[rebuilt]]
+committed = "views/vetchling/*.lef"
+built = "build/vetchling/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/vetchling/*.lib"
+built = "build/vetchling/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/vetchling/vetchling_func.sdc"
+built = "build/vetchling/handoff/vetchling_func.sdc"
+
+[[rebuilt]]
+committed = "views/vetchling/vetchling_shift.sdc"
+built = "build/vetchling/handoff/vetchling_shift.sdc"
+
+[[rebuilt]]
+committed = "views/vetchling/vetchling_pins.txt"
+built = "build/vetchling/handoff/vetchling_pins.txt"
