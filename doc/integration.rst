@@ -1,44 +1,135 @@
 Integration notes
 =================
 
-Vetchling-MUD is delivered as one hardened block, ``vetchling``, for the small-cell NodeB receiver, which places two of them, one per carrier. The block is flat, with no hardened partition inside it, so its timing needs no flat-timing step across levels. This document gives what the chip needs to place, clock, power and time the block. Figures name the run of ``runs/index.rst`` that measured them.
+Vetchling-MUD is delivered as one hardened block, ``vetchling``, for the small-cell NodeB receiver, which places two of
+them, one per carrier. The block is flat, with no hardened partition inside it, so its timing needs no flat-timing step
+across levels. It ships in two revisions: the base at 132.48 MHz, and a second revision at 138.24 MHz made by ECO rounds
+on the base's routed database. This document gives what the chip needs to place, clock, power and time the block. Each
+figure names the run, or the make target and commit, that measured it.
 
 Outline and pins
 ----------------
 
-The die is 2979.84 x 1871.10 um in runs 7 to 12, long side east-west. Pins are on Metal3 along the west and east edges and on Metal4 along the south edge. The order of every pin is that of the final DEF, which ``make route`` writes as ``build/vetchling/final/vetchling.def``.
+The die is 2979.84 x 1871.10 um in runs 7 to 12, long side east-west. Pins are on Metal3 along the west and east edges
+and on Metal4 along the south edge. The figures below are from ``make handoff`` at commit 91d47b4, on a rebuild of the
+base whose clock report equals that of run 12.
 
 =============== ========= ======================================================================
 Edge            Layer     Pins
 =============== ========= ======================================================================
 west            Metal3    ``ing_clk``, ``ing_valid``, ``ing_last``, ``ing_data``, ``ing_ready``,
-                          about 823 to 867 um from the south edge, facing the front end
-east            Metal3    ``egr_valid``, ``egr_last``, ``egr_data``, ``egr_ready``, about 1,150 to
-                          1,394 um from the south edge, facing the rake receiver
+                          823.2 to 866.0 um from the south edge, facing the front end
+east            Metal3    ``egr_valid``, ``egr_last``, ``egr_data``, ``egr_ready``, 1,114.7 to
+                          1,491.8 um from the south edge, facing the rake receiver
 south           Metal4    ``clk`` at 14.88 um from the west edge, then ``scan_in``, ``scan_out``,
-                          ``ing_rst_n``, ``test_mode``, ``rst_n`` and ``scan_en`` within 200 um
+                          ``ing_rst_n``, ``test_mode``, ``rst_n`` and ``scan_en`` up to 189.1 um
 =============== ========= ======================================================================
+
+The exact order is in ``views/vetchling/vetchling_pins.txt``, which ``make handoff`` writes from the final DEF. Each
+signal pin has a row with its direction, edge, layer, its order along the edge and the centre of its shape in um from
+the die's lower left corner. Order counts from the south end of the west and east edges and from the west end of the
+south edge. The second revision's table is written the same way from its own final DEF, by ``make handoff-eco``.
 
 Signals use Metal1 to Metal5 only. TopMetal2 is free for the chip over the whole block.
 
 Clocks and resets
 -----------------
 
-``clk`` enters at the south-west corner, next to the chip's clock generator. Its insertion delay inside the block was 2.664 ns at the slow corner in run 7, against the limit of 3.0 ns. The chip's tree must match the rake receiver's registers to that figure on the same root. ``ing_clk`` comes from the front end and is asynchronous to ``clk``. Its insertion delay is 0.817 ns (run 7).
+``clk`` enters at the south-west corner, next to the chip's clock generator. ``ing_clk`` comes from the front end on the
+west edge and is asynchronous to ``clk``. The port budgets of each clock count from the mean arrival of that clock at the
+block's registers, so the chip's tree must bring the rake receiver's registers to the block's mean ``clk`` arrival, at
+each corner, from the same root. The latest sink, SRAMs included, is given for the limit of 3.0 ns on insertion delay.
 
-Both resets are active low, assert asynchronously and are released inside the block through two-stage synchronizers, so the chip needs no reset synchronizer of its own. Each may be asserted alone, with the behaviour the interface document gives.
+The table gives the arrival from the clock pin in ns, as the flow's report (``make mode-report``, functional mode) reads
+it on the final database and its SPEF, one corner a session. The reference columns give the arrival at the register
+that the handed SDC names as reference pin, read by the integration check in OpenSTA (``make integration-check``).
+Both ran at commit 91d47b4. The second revision's figures come from ``make mode-report-eco`` and
+``make integration-check-eco`` once its routed database exists.
+
+======= ====== ======= ======= ========= ======= ======= =========
+Clock   Corner Base                      Second revision
+------- ------ ------------------------- -------------------------
+(ns)           mean    latest  reference mean    latest  reference
+======= ====== ======= ======= ========= ======= ======= =========
+clk     slow   2.2335  2.4797  2.2325    open    open    open
+clk     typ    1.4324  1.6273  1.4337    open    open    open
+clk     fast   0.9776  1.1564  0.9768    open    open    open
+ing_clk slow   0.7741  0.8191  0.7743    open    open    open
+ing_clk typ    0.5013  0.5315  0.5014    open    open    open
+ing_clk fast   0.3466  0.3693  0.3466    open    open    open
+======= ====== ======= ======= ========= ======= ======= =========
+
+Both resets are active low, assert asynchronously and are released inside the block through two-stage synchronizers, so
+the chip needs no reset synchronizer of its own. Each may be asserted alone, with the behaviour the interface document
+gives.
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, every 75.6 um, with VDD and VSS alternating. The chip feeds them where its horizontal TopMetal2 straps cross them. Sign-off assumes chip straps in VDD and VSS pairs every 151.2 um, VSS half a pitch above VDD, each feeding every other TopMetal1 strap of its net (``power.sources`` in ``signoff/vetchling.toml``, written by ``scripts/feed_points``). A chip grid with a coarser pitch must be checked again for drop. The static IR drop limit of 3% per rail is the block's own share, since the chip's grid adds its drop to it.
+The block's supply pins are vertical TopMetal1 straps, 2.2 um wide, every 75.6 um, with VDD and VSS alternating. The
+chip feeds them where its horizontal TopMetal2 straps cross them. The IR-drop figure of sign-off assumes chip straps in
+VDD and VSS pairs every 151.2 um, VSS half a pitch above VDD, each feeding every other TopMetal1 strap of its net. That
+gives 240 feed points a net, listed under ``power.sources`` in the sign-off configuration:
+
+====== =============================================== ===============================================
+Net    Rows (y, um)                                    Columns (x, um)
+====== =============================================== ===============================================
+VDD    12, from 75.60 to 1738.80 every 151.2           20, from 61.48 to 2934.28 every 151.2
+VSS    12, from 151.20 to 1814.40 every 151.2          20, from 23.68 to 2896.48 every 151.2
+====== =============================================== ===============================================
+
+``scripts/feed_points`` prints this list from a DEF. On the base's placed DEF (``build/vetchling/pdn.def``) and on its
+final DEF it prints the same points. Before the second revision's drop figure is taken as the base's, the same script
+must print the same list from ``build/vetchling_eco/final/vetchling.def``. A chip grid with a coarser pitch must be checked
+again for drop. The static IR drop limit of 3% per rail is the block's own share, since the chip's grid adds its drop
+to it.
 
 Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD inside the block.
 
 Timing views
 ------------
 
-The constraints are ``constraints/vetchling_func.sdc`` and ``constraints/vetchling_shift.sdc``. The core period is the Tcl or environment variable ``PERIOD`` (7.548 ns, and 7.233 ns for the second revision). Port budgets count from the mean clock arrival at the block's registers, so the chip's budget of the same interface should be the complement of these:
+``make handoff`` writes the views of the base into ``build/vetchling/handoff/``, and ``make handoff-eco`` those of the
+second revision into ``build/vetchling_eco/handoff/``, with the same file names. ``make views`` and ``make views-eco``
+copy the small views into ``views/vetchling/`` and ``views/vetchling_eco/``, where sign-off's rebuilt check holds them
+equal to the built ones. The GDS, netlists and SPEF stay build outputs.
+
+=============================== ============================================================== ==========
+File                            Content                                                        Committed
+=============================== ============================================================== ==========
+``vetchling.gds``               layout, with the cells' and SRAMs' own layouts merged           no
+``vetchling.lef``               abstract (``write_abstract_lef -bloat_occupied_layers``)        yes
+``vetchling_<corner>.lib``      Liberty model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and     yes
+                                ``fast_1p32V_m40C``
+``vetchling.v``                 netlist for timing                                              no
+``vetchling_pg.v``              netlist with supply connections                                 no
+``vetchling.spef``              parasitics of the final extraction                              no
+``vetchling_func.sdc``          functional constraints, stand-alone                             yes
+``vetchling_shift.sdc``         scan shift constraints, stand-alone                             yes
+``vetchling_pins.txt``          pin order                                                       yes
+=============================== ============================================================== ==========
+
+The project's SDCs compute their numbers from the period and find each port budget's reference pin through
+``/opt/signoff/sdc.tcl``, which they source from the sign-off command's installation. The handed SDCs are written instead by the timer after it has read the project's SDC on the
+final database and its SPEF, with the clock tree built and clocks propagated, and all three corners loaded. They hold the
+numbers and the reference pins as plain values and source nothing, so any STA reads them with the handed netlist alone.
+``set_driving_cell`` names no library in them, so the cell is taken from whichever corner's library is loaded. The
+reference pins of the base are ``g_lane[2].u_correlator_lane.chip_count[0]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_ingress_fifo.memory[4][44]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes.
+
+Each Liberty model is written in a session of its own with only that corner's libraries loaded, so no other corner's
+delays reach it, and from the functional SDC less its ``set_driving_cell`` lines, so that the chip's own drivers are not
+counted twice. The models leave out path exceptions given with ``-through`` or ``-to``, such as the scan outputs' bound,
+so they can be tighter than the block there. The chip's clock tree should allow for the block's insertion delay that the
+models give.
+
+The handed SPEF is the flow's extraction. Sign-off extracts afresh and found less setup slack: +0.159 ns in the
+functional mode at the slow corner in run 12, where the flow's report reads +0.484 ns on the handed SPEF. The chip should
+keep sign-off's figure as the block's margin.
+
+Every signal port but the clocks meets one buffer at its pin, so the chip sees one cell's input load on each input and
+one cell's drive on each output. Port budgets count from the mean clock arrival, so the chip's budget of the same
+interface should be the complement of these:
 
 ============================ =========== ==========================================
 Ports                        Clock       Budget outside the block
@@ -51,18 +142,67 @@ Ports                        Clock       Budget outside the block
 ``egr_ready``                clk         input delay 45% of the period
 ============================ =========== ==========================================
 
-``make handoff`` writes the views of the routed block into ``build/vetchling/handoff/``: the GDS, the abstract LEF
-(``write_abstract_lef -bloat_occupied_layers``), the netlist with and without supply connections, the SPEF of the
-final extraction, both mode SDCs, and a Liberty model for each of the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-and fast (1.32 V, -40 C) corners. Each model is written in a session of its own with only that corner's libraries
-loaded, so no other corner's delays reach it, and from the functional SDC less its ``set_driving_cell`` lines, so
-that the chip's own drivers are not counted twice. The chip's clock tree should allow for the block's insertion
-delay that the models give.
+Revisions
+---------
 
-Every signal port but the clocks meets one buffer at its pin, so the chip sees one cell's input load on each input
-and one cell's drive on each output.
+The second revision is the base's routed database after ECO rounds, timed with ``PERIOD=7.233`` in the same
+constraints. Only the functional SDC's period-dependent numbers change with the period. The shift SDC and the
+``ing_clk`` budgets are the same in both, and the crossing bound of 7.0 ns lies under either core period. The numbers in
+the table follow from the functional SDC at each period: the setup uncertainty is 30 ps per ns of period, rounded up to
+the next ps. The reference pins and every measured figure come from each revision's own layout.
+
+=================================== ======================= =======================
+Item                                Base                    Second revision
+=================================== ======================= =======================
+build folder                        ``build/vetchling``     ``build/vetchling_eco``
+committed views                     ``views/vetchling``     ``views/vetchling_eco``
+make targets                        ``handoff``,            ``handoff-eco``,
+                                    ``integration-check``   ``integration-check-eco``
+``clk`` period                      7.548 ns                7.233 ns
+``clk`` setup uncertainty           0.227 ns                0.217 ns
+``egr_valid``, ``egr_last``,        3.774 ns                3.6165 ns
+``egr_data`` output delay, max
+``egr_ready`` input delay, max      3.3966 ns               3.25485 ns
+reference pins                      as above                open
+=================================== ======================= =======================
+
+Integration check
+-----------------
+
+``make integration-check`` (``-eco`` for the second revision) times the handed views in a fresh OpenSTA session for each
+mode and corner. The session loads only the handed netlist, the handed SPEF, the kit's Liberty of the cells and SRAMs at
+that corner, and the handed SDC. It fails if the SDC sources a file or uses a variable, if a net with a load has no
+parasitics, or if the timer warns. Its worst setup and hold slack must equal those of the flow's own report on the same
+netlist and SPEF (``make mode-report``) within 5 ps, and a figure missing from either side fails it.
+``make integration-check-bad`` runs it on a handed functional SDC with the ``clk`` setup uncertainty 10 ps larger, and on
+the project's own functional SDC, and passes only if both fail. At commit 91d47b4 it failed on the first by 9.3 ps of
+setup at the slow corner, and refused the second.
+
+The figures below are worst slack in ns, from ``make integration-check`` at commit 91d47b4. The second revision's
+columns are filled from ``make integration-check-eco``.
+
+===== ====== ====== ========= ========== ========== ============ ============
+Mode  Corner Slack  Base,     Base,      Difference Second, flow Second,
+                    flow      handed                             handed
+===== ====== ====== ========= ========== ========== ============ ============
+func  slow   setup  0.4838    0.4845     +0.0007    open         open
+func  slow   hold   0.2829    0.2829     0.0000     open         open
+func  typ    setup  2.0990    2.0976     -0.0014    open         open
+func  typ    hold   0.1751    0.1747     -0.0004    open         open
+func  fast   setup  2.7337    2.7344     +0.0007    open         open
+func  fast   hold   0.0987    0.0987     0.0000     open         open
+shift slow   setup  4.3392    4.3392     0.0000     open         open
+shift slow   hold   0.3048    0.3044     -0.0004    open         open
+shift typ    setup  5.3386    5.3386     0.0000     open         open
+shift typ    hold   0.1751    0.1747     -0.0004    open         open
+shift fast   setup  5.9211    5.9211     0.0000     open         open
+shift fast   hold   0.0987    0.0987     0.0000     open         open
+===== ====== ====== ========= ========== ========== ============ ============
 
 Test
 ----
 
-Scan has 16 chains: chains 0 to 14 on ``clk`` with 928 to 929 flip-flops each (runs 7 and 10), and chain 15 on ``ing_clk`` with 872. Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets are a quarter of the shift period at every scan port. Both resets are held inactive through shift; the test procedure asserts and releases them only with the clocks stopped.
+Scan has 16 chains: chains 0 to 14 on ``clk`` with 928 to 929 flip-flops each (runs 7 and 10), and chain 15 on
+``ing_clk`` with 872. Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets are a quarter of
+the shift period at every scan port. Both resets are held inactive through shift, and the test procedure asserts and
+releases them only with the clocks stopped.

@@ -44,9 +44,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, and their self-test. `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the routed database, DEF and GDS, `make handoff` writes the views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC), and `make signoff` does all of that from a clean checkout and runs the whole sign-off and the project's own scan, reset and clock checks on the routed netlist. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
+It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, and their self-test. `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the routed database, DEF and GDS, `make handoff` writes the views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, the stand-alone SDC of each mode and the pin order), and `make signoff` does all of that from a clean checkout and runs the whole sign-off and the project's own scan, reset and clock checks on the routed netlist. `make views` copies the small views into `views/vetchling/`, and `make integration-check` times the handed views in OpenSTA against the flow's own report. Their `-eco` forms do the same for the second revision. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
-The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, KLayout and Verilator. The synthesis, layout, simulation and equivalence tools, their versions and which runs each step are in [tools/README.rst](tools/README.rst).
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, OpenSTA, KLayout and Verilator. The synthesis, layout, simulation and equivalence tools, their versions and which runs each step are in [tools/README.rst](tools/README.rst).
 
 ## Documents
 
