@@ -4,15 +4,16 @@ set previous_stage final/vetchling
 set mode $::env(MODE)
 source flow/open.tcl
 source flow/report_procs.tcl
+set parasitics $build_dir/final/$design.spef
 if {[llength $corners] != 1} {
   error "mode_report: one corner a session, not $corners"
 }
 set corner [lindex $corners 0]
 
 # the constraints again on the extracted parasitics, as sign-off reads them, and the SPEF once more after their loads
-read_spef $build_dir/final/$design.spef
+load_parasitics
 read_sdc [set ${mode}_sdc]
-read_spef $build_dir/final/$design.spef
+load_parasitics
 
 set slacks {}
 foreach delay {max min} {

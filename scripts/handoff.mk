@@ -19,7 +19,9 @@ handoff_layout = { BUILD_DIR=$(abspath $(1)) PERIOD=$(2) HANDOFF_TARGET=handoff$
   > $(1)/handoff/$(5).log 2>&1 || { tail -20 $(1)/handoff/$(5).log; false; }; }
 
 # one timing session on the handed views, which fails on any warning: handoff folder, SDC, mode, corner, log folder
-integration_sta = { CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_NETLIST=$(1)/$(TOP).v CHECK_SPEF=$(1)/$(TOP).spef \
+# the slow and fast corners read the SPEF with their own capacitance scale, typical the extracted one
+corner_spef = $(if $(filter typ,$(1)),$(TOP).spef,$(TOP)_$(1).spef)
+integration_sta = { CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_NETLIST=$(1)/$(TOP).v CHECK_SPEF=$(1)/$(call corner_spef,$(4)) \
   CHECK_LIBERTY="$(call kit_liberty,$(4))" sta -no_splash -exit scripts/integration_check.tcl > $(5)/$(3)_$(4).log 2>&1 \
   || { tail -20 $(5)/$(3)_$(4).log; false; }; } && ! grep -E "^(Warning|Error)" $(5)/$(3)_$(4).log
 
@@ -29,18 +31,18 @@ define handoff_revision
 
 $(2)/handoff.hash: FORCE | $(5)
 	@scripts/stamp $$@ flow/handoff.tcl $(LAYOUT_COMMON) scripts/pin_order $(2)/final/$(TOP).odb $(2)/final/$(TOP).def \
-	  $(2)/final/$(TOP).spef $(2)/final/$(TOP).gds -- PERIOD=$(3) handoff$(1)
+	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef $(2)/final/$(TOP).gds -- PERIOD=$(3) handoff$(1)
 $(2)/handoff.done: $(2)/handoff.hash
 	@echo "handoff$(1): $(2)/handoff at $(3) ns"
 	@rm -rf $(2)/handoff && mkdir -p $(2)/handoff
 	@sed '/set_driving_cell/d' constraints/vetchling_func.sdc > $(2)/handoff/vetchling_view.sdc
-	@cp $(2)/final/$(TOP).gds $(2)/final/$(TOP).spef $(2)/handoff/
+	@cp $(2)/final/$(TOP).gds $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef $(2)/handoff/
 	@$(call handoff_layout,$(2),$(3),$(1),HANDOFF=lef,lef)
 	@$(call handoff_layout,$(2),$(3),$(1),HANDOFF=netlist,netlist)
 	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_layout,$(2),$(3),$(1),HANDOFF=sdc MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)",sdc_$(mode)) &&) true
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_layout,$(2),$(3),$(1),HANDOFF=lib CORNERS=$(corner),lib_$(corner)) &&) true
 	@$(PYTHON_EXE) scripts/pin_order $(2)/final/$(TOP).def handoff$(1) > $(2)/handoff/$(TOP)_pins.txt
-	@cd $(2)/handoff && ls $(HANDOFF_VIEWS) $(TOP).gds $(TOP).v $(TOP)_pg.v $(TOP).spef
+	@cd $(2)/handoff && ls $(HANDOFF_VIEWS) $(TOP).gds $(TOP).v $(TOP)_pg.v $(TOP).spef $(TOP)_slow.spef $(TOP)_fast.spef
 	@touch $$@
 
 handoff$(1): $(2)/handoff.done
@@ -54,7 +56,7 @@ views$(1): $(2)/handoff.done
 # the flow's own worst slacks and clock arrivals, one mode and corner a session
 $(2)/mode_report.hash: FORCE | $(5)
 	@scripts/stamp $$@ flow/mode_report.tcl flow/report_procs.tcl $(LAYOUT_COMMON) $(2)/final/$(TOP).odb \
-	  $(2)/final/$(TOP).spef -- PERIOD=$(3)
+	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef -- PERIOD=$(3)
 $(2)/mode_report.done: $(2)/mode_report.hash
 	@rm -rf $(2)/mode_report && mkdir -p $(2)/mode_report
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),{ BUILD_DIR=$(abspath $(2)) PERIOD=$(3) MODE=$(mode) \
@@ -94,4 +96,4 @@ integration-check-bad$(1): $(2)/handoff.done $(2)/mode_report.done
 endef
 
 $(eval $(call handoff_revision,,$(BUILD),7.548,views/$(TOP),$(BUILD)/gds.done))
-$(eval $(call handoff_revision,-eco,$(BUILD)_eco,7.233,views/$(TOP)_eco,))
+$(eval $(call handoff_revision,-eco,$(BUILD)_eco,7.233,views/$(TOP)_eco,$(BUILD)_eco/gds.done))
