@@ -1,0 +1,61 @@
+#!/bin/bash
+# bench_selftest.sh [WORK]: the ingress reset run passes on the RTL and fails on a copy in which the first stage of
+# the core-side ingress reset synchronizer is stuck at 1, with the bench's message on the rise of ing_ready
+set -uo pipefail
+cd "$(dirname "$0")/.."
+work=${1:-build/vetchling/bench_selftest}
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
+rm -rf "$work"
+mkdir -p "$work/rtl"
+
+# sources in the order of design.json, behind the kit's cell and SRAM models
+models=("$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
+for macro in 1P_256x48_c2_bm_bist 2P_256x32_c2_bm_bist 1P_256x64_c2_bm_bist 1P_256x32_c2_bm_bist \
+  1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do
+  models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_$macro.v")
+done
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
+run=(+test=ingress_reset +seed=1 +period_ns=7.548)
+
+# the mutated copy: u_ingress_reset_core alone takes a synchronizer whose first stage holds 1 in and out of reset
+cp rtl/*.sv "$work/rtl/"
+sed -e 's/^module reset_sync (/module reset_sync_stuck (/' -e "s/first_stage  <= 1'b0;/first_stage  <= 1'b1;/" \
+  rtl/reset_sync.sv >> "$work/rtl/reset_sync.sv"
+sed -i 's/^  reset_sync u_ingress_reset_core (/  reset_sync_stuck u_ingress_reset_core (/' "$work/rtl/vetchling.sv"
+if [ "$(grep -c "first_stage  <= 1'b1;" "$work/rtl/reset_sync.sv")" != 3 ] \
+  || ! grep -q "^  reset_sync_stuck u_ingress_reset_core (" "$work/rtl/vetchling.sv"; then
+  echo "bench_selftest: FAIL the mutated copy was not written"
+  exit 1
+fi
+mutated=("${rtl[@]/#rtl\//$work/rtl/}")
+
+failures=0
+
+tools/gate_sim "$work/good" vetchling_tb "${models[@]}" "${rtl[@]}" "${bench[@]}" "${run[@]}" > "$work/good.log" 2>&1
+status=$?
+if [ $status -eq 0 ] && [ "$(grep -v '^\s*$' "$work/good.log" | tail -1)" = "BENCH PASS" ]; then
+  echo "bench_selftest: the RTL passes test=ingress_reset,seed=1"
+  grep "rises of ing_ready" "$work/good.log" | sed 's/^/  /'
+else
+  echo "bench_selftest: FAIL the RTL ended test=ingress_reset,seed=1 with exit code $status"
+  tail -8 "$work/good.log" | sed 's/^/  /'
+  failures=$((failures + 1))
+fi
+
+tools/gate_sim "$work/stuck" vetchling_tb "${models[@]}" "${mutated[@]}" "${bench[@]}" "${run[@]}" > "$work/stuck.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q "ing_ready rose on ing_clk edge 10 after the reset release at .* expected edge 11" "$work/stuck.log"; then
+  echo "bench_selftest: the stuck synchronizer fails as it should, with exit code $status"
+  grep "ERROR" "$work/stuck.log" | head -3 | sed 's/^/  /'
+else
+  echo "bench_selftest: FAIL the stuck synchronizer ended with exit code $status, without the expected message"
+  tail -8 "$work/stuck.log" | sed 's/^/  /'
+  failures=$((failures + 1))
+fi
+
+if [ $failures -ne 0 ]; then
+  echo "bench_selftest: FAIL $failures of 2 cases"
+  exit 1
+fi
+echo "bench_selftest: PASS"
