@@ -52,6 +52,11 @@ ingress port               no beat taken in an ingress reset, ``ing_ready`` low 
                            core reset, and neither ``ing_ready`` nor ``egr_valid`` unknown out of reset
 first access               the count of resets after which a beat waiting at the port is taken on the first
                            edge at which ``ing_ready`` is high
+reset release              after every release of the later reset pin, ``ing_ready`` low up to and rising on the
+                           ``ing_clk`` edge that the interface gives (section Resets), worked out from the edges of
+                           both clocks at the ports, with one edge earlier allowed only where a clock edge falls at
+                           the very time of the release or of the third ``clk`` edge, and the count of rises checked
+                           in the two reset runs
 sanity                     soft-symbol signs against the transmitted data and residual power, on top of the exact
                            comparison, where noise and load allow it
 ========================== ======================================================================================
@@ -87,10 +92,15 @@ Run                             What it covers
 ``+test=core_reset +seed=1``    core reset alone with a block running, RESIDUAL on egress and SAMPLES half sent, the rest
                                 of that packet discarded and counted, blocks passing through until users are enabled,
                                 reset between packets with a header held through it, reset with egress stalled
-                                mid-packet, and the carry after a reset (E2, E4, R5)
+                                mid-packet, and the carry after a reset (E2, E4, R5), then both resets together with a
+                                block running, RESIDUAL on egress and a header waiting, ``rst_n`` released three
+                                ``ing_clk`` cycles before ``ing_rst_n``
 ``+test=ingress_reset +seed=1`` ingress reset alone mid-SAMPLES with a block running and the next header held through it,
-                                with egress held mid-RESIDUAL and the offered beat kept (R6), mid-TABLE to a spare slot,
-                                and between packets with a header held through it (E4)
+                                with egress reading RESIDUAL across the release and a beat taken on the first ``clk``
+                                edge after it, with egress held mid-RESIDUAL and the offered beat kept (R6), mid-TABLE to
+                                a spare slot, between packets with a header held through it (E4), and with the core
+                                clock stopped through the reset and let go 1 ns after the seventh ``ing_clk`` edge of the
+                                release, a header waiting
 ``+test=saturation +seed=1``    estimates, carry words and both sides of the stage 2 add-back beyond 16 bits, q' and x at
                                 their limits with mu up to 255 and weights near 127, and a residual held at its 12-bit
                                 limits, from users at the largest gain behind strong and weak signals
@@ -99,7 +109,7 @@ Run                             What it covers
                                 behind six SF 64 users
 =============================== ===========================================================================================
 
-In the sign-off bench check at 8 lanes the twelve runs took 12.0 s of simulation together in Verilator on commit e8b2316, and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
+In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 
 Readings of the specification
 -----------------------------
@@ -123,7 +133,7 @@ the final RESIDUAL packet                   sent without waiting for a next bloc
 Not checked by the bench
 ------------------------
 
-The bench sees the ports alone. The order of decision-buffer reads and writes (O3) and the high-rate subtract turnaround of at most 12 cycles (B4) are left to the assertions in the stage scheduler. Gate simulation from random and all-ones starts (O5, E2) is run by sign-off on the netlists. The dropped-block counter is not driven to saturation, which would take 256 SAMPLES packets.
+The bench sees the ports alone. The order of decision-buffer reads and writes (O3) and the high-rate subtract turnaround of at most 12 cycles (B4) are left to the assertions in the stage scheduler, which sign-off's mutation check leaves out of its runs. Gate simulation from random and all-ones starts (O5, E2) is run by sign-off on the netlists. The dropped-block counter is not driven to saturation, which would take 256 SAMPLES packets.
 
 The despread value y' = sat_16(y >> s) cannot reach its limits. The two chips of a pair share c2e, so only one of them can add 4,096 and a pair adds at most 8,191 in either direction, which keeps y >> s within 32,764 of zero at every spreading factor.
 
@@ -141,19 +151,54 @@ proofs carry the comparison.
 Known mutation survivors
 ------------------------
 
-The sign-off mutation check on the RTL of commit e8b2316 catches 28 of 30 mutants in the whole draw and 19 of 20 in control logic, and leaves three alive. None of them changes an output that the interface fixes, so no test at the ports can catch them.
+The sign-off mutation check on the RTL of commit e8b2316, with the bench of that commit, caught 28 of 30 mutants in the whole draw and 19 of 20 in control logic, and left three alive. The bench now catches the one that the interface can see. The other two change no output from any state that the block reaches from reset in functional operation (``scan_en`` and ``test_mode`` at 0), as shown below. Scan shift can load any state, and the interface gives no behaviour for that. With the bench of commit 1de9154 the check (``signoff run --only lock,design,bench,coverage,mutants``) catches 28 of 30 in the whole draw and 20 of 20 in control logic. In both runs the check itself proved one mutant of each draw equivalent and drew another in its place.
 
 =================================================== ===================================================================
-Mutant                                              Why the ports cannot show it
+Mutant                                              Outcome
 =================================================== ===================================================================
-upper bound of one user held true in the first      A load starts at an enabled user inside its own range (the
-lookup of the table loader (``stage_scheduler``)    high-rate user or the group's first user), so the bound of a later
-                                                    user never decides that lookup.
-``regen_request_enable`` raised at chip 202 of a    The regenerator lanes hold their first symbols long before the
-high-rate despread pass instead of chip 200         pass's last chip, so the subtract pass starts in the same cycle.
+first stage of the core-side ingress reset          caught by ``+test=ingress_reset +seed=1``, in whose reset with the
+synchronizer stuck at 1 (``reset_sync``, instance   core clock stopped the mutant raises ``ing_ready`` one ``ing_clk``
+``u_ingress_reset_core``)                           edge early
+upper bound of user 10 held true in the first       survives, equivalent on every reachable state
+lookup of the table loader (``stage_scheduler``)
+``regen_request_enable`` raised at chip 202 of a    survives, equivalent on every reachable state
+high-rate despread pass instead of chip 200
 (``stage_scheduler``)
-first stage of the core-side ingress reset          The core side of the FIFO leaves an ingress reset one core cycle
-synchronizer stuck at 1 (``reset_sync``)            earlier, while the FIFO is empty and its ingress side is still in
-                                                    reset. At most this moves the rise of ``ing_ready``, whose time the
-                                                    interface leaves open.
 =================================================== ===================================================================
+
+Core-side ingress reset synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its first stage at 1, ``u_ingress_reset_core`` releases the read side of the ingress FIFO on the first ``clk`` edge after ``ing_rst_n`` rises instead of the second, so the read side's out-of-reset flag rises on the second ``clk`` edge instead of the third. By the rule of the interface (section Resets) this moves the rise of ``ing_ready`` only where an ``ing_clk`` edge, from the third on, falls between those two ``clk`` edges. At the bench's clocks the third ``clk`` edge comes at least 9.9 ns before the third ``ing_clk`` edge, so no reset at full clock rate can show the mutant. The ingress reset run therefore holds the core clock low through one ingress reset and lets it go 1 ns after the seventh ``ing_clk`` edge of the release. The ``clk`` edges then come 4.8, 12.3 and 19.9 ns after that ``ing_clk`` edge, the next ``ing_clk`` edge falls between the second and the third, and ``ing_ready`` must rise on the eleventh edge. With the bench of commit 1de9154 on a copy of the RTL with the mutation, written outside ``rtl/``, the run fails in Verilator and in the simulator alike with
+
+.. code-block:: none
+
+   ERROR at 186.243 us: ing_ready rose on ing_clk edge 10 after the reset release at 186072.278 ns,
+   expected edge 11 (third clk edge at 186197.942 ns)
+
+and the other eleven runs, with all their resets, pass on it. ``tests/bench_selftest.sh`` keeps that run in the simulator, beside a run of the unchanged RTL that must pass.
+
+Upper bound of user 10 in the table loader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a load starts (``load_start``), the loader sets ``load_user`` to the lowest user u whose bit is set in ``running_mask`` with ``load_first`` <= u <= ``load_last``. The mutant holds u <= ``load_last`` true for u = 10, so its lookup returns the lowest user of the same set with user 10 added wherever user 10 is enabled and not below ``load_first``. Every user of either set is at or above ``load_first``. The two lookups therefore agree whenever ``load_first`` is enabled and not above ``load_last``, since both then return ``load_first``. A load starts in four ways, and in each of them that holds in every state reachable from reset.
+
+1. In ``STATE_HIGH_RATE_SUBTRACT`` with another high-rate user left, ``load_first`` and ``load_last`` are ``high_rate_following``, the lowest set bit of ``high_rate_others``. Those bits are ``high_rate_left`` without the current user. ``high_rate_left`` is loaded from the enable mask in the same cycle as ``running_mask`` and only loses bits afterwards, so the user is enabled.
+2. In ``STATE_HIGH_RATE_LOAD`` they are ``high_rate_user``. The state is entered at a block start only when a high-rate user is enabled, with ``high_rate_user`` the lowest of them, and after a subtract pass only when ``high_rate_others`` is not zero, with ``high_rate_user`` set to ``high_rate_following``.
+3. When a census ends with ``census_found`` set (``PREPARE_LOAD``), they are ``census_first`` and ``census_last``. The census steps ``census_user`` only through users that the same lookup returns from ``running_mask``, so every user it visits is enabled. ``census_found`` is set only when a user is taken into the group, ``census_first`` is the first user taken since the census started (``census_started`` is cleared at every start) and ``census_last`` the latest, so ``census_first`` <= ``census_last``.
+4. In ``STATE_VOICE_PREPARE`` with ``load_wanted`` set, they are again ``census_first`` and ``census_last``. ``load_wanted`` is set at the end of a group's streaming pass from ``group_pending`` and ``census_found`` of the census that started with that pass for the next group. No census starts again before the load, because ``STATE_VOICE_PREPARE`` starts one only once ``load_wanted`` is clear, and the other census starts need other states.
+
+``running_mask`` changes only in ``STATE_BEGIN``, where no load starts, and a core reset clears the state machine, ``census_found`` and ``load_wanted``. With the loader instrumented outside ``rtl/``, the twelve runs of commit 1de9154 made 633 load starts, each with ``load_first`` enabled and not above ``load_last``, and a copy of the RTL with the mutation gave every egress beat at the same time and with the same value as the RTL in all twelve runs.
+
+Request enable at chip 202
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``regen_request_enable`` goes only to the regenerator lanes, where it enables their symbol requests, and to the scheduler's ``decision_order`` assertion, which the mutation check leaves out. It is cleared at every block start, at the end of every subtract pass and at every stage entry. It is set at chip 200 of a high-rate despread pass, in the mutant at chip 202, or when a voice group's despread pass ends, which the mutant leaves alone. The two designs therefore run alike through chip 200 of each high-rate despread pass and afterwards differ only through the lanes' requests. That difference is gone before the subtract pass starts, as follows. Chips are counted by the scheduler's ``despread_count``, one a cycle.
+
+The requests. A regenerator lane gets no chips during the despread pass, so it never advances there. Each lane with an enabled finger requests the first two symbols that it will spread and then waits with both in hand. A high-rate user has at most four fingers on eight paired lanes, so at most 16 reads follow. They are of symbols 24 to 31 of the previous block, completed from chips 0 to 62, or of symbols 0 to 3 of this block. The combiner writes a high-rate symbol when the first piece of the symbol eight later takes its slot, which for these symbols happens by chip 158 (symbol 11 ending at chip 8 x 11 + 7 + 63) and is followed by the write within a few cycles, so none of the reads waits at the combiner's interlock in either design. Their words are written again only at the flush after chip 262, where symbols 24 to 31 of this block replace those of the previous block, so both designs read the same values.
+
+The bound. The reads share the decision port with the combiner's record writes, alternating with them when both want it, and share the multipliers with the pieces, which go first. From chip 64 on no finger is at its block edge, so each of at most four correlator lanes ends one piece every eight chips. The records, one for each symbol, are written within a few cycles and never fill the queue of four, so the pieces never wait and leave the multipliers free in at least four of every eight cycles. In the mutant the first request is made in the cycle of chip 203. A read takes the port one cycle after its request is taken, its word reaches the queue in front of the multipliers nine cycles after that, at most eight reads are in flight from the port to the end of that queue, and a lane counts a weighted symbol four cycles after it enters the multipliers. A count of these cycles for every pattern of four busy cycles in eight and every phase of the record writes gives every lane ready by chip 249 at the latest, against 247 in the RTL. The subtract pass starts at chip 255 in both, when the despread pass has read its last chip and every lane is ready, so the turnaround (B4) is the same. With the scheduler instrumented outside ``rtl/``, the latest chip with every lane ready was 246 in the RTL and 248 in the mutant over the twelve runs of commit 1de9154 and seeds 1 to 40 of the traffic run, and the turnaround was 4 cycles in every subtract pass of both.
+
+The state. The pieces do not depend on the reads, so the despread pass, its pieces and its records are the same in both designs, except that a record write may go out a cycle later in the design in which a read took the port first. The last read takes the port at least 12 cycles before its weighted symbol is written, so by chip 236. From then on only record writes use the port, each in the first cycle in which its record is complete once any record that a read held back has gone out. A record completes for every symbol, one every eight chips, so one completes after that and is written in the same cycle by both designs before chip 246, ahead of the first request of the subtract pass at chip 257 at the earliest. After that write both designs hold the same state. The lanes have the same two weighted symbols and cursors, the combiner the same pieces, records, port history (``last_was_x``) and empty read queue, and the scheduler the same pass. Only storage that is written again before it is next read can differ, such as the entries of the read queue, whose order follows the order in which the reads were taken. From that cycle on the two designs are the same machine in the same state, so every later cycle and output agrees. A core reset puts both in the same reset state, an ingress reset touches neither the scheduler nor the combiner, and the egress packer reads the decision buffer only between blocks.
+
+A cycle-by-cycle comparison of the scheduler's and combiner's controls in the traffic, workload, edges and lanes runs found the two designs apart only within chips 201 to 247 of each high-rate despread pass, and the egress beats of all twelve runs agree in time and value.
