@@ -49,7 +49,7 @@ core reset alone                 FIFO emptied, all core state reset, rest of the
 
 ``ing_ready`` is low while either reset pin is low. After the pin rises, or after the later of the two when both were low, ``ing_ready`` rises on the fifth rising edge of ``ing_clk``, the same for an ingress reset alone, a core reset alone and both together. A beat offered in the cycle after that edge is accepted on the next one.
 
-The five edges come from the ingress FIFO, which takes each reset pin through a two-stage synchronizer in each clock and leaves reset when both of its sides have. Its write side leaves reset on the second ``ing_clk`` edge after the release and marks itself out of reset on the third. Its read side leaves reset on the second ``clk`` edge and raises an out-of-reset flag on the third, and that flag reaches ``ing_ready`` through two ``ing_clk`` stages. In general, ``ing_ready`` therefore rises on the second ``ing_clk`` edge after the first ``ing_clk`` edge, from the third on, that follows the third ``clk`` edge after the release. When the core period is at most two thirds of the ingress period (10.85 ns), as in both revisions, the third ``clk`` edge always comes before the third ``ing_clk`` edge, and the rise is on the fifth edge whatever the phase of the two clocks. A slower core clock, or one that is stopped at the release, delays the rise by whole ``ing_clk`` cycles as the rule gives, and ``ing_ready`` stays low for as long as ``clk`` is stopped.
+The five edges come from the ingress FIFO, which also takes each pin through a two-stage synchronizer in the other clock and leaves reset when both of its sides have. Its write side leaves reset on the second ``ing_clk`` edge after the release and marks itself out of reset on the third. Its read side leaves reset on the second ``clk`` edge and raises an out-of-reset flag on the third, and that flag reaches ``ing_ready`` through two ``ing_clk`` stages. In general, ``ing_ready`` therefore rises on the second ``ing_clk`` edge after the first ``ing_clk`` edge, from the third on, that follows the third ``clk`` edge after the release. When the core period is at most two thirds of the ingress period (10.85 ns), as in both revisions, the third ``clk`` edge always comes before the third ``ing_clk`` edge, and the rise is on the fifth edge whatever the phase of the two clocks. A slower core clock, or one that is stopped at the release, delays the rise by whole ``ing_clk`` cycles as the rule gives, and ``ing_ready`` stays low for as long as ``clk`` is stopped.
 
 In silicon a pin that rises within a synchronizer's setup and hold window may be taken one edge later, which can delay the rise by one ``ing_clk`` edge.
 
