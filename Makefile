@@ -163,7 +163,7 @@ bench:
 
 ci-flow: scan_stitch checks
 
-ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest
+ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest bench-selftest
 
 picture: $(BUILD)/scan_stitch.done
 	PICTURE_DEF=$(BUILD)/scan_stitch.def PICTURE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
@@ -202,3 +202,4 @@ FORCE:
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk

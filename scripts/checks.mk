@@ -36,3 +36,9 @@ scan-shift-final: $(FINAL_NETLIST)
 
 reset-xcheck-final: $(FINAL_NETLIST)
 	$(CHECK_RUN) scripts/reset_xcheck --work $(DFT_DIR)/reset_xcheck_final $(FINAL_NETLIST)
+
+# the bench's reset-rise check must fail on a copy of the RTL with a stuck synchronizer stage
+bench-selftest:
+	$(CHECK_RUN) tests/bench_selftest.sh $(BUILD)/bench_selftest
+
+.PHONY: bench-selftest

@@ -1,0 +1,104 @@
+# Second revision at 138.24 MHz: timing ECO rounds on the base's routed database, each a stage of its own, then fill
+# and checks. Included by Makefile after its own variables.
+
+ECO_BUILD := build/$(TOP)_eco
+ECO_PERIOD := 7.233
+# No round is listed while the base meets the new period at every check (see runs/); a round N is eco/round_N.tcl,
+# listed here and given its stage below.
+ECO_ROUNDS :=
+ECO_LAST := $(if $(ECO_ROUNDS),$(lastword $(ECO_ROUNDS)),../$(TOP)/final/$(TOP))
+ECO_LAST_DONE := $(if $(ECO_ROUNDS),$(ECO_BUILD)/$(ECO_LAST).done,$(BUILD)/final.done)
+ECO_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) PERIOD=$(ECO_PERIOD)
+ECO_COMMON := eco/open.tcl eco/close.tcl eco/report.tcl flow/extract.tcl $(LAYOUT_COMMON)
+ECO_BASE_DEF := $(BUILD)/final/$(TOP).def
+ECO_WORDS := -- THREADS=$(THREADS) PERIOD=$(ECO_PERIOD)
+
+.PHONY: eco eco-rounds eco-picture check-frozen-grid check-frozen-grid-bad $(ECO_ROUNDS)
+
+# a round reads the one before, and the first the base's final database
+eco_number = $(subst round_,,$(1))
+eco_before = $(if $(filter 1,$(call eco_number,$(1))),,round_$(word $(call eco_number,$(1)),0 1 2 3 4 5 6 7 8 9))
+eco_previous = $(if $(call eco_before,$(1)),$(call eco_before,$(1)),../$(TOP)/final/$(TOP))
+eco_previous_done = $(if $(call eco_before,$(1)),$(ECO_BUILD)/$(call eco_before,$(1)).done,$(BUILD)/final.done)
+eco_previous_path = $(if $(call eco_before,$(1)),$(ECO_BUILD)/$(call eco_before,$(1)),$(BUILD)/final/$(TOP))
+define eco_round
+$(ECO_BUILD)/$(1).hash: FORCE | $(3)
+	@mkdir -p $(ECO_BUILD)
+	@scripts/stamp $$@ eco/$(1).tcl $(ECO_COMMON) $(4).odb $(4).spef $(ECO_WORDS)
+$(ECO_BUILD)/$(1).done: $(ECO_BUILD)/$(1).hash
+	@echo "eco: $(1)"
+	@$(ECO_ENV) ECO_START=$(2) $(LAYOUT_RUN) eco/$(1).tcl > $(ECO_BUILD)/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/$(1).log; false; }
+	@for mode in func shift; do \
+	  $(ECO_ENV) ECO_REPORT=$(1) MODE=$$$$mode $(LAYOUT_RUN) eco/report.tcl > $(ECO_BUILD)/$(1)_$$$$mode.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/$(1)_$$$$mode.log; exit 1; }; \
+	  grep -h "^eco_report:" $(ECO_BUILD)/$(1)_$$$$mode.log; \
+	done
+	@grep -h "^eco:" $(ECO_BUILD)/$(1).log
+	@scripts/eco_changes --base $(ECO_BASE_DEF) --label $(1) $(4).def $(ECO_BUILD)/$(1).def > $(ECO_BUILD)/$(1)_changes.txt
+	@scripts/eco_changes --base $(ECO_BASE_DEF) --label "base to $(1)" $(ECO_BASE_DEF) $(ECO_BUILD)/$(1).def > $(ECO_BUILD)/$(1)_total.txt
+	@head -1 $(ECO_BUILD)/$(1)_changes.txt $(ECO_BUILD)/$(1)_total.txt | grep "^eco_changes"
+	@touch $$@
+$(1): $(ECO_BUILD)/$(1).done
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(call eco_previous,$(round)),$(call eco_previous_done,$(round)),$(call eco_previous_path,$(round)))))
+
+eco-rounds: $(ECO_LAST_DONE)
+
+$(ECO_BUILD)/final.hash: FORCE | $(ECO_LAST_DONE)
+	@mkdir -p $(ECO_BUILD)
+	@scripts/stamp $@ eco/final.tcl flow/supplies.tcl flow/extract.tcl $(REPORTS) $(LAYOUT_COMMON) $(ECO_BUILD)/$(ECO_LAST).odb $(ECO_WORDS)
+$(ECO_BUILD)/final.done: $(ECO_BUILD)/final.hash
+	@echo "eco: final"
+	@$(ECO_ENV) ECO_START=$(ECO_LAST) $(LAYOUT_RUN) eco/final.tcl > $(ECO_BUILD)/final.log 2>&1 || { tail -30 $(ECO_BUILD)/final.log; false; }
+	@grep -h "^timing_report:" $(ECO_BUILD)/final.log
+	@touch $@
+
+$(ECO_BUILD)/gds.hash: FORCE | $(ECO_BUILD)/final.done
+	@scripts/stamp $@ flow/gds.py $(ECO_BUILD)/final/$(TOP).def $(ECO_WORDS)
+$(ECO_BUILD)/gds.done: $(ECO_BUILD)/gds.hash
+	@echo "eco: gds"
+	@BUILD_DIR=$(abspath $(ECO_BUILD)) $(PYTHON_EXE) flow/gds.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; false; }
+	@tail -1 $(ECO_BUILD)/gds.log
+	@touch $@
+
+eco-picture: $(ECO_BUILD)/final.done
+	PICTURE_DEF=$(ECO_BUILD)/final/$(TOP).def PICTURE_PNG=$(ECO_BUILD)/final/layout.png PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
+	@echo "picture: $(ECO_BUILD)/final/layout.png"
+
+eco: $(ECO_BUILD)/gds.done eco-picture check-frozen-grid
+
+# the macros' places and the supply wiring, which sign-off's frozen check does not compare
+check-frozen-grid: $(ECO_BUILD)/final.done
+	scripts/check_frozen_grid $(ECO_BASE_DEF) $(ECO_BUILD)/final/$(TOP).def
+
+# the check must fail on a moved macro and on a moved supply stripe
+check-frozen-grid-bad: $(ECO_BUILD)/final.done
+	@sed -e '/u_residual_a0_sic.u_macro RM_IHPSG13/s/FIXED ( \([0-9]*\) /FIXED ( 1\1 /' $(ECO_BUILD)/final/$(TOP).def > $(ECO_BUILD)/bad_macro.def
+	@! scripts/check_frozen_grid $(ECO_BASE_DEF) $(ECO_BUILD)/bad_macro.def > $(ECO_BUILD)/bad_macro.log
+	@grep -q "FAIL macro u_residual_a0_sic.u_macro" $(ECO_BUILD)/bad_macro.log
+	@sed -e '0,/NEW Metal5 2000 + SHAPE STRIPE ( \([0-9]*\) /s//NEW Metal5 2000 + SHAPE STRIPE ( 1\1 /' $(ECO_BUILD)/final/$(TOP).def > $(ECO_BUILD)/bad_grid.def
+	@! scripts/check_frozen_grid $(ECO_BASE_DEF) $(ECO_BUILD)/bad_grid.def > $(ECO_BUILD)/bad_grid.log
+	@grep -q "FAIL .* supply nets' wiring differ" $(ECO_BUILD)/bad_grid.log
+	@echo "check_frozen_grid: fails as it should on a moved macro and a moved supply stripe"
+
+# the project's own checks on the second revision's routed netlist and tree
+ECO_NETLIST := $(ECO_BUILD)/dft/final.v
+
+$(ECO_NETLIST): $(ECO_BUILD)/final.done scripts/write_netlist.tcl
+	@mkdir -p $(ECO_BUILD)/dft
+	BUILD_DIR=$(abspath $(ECO_BUILD)) THREADS=$(CHECK_THREADS) NETLIST_DEF=$(ECO_BUILD)/final/$(TOP).def NETLIST_VERILOG=$@ \
+	  openroad -no_splash -exit scripts/write_netlist.tcl > $(ECO_BUILD)/dft/write_final_netlist.log 2>&1 || { tail -20 $(ECO_BUILD)/dft/write_final_netlist.log; false; }
+
+eco-scan-shift: $(ECO_NETLIST)
+	$(CHECK_RUN) scripts/scan_shift --chain-report $(BUILD)/scan_stitch.log --work $(ECO_BUILD)/dft/scan_shift_final $(ECO_NETLIST)
+
+eco-reset-xcheck: $(ECO_NETLIST)
+	$(CHECK_RUN) scripts/reset_xcheck --work $(ECO_BUILD)/dft/reset_xcheck_final $(ECO_NETLIST)
+
+eco-clock-report: $(ECO_BUILD)/final.done
+	$(ECO_ENV) $(LAYOUT_RUN) flow/route_report.tcl > $(ECO_BUILD)/final/clock_report.log 2>&1 || { tail -30 $(ECO_BUILD)/final/clock_report.log; false; }
+	@grep -h "^clock_report:\|^timing_report:" $(ECO_BUILD)/final/clock_report.log
+
+.PHONY: eco-scan-shift eco-reset-xcheck eco-clock-report
