@@ -3,9 +3,9 @@
 
 ECO_BUILD := build/$(TOP)_eco
 ECO_PERIOD := 7.233
-# No round is listed while the base meets the new period at every check (see runs/); a round N is eco/round_N.tcl,
-# listed here and given its stage below.
-ECO_ROUNDS :=
+# Round N is eco/round_N.tcl on the round before it, or on the base for the first;
+# each is listed here and gets its stage below.
+ECO_ROUNDS := round_1
 ECO_LAST := $(if $(ECO_ROUNDS),$(lastword $(ECO_ROUNDS)),../$(TOP)/final/$(TOP))
 ECO_LAST_DONE := $(if $(ECO_ROUNDS),$(ECO_BUILD)/$(ECO_LAST).done,$(BUILD)/final.done)
 ECO_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) PERIOD=$(ECO_PERIOD)

@@ -4,6 +4,9 @@ set previous_stage $::env(ECO_START)
 source flow/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# setup margin of the rounds at 7.233 ns: the base's sign-off slack at its own period
+set eco_setup_margin 0.77
 set parasitics $build_dir/$previous_stage.spef
 source flow/report_procs.tcl
 source flow/extract.tcl

@@ -78,6 +78,8 @@ extra_rules = false
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, written by scripts/feed_points
 # from build/vetchling/pdn.def: VDD and VSS pairs every 151.2 um, each feeding every other TopMetal1 strap of its net.
 [power]
+# the workload runs clk at the second revision's period
+workload = "+test=workload +seed=1 +period_ns=7.233"
 sources.VDD = [
   ["TopMetal1", 61.48, 75.60], ["TopMetal1", 212.68, 75.60], ["TopMetal1", 363.88, 75.60], ["TopMetal1", 515.08, 75.60], ["TopMetal1", 666.28, 75.60], ["TopMetal1", 817.48, 75.60], ["TopMetal1", 968.68, 75.60], ["TopMetal1", 1119.88, 75.60], ["TopMetal1", 1271.08, 75.60], ["TopMetal1", 1422.28, 75.60], ["TopMetal1", 1573.48, 75.60], ["TopMetal1", 1724.68, 75.60], ["TopMetal1", 1875.88, 75.60], ["TopMetal1", 2027.08, 75.60], ["TopMetal1", 2178.28, 75.60], ["TopMetal1", 2329.48, 75.60], ["TopMetal1", 2480.68, 75.60], ["TopMetal1", 2631.88, 75.60], ["TopMetal1", 2783.08, 75.60], ["TopMetal1", 2934.28, 75.60],
   ["TopMetal1", 61.48, 226.80], ["TopMetal1", 212.68, 226.80], ["TopMetal1", 363.88, 226.80], ["TopMetal1", 515.08, 226.80], ["TopMetal1", 666.28, 226.80], ["TopMetal1", 817.48, 226.80], ["TopMetal1", 968.68, 226.80], ["TopMetal1", 1119.88, 226.80], ["TopMetal1", 1271.08, 226.80], ["TopMetal1", 1422.28, 226.80], ["TopMetal1", 1573.48, 226.80], ["TopMetal1", 1724.68, 226.80], ["TopMetal1", 1875.88, 226.80], ["TopMetal1", 2027.08, 226.80], ["TopMetal1", 2178.28, 226.80], ["TopMetal1", 2329.48, 226.80], ["TopMetal1", 2480.68, 226.80], ["TopMetal1", 2631.88, 226.80], ["TopMetal1", 2783.08, 226.80], ["TopMetal1", 2934.28, 226.80],
@@ -107,13 +109,11 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1814.40], ["TopMetal1", 174.88, 1814.40], ["TopMetal1", 326.08, 1814.40], ["TopMetal1", 477.28, 1814.40], ["TopMetal1", 628.48, 1814.40], ["TopMetal1", 779.68, 1814.40], ["TopMetal1", 930.88, 1814.40], ["TopMetal1", 1082.08, 1814.40], ["TopMetal1", 1233.28, 1814.40], ["TopMetal1", 1384.48, 1814.40], ["TopMetal1", 1535.68, 1814.40], ["TopMetal1", 1686.88, 1814.40], ["TopMetal1", 1838.08, 1814.40], ["TopMetal1", 1989.28, 1814.40], ["TopMetal1", 2140.48, 1814.40], ["TopMetal1", 2291.68, 1814.40], ["TopMetal1", 2442.88, 1814.40], ["TopMetal1", 2594.08, 1814.40], ["TopMetal1", 2745.28, 1814.40], ["TopMetal1", 2896.48, 1814.40],
 ]
 
-# Timing ECO rounds on the base's routed database. Only the last level of the clock tree may change: its leaf
-# buffers, which the rounds resize or move for useful skew, and the delay buffers that they add on leaf nets.
+# Timing ECO rounds on the base's routed database. The rounds so far size cells only, so the clock tree stays whole;
+# a round that changes its last level lists those buffers under except, with the reason.
 [frozen]
 start = "build/vetchling/final/vetchling.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["clkbuf_leaf_*", "eco_skew*"]
-reason = "useful skew at the last level of the clk tree, which the specification leaves to the ECO rounds"
 
 # At most 3% of the base's 103,020 placed instances without fill may be added, resized, moved or removed.
 [[goal]]
