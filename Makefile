@@ -189,14 +189,20 @@ clock-report-bad: $(BUILD)/final.done
 	@echo "clock_report: fails as it should with a skew limit of 0.1 ns"
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
-signoff: route handoff
+# Both revisions: the base, then the second built from it by the ECO stages. SIGNOFF_FLAGS = --release for a release.
+SIGNOFF_FLAGS ?=
+BASE_CHECKS := scan-shift-final reset-xcheck-final clock-report clock-report-bad integration-check integration-check-bad
+ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-clock-report check-frozen-grid check-frozen-grid-bad integration-check-eco
+
+signoff: route handoff eco handoff-eco
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory scan-shift-final reset-xcheck-final clock-report clock-report-bad || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
+	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)_eco
 
 FORCE:
 
