@@ -322,7 +322,14 @@ Clock tree
 
 The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 13,000 registers on ``clk`` (section Size), with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
 
+Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late.
+
 The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
+
+Reset distribution
+------------------
+
+Each reset synchronizer's output reaches its registers through a tree of its own, cut by location into groups of eight. The leaves are ``sg13g2_buf_4`` and every level above them ``sg13g2_buf_16``, the top buffer stands beside the synchronizer, and the upper levels are routed with twice the wire spacing. The trees are kept out of timing repair, which otherwise sizes their buffers down where recovery has slack and then strings slew buffers along the long nets. The core reset has four levels to its 1,184 registers.
 
 Power grid
 ----------
