@@ -1,5 +1,6 @@
 set top $::env(TOP)
 set out $::env(BUILD_DIR)
+set draft [expr {[lindex $argv 0] eq "draft"}]
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 
@@ -23,16 +24,40 @@ set_dont_use {
 }
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-# registers stay one to one with the RTL and hold its polarity, for the equivalence check
-set_register_policy keep
+# Registers stay one to one with the RTL, under the names that sign-off's reading of the RTL (Yosys with slang)
+# gives them, and hold its polarity. Left alone, keep joins rows of arrays that only constant indexes reach, as
+# Yosys's synthesis does but its plain reading does not, so the draft run lists the registers that it keeps by
+# their names in the source and the final run holds them to those names.
+if {$draft} {
+  set_register_policy keep
+} else {
+  set record [open $out/synth_draft/registers.tsv]
+  set names [open $out/synth_draft/names.txt w]
+  while {[gets $record line] >= 0} {
+    lassign [split $line \t] name fate
+    if {$fate eq "kept"} { puts $names $name }
+  }
+  close $record
+  close $names
+  set_register_policy keep -like $out/synth_draft/names.txt
+}
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$::env(RTL_SOURCES)
+# Bits of unpacked arrays are named as Yosys names them. A write past the end of an array is dropped, as the
+# standard and the simulator have it, though Yosys's reading wraps it round (SV-254).
+read_rtl -top $top -arrays bits {*}$::env(RTL_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+
+if {$draft} {
+  synthesize
+  file mkdir $out/synth_draft
+  write_register_record $out/synth_draft/registers.tsv
+  exit
+}
 
 synthesize -stages $out/stages
 write_hints $out/hints
