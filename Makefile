@@ -25,7 +25,7 @@ STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
 .PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
   equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff clean FORCE \
-  size-report size-report-bad
+  size-report size-report-bad equivalence-final equivalence-final-bad
 .DELETE_ON_ERROR:
 
 all: flow
@@ -190,6 +190,7 @@ clock-report-bad: $(BUILD)/final.done
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # Both revisions: the base, then the second built from it by the ECO stages. SIGNOFF_FLAGS = --release for a release.
+# Each revision's routed netlist is then proved equal to the RTL, and the proof is seen to fail on one changed gate.
 SIGNOFF_FLAGS ?=
 BASE_CHECKS := scan-shift-final reset-xcheck-final clock-report clock-report-bad integration-check integration-check-bad
 ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-clock-report check-frozen-grid check-frozen-grid-bad integration-check-eco
@@ -199,6 +200,8 @@ signoff: route handoff eco handoff-eco
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad EQUIVALENCE_BUILD=$(ECO_BUILD) || status=1; \
 	exit $$status
 
 clean:
@@ -209,3 +212,4 @@ FORCE:
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include tools/equivalence.mk
