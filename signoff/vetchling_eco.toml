@@ -109,14 +109,16 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1814.40], ["TopMetal1", 174.88, 1814.40], ["TopMetal1", 326.08, 1814.40], ["TopMetal1", 477.28, 1814.40], ["TopMetal1", 628.48, 1814.40], ["TopMetal1", 779.68, 1814.40], ["TopMetal1", 930.88, 1814.40], ["TopMetal1", 1082.08, 1814.40], ["TopMetal1", 1233.28, 1814.40], ["TopMetal1", 1384.48, 1814.40], ["TopMetal1", 1535.68, 1814.40], ["TopMetal1", 1686.88, 1814.40], ["TopMetal1", 1838.08, 1814.40], ["TopMetal1", 1989.28, 1814.40], ["TopMetal1", 2140.48, 1814.40], ["TopMetal1", 2291.68, 1814.40], ["TopMetal1", 2442.88, 1814.40], ["TopMetal1", 2594.08, 1814.40], ["TopMetal1", 2745.28, 1814.40], ["TopMetal1", 2896.48, 1814.40],
 ]
 
-# Timing ECO rounds on the base's routed database. The rounds so far size cells only, so the clock tree stays whole;
-# a round that changes its last level lists those buffers under except, with the reason.
+# Timing ECO rounds on the base's routed database. The rounds so far size data cells only, so the clock tree stays
+# whole and except is left out: the check fails on an entry that excuses nothing. A round that changes the tree's
+# last level, where the specification allows useful skew, lists those buffers under except with that reason.
 [frozen]
 start = "build/vetchling/final/vetchling.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# At most 3% of the base's 103,020 placed instances without fill may be added, resized, moved or removed.
+# At most 3% of the base's 103,234 placed instances without filler (the 16 SRAMs included; the kit's rows need no
+# tap cells) may be added, resized, moved or removed over all rounds (specification, section Second revision).
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
-max = 3090
+max = 3097
