@@ -408,13 +408,13 @@ module combiner #(
       for (int s = 0; s < SLOTS; s++) begin
         tag_valid[s] <= 1'b0;
       end
-    end else if (c1_advance) begin
+    end else if (c1_advance && c1_slot < SLOTS) begin
       tag_valid[c1_slot] <= ~c1_flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c1_advance && !c1_flush) begin
+    if (c1_advance && !c1_flush && c1_slot < SLOTS) begin
       tag_old[c1_slot]    <= c1_old;
       tag_symbol[c1_slot] <= c1_symbol;
     end
@@ -800,7 +800,7 @@ module combiner #(
   logic signed [19:0] slot_sum [SLOTS][2];
 
   always_ff @(posedge clk) begin
-    if (b2_piece && !b2_flush) begin
+    if (b2_piece && !b2_flush && b2_slot < SLOTS) begin
       for (int c = 0; c < 2; c++) begin
         slot_sum[b2_slot][c] <= (b2_open ? 20'sd0 : slot_sum[b2_slot][c]) + b2_finger[c];
       end
