@@ -339,4 +339,4 @@ The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's
 Second revision
 ---------------
 
-The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). The routed base has 103,234 of them, so at most 3,097 instances may be added, resized, moved or removed, a removed one counting as changed. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). The routed base has 104,332 of them, so at most 3,129 instances may be added, resized, moved or removed, a removed one counting as changed. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).

@@ -13,7 +13,7 @@ ECO_COMMON := eco/open.tcl eco/close.tcl eco/report.tcl flow/extract.tcl $(LAYOU
 ECO_BASE_DEF := $(BUILD)/final/$(TOP).def
 ECO_WORDS := -- THREADS=$(THREADS) PERIOD=$(ECO_PERIOD)
 
-.PHONY: eco eco-rounds eco-picture check-frozen-grid check-frozen-grid-bad $(ECO_ROUNDS)
+.PHONY: eco eco-rounds eco-start-report eco-picture check-frozen-grid check-frozen-grid-bad $(ECO_ROUNDS)
 
 # a round reads the one before, and the first the base's final database
 eco_number = $(subst round_,,$(1))
@@ -45,6 +45,21 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(call eco_previo
 
 eco-rounds: $(ECO_LAST_DONE)
 
+# The base's routed database timed at the second revision's period, with the same reports as a round: the paths
+# that the first round starts from (worst 200 setup endpoints at the slow corner, worst 50 hold at the fast one).
+$(ECO_BUILD)/start.hash: FORCE | $(BUILD)/final.done
+	@mkdir -p $(ECO_BUILD)
+	@scripts/stamp $@ eco/report.tcl $(LAYOUT_COMMON) $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(ECO_WORDS)
+$(ECO_BUILD)/start.done: $(ECO_BUILD)/start.hash
+	@for mode in func shift; do \
+	  $(ECO_ENV) ECO_REPORT=../$(TOP)/final/$(TOP) MODE=$$mode $(LAYOUT_RUN) eco/report.tcl > $(ECO_BUILD)/start_$$mode.log 2>&1 \
+	    || { tail -30 $(ECO_BUILD)/start_$$mode.log; exit 1; }; \
+	  grep -h "^eco_report:" $(ECO_BUILD)/start_$$mode.log | sed 's|../$(TOP)/final/$(TOP)|base|'; \
+	done
+	@touch $@
+
+eco-start-report: $(ECO_BUILD)/start.done
+
 $(ECO_BUILD)/final.hash: FORCE | $(ECO_LAST_DONE)
 	@mkdir -p $(ECO_BUILD)
 	@scripts/stamp $@ eco/final.tcl flow/supplies.tcl flow/extract.tcl $(REPORTS) $(LAYOUT_COMMON) $(ECO_BUILD)/$(ECO_LAST).odb $(ECO_WORDS)
@@ -67,7 +82,7 @@ eco-picture: $(ECO_BUILD)/final.done
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
 	@echo "picture: $(ECO_BUILD)/final/layout.png"
 
-eco: $(ECO_BUILD)/gds.done eco-picture check-frozen-grid
+eco: $(ECO_BUILD)/start.done $(ECO_BUILD)/gds.done eco-picture check-frozen-grid
 
 # the macros' places and the supply wiring, which sign-off's frozen check does not compare
 check-frozen-grid: $(ECO_BUILD)/final.done
