@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had only the requirements and the plan. Each finding below was worked as a concrete case, fixed in the specification, and given a test or run that covers it. Bench runs are named by their plusargs (see the verification document). Severity is high where the case gives wrong results or a hang, and medium where it costs margin or capacity.
+The plan went through two reviews against the requirements. Each finding below was worked as a concrete case, fixed in the specification, and given a test or run that covers it. Bench runs are named by their plusargs (see the verification document). Severity is high where the case gives wrong results or a hang, and medium where it costs margin or capacity.
 
 First review
 ------------

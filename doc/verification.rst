@@ -140,13 +140,30 @@ The despread value y' = sat_16(y >> s) cannot reach its limits. The two chips of
 Equivalence
 -----------
 
-The flow's equivalence check proves the stitched netlist equal to the RTL with ``scan_en`` at 0, with registers
-free to pair as the proof needs and an unknown of the RTL allowed to take either value. Sign-off's equiv check proves
-the final netlist equal to the synthesized one. Sign-off's rtl check pairs registers by name, and synthesis renames
-or recodes the registers of the combiner, the egress packer, the scheduler, the parser and the lanes' clear
-registers, so these are listed under ``[[retimed]]``. What they feed then rests on 20,000 random cycles, in which
-5,867 of the registers behind them never changed (run 12), so that check alone shows little there and the two
-proofs carry the comparison.
+Three proofs join the RTL to each routed revision, all in functional mode (``scan_en`` and ``test_mode`` at 0):
+
+- ``make equivalence`` proves the stitched netlist equal to the RTL, with registers free to pair as the proof needs
+  and an unknown of the RTL allowed to take either value.
+- ``make equivalence-final`` proves the routed netlist of a revision equal to the RTL by the same method. The netlist
+  is written from the routed database without the scan outputs, which the RTL ties low, and without filler cells.
+  ``EQUIVALENCE_BUILD=build/vetchling_eco`` selects the second revision. ``make equivalence-final-bad`` changes
+  one NAND2 of the same netlist into a NOR2 and passes only when the proof ends with a not-equivalent verdict.
+  ``make signoff`` runs both on both revisions.
+- Sign-off's equiv check proves the final netlist equal to the synthesized one, and its rtl check pairs the
+  final netlist's registers with the RTL's by name.
+
+Synthesis keeps every register one to one with the RTL and with its polarity. Before, it named the bits of unpacked
+arrays by element, and under that policy joined rows of arrays that only constant indexes reach, where the rtl
+check's reading of the RTL names them by bit and keeps the rows apart. The rtl check then could not pair the
+registers of the combiner, the egress packer, the scheduler, the parser and the lanes' clear registers, and those
+stood under ``[[retimed]]``: 7,468 of 34,497 compare points rested on random cycles, in which 6,739 registers
+behind them never changed. Synthesis now names array bits as that reading does, and a first pass lists the
+registers that it keeps so that the final pass holds them to those names. The last mismatch was in the text: the
+combiner wrote its slot tags and slot sums at a 4-bit index into arrays of eight slots, and a write past the end,
+which the standard drops, is wrapped round by the rtl check's reading. The writes now name slots 0 to 7 only, with
+the function unchanged. Without any ``[[retimed]]`` entry the rtl check pairs every register; 873 of its 48,309
+compare points, in the regeneration tree's and residual update's adders and in the combiner's multipliers, stay
+undecided and rest on 20,000 random cycles. ``make equivalence-final`` proves those points too.
 
 Known mutation survivors
 ------------------------
