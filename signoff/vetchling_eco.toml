@@ -122,3 +122,24 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 3129
+
+# The second revision's hand-off views, written by make handoff-eco and copied by make views-eco.
+[[rebuilt]]
+committed = "views/vetchling_eco/*.lef"
+built = "build/vetchling_eco/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/vetchling_eco/*.lib"
+built = "build/vetchling_eco/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/vetchling_eco/vetchling_func.sdc"
+built = "build/vetchling_eco/handoff/vetchling_func.sdc"
+
+[[rebuilt]]
+committed = "views/vetchling_eco/vetchling_shift.sdc"
+built = "build/vetchling_eco/handoff/vetchling_shift.sdc"
+
+[[rebuilt]]
+committed = "views/vetchling_eco/vetchling_pins.txt"
+built = "build/vetchling_eco/handoff/vetchling_pins.txt"
