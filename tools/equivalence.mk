@@ -1,34 +1,34 @@
-# Equivalence of a routed revision with the RTL, by eqcheck in functional mode. EQUIVALENCE_BUILD is the revision's
-# build folder, which holds final/$(TOP).odb, and EQUIVALENCE_RTL the sources that it is proved against.
+# Equivalence of a routed revision with the RTL, by eqcheck in functional mode (scan_en and test_mode at 0), as a
+# chain of two proofs: make equivalence proves the stitched netlist equal to the RTL (registers free to pair), and
+# equivalence-final proves the routed netlist equal to that stitched netlist register by register, with the copies
+# of each clock gate that the clock tree stage makes taken as copies. EQUIVALENCE_BUILD is the revision's build
+# folder, which holds final/$(TOP).odb; both revisions come from the base's stitched netlist.
 
 EQUIVALENCE_BUILD ?= $(BUILD)
-EQUIVALENCE_RTL ?= $(RTL_SOURCES)
-EQUIVALENCE_HINTS ?= $(BUILD)/hints
 EQUIVALENCE_DATABASE = $(abspath $(EQUIVALENCE_BUILD))/final/$(TOP).odb
+EQUIVALENCE_STITCHED = $(EQUIVALENCE_DIR)/in/netlist.v
 EQUIVALENCE_FINAL_SCRIPT := tools/equivalence_final.tcl
 EQUIVALENCE_FINAL_JOB := tools/equivalence_final.yaml
-EQUIVALENCE_FINAL_WALL_S := 1800
+EQUIVALENCE_FINAL_WALL_S := 1200
 EQUIVALENCE_FINAL_DIR = $(realpath $(EQUIVALENCE_BUILD))/equivalence_final
 EQUIVALENCE_FINAL_BAD_DIR = $(realpath $(EQUIVALENCE_BUILD))/equivalence_final_bad
 
 # the base build is brought up to date first, another revision is taken as it stands
-EQUIVALENCE_FINAL_NEEDS = $(if $(filter $(BUILD),$(EQUIVALENCE_BUILD)),$(BUILD)/final.done)
+EQUIVALENCE_FINAL_NEEDS = equivalence $(if $(filter $(BUILD),$(EQUIVALENCE_BUILD)),$(BUILD)/final.done)
 
 .PHONY: equivalence-final equivalence-final-bad
 
-# Inputs in folder $(1): libraries, hints, the reference without scan_out, and the routed netlist without scan_out
-# and cells that have no function. eqcheck refuses paths through links and inputs in its working folder, so the
-# folder is a real path and the inputs lie in in/.
+# Inputs in folder $(1): libraries, the stitched netlist that make equivalence proved, and the routed netlist without
+# scan_out and cells that have no function. eqcheck refuses paths through links and inputs in its working folder, so
+# the folder is a real path and the inputs lie in in/.
 define equivalence_final_inputs
 @test -f $(EQUIVALENCE_DATABASE) || { echo "equivalence-final: $(EQUIVALENCE_DATABASE) is missing"; false; }
-@test -d "$(EQUIVALENCE_HINTS)" || { echo "equivalence-final: hints $(EQUIVALENCE_HINTS) are missing"; false; }
+@test -f $(EQUIVALENCE_STITCHED) || { echo "equivalence-final: $(EQUIVALENCE_STITCHED) is missing"; false; }
+@grep -q "Verdict: EQUIVALENT" $(EQUIVALENCE_DIR)/run.log || { echo "equivalence-final: the stitched netlist is not proved equal to the RTL"; false; }
 @rm -rf $(1) && mkdir -p $(1)/in
-@cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(1)/in/sg13g2_stdcell.lib
-@$(foreach macro,$(MACROS),cp $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib $(1)/in/$(macro).lib;)
-@cp -r $(EQUIVALENCE_HINTS) $(1)/in/hints
-@$(REFERENCE_RUN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out --findings $(1)/findings.txt \
-  -o $(1)/in/reference.v $(EQUIVALENCE_RTL) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; false; }
-@EQUIVALENCE_DATABASE=$(EQUIVALENCE_DATABASE) EQUIVALENCE_NETLIST=$(1)/in/netlist.v $(LAYOUT_RUN) $(EQUIVALENCE_FINAL_SCRIPT) \
+@cp $(EQUIVALENCE_DIR)/in/*.lib $(1)/in/
+@cp $(EQUIVALENCE_STITCHED) $(1)/in/stitched.v
+@EQUIVALENCE_DATABASE=$(EQUIVALENCE_DATABASE) EQUIVALENCE_NETLIST=$(1)/in/final.v $(LAYOUT_RUN) $(EQUIVALENCE_FINAL_SCRIPT) \
   > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; false; }
 @sed -e 's/^budget_wall_s: .*/budget_wall_s: $(EQUIVALENCE_FINAL_WALL_S)/' -e 's/^threads: .*/threads: $(THREADS)/' \
   $(EQUIVALENCE_FINAL_JOB) > $(1)/job.yaml
@@ -48,15 +48,20 @@ equivalence-final: $(EQUIVALENCE_FINAL_NEEDS)
 	$(call equivalence_final_run,$(EQUIVALENCE_FINAL_DIR),equivalence-final)
 	@test "$$(cat $(EQUIVALENCE_FINAL_DIR)/status)" = 0
 
-# The proof must fail on a copy of the routed netlist in which one NAND2 has become a NOR2: the checker has to end
-# with exit 1 (not equivalent) and say so, where a time-out or a refusal would end otherwise.
+# The proof must fail on a copy of the routed netlist in which one NAND2 has become a NOR2, and fail because of it:
+# the checker ends with a not-equivalent verdict, or with no verdict but a diagnosis that names the changed gate as
+# the place where the two netlists part (with the clock gates' copies in the design, eqcheck ends so, exit 2). A
+# time-out, a refusal or a failure elsewhere does not pass.
 equivalence-final-bad: $(EQUIVALENCE_FINAL_NEEDS)
 	@test -d "$(EQUIVALENCE_BUILD)" || { echo "equivalence-final-bad: no folder $(EQUIVALENCE_BUILD)"; false; }
 	$(call equivalence_final_inputs,$(EQUIVALENCE_FINAL_BAD_DIR))
 	@cd $(EQUIVALENCE_FINAL_BAD_DIR)/in && awk '!changed && $$1 == "sg13g2_nand2_1" { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); \
-	  changed = $$2 } { print } END { print changed > "../changed_gate" }' netlist.v > netlist_bad.v && mv netlist_bad.v netlist.v
+	  changed = $$2 } { print } END { print changed > "../changed_gate" }' final.v > final_bad.v && mv final_bad.v final.v
 	@test -s $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate || { echo "equivalence-final-bad: no NAND2 to change"; false; }
 	$(call equivalence_final_run,$(EQUIVALENCE_FINAL_BAD_DIR),equivalence-final-bad)
-	@test "$$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/status)" = 1 || { echo "equivalence-final-bad: exit $$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/status), where 1 was due"; false; }
-	@grep -q "Verdict: NOT EQUIVALENT" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log || { echo "equivalence-final-bad: no failing verdict"; false; }
-	@echo "equivalence-final-bad: fails as it should with gate $$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate) changed from NAND2 to NOR2"
+	@test "$$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/status)" != 0 || { echo "equivalence-final-bad: the proof passed on the changed netlist"; false; }
+	@gate=$$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate); \
+	  grep -q "Verdict: NOT EQUIVALENT" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log \
+	  || grep -q "diagnosis: suspect: $$gate (sg13g2_nor2_1)" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log \
+	  || { echo "equivalence-final-bad: the proof failed, but not on gate $$gate"; false; }
+	@echo "equivalence-final-bad: fails as it should with gate $$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate) changed from NAND2 to NOR2, which the checker names"
