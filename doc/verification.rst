@@ -144,13 +144,23 @@ Three proofs join the RTL to each routed revision, all in functional mode (``sca
 
 - ``make equivalence`` proves the stitched netlist equal to the RTL, with registers free to pair as the proof needs
   and an unknown of the RTL allowed to take either value.
-- ``make equivalence-final`` proves the routed netlist of a revision equal to the RTL by the same method. The netlist
-  is written from the routed database without the scan outputs, which the RTL ties low, and without filler cells.
-  ``EQUIVALENCE_BUILD=build/vetchling_eco`` selects the second revision. ``make equivalence-final-bad`` changes
-  one NAND2 of the same netlist into a NOR2 and passes only when the proof ends with a not-equivalent verdict.
-  ``make signoff`` runs both on both revisions.
+- ``make equivalence-final`` proves the routed netlist of a revision equal to that stitched netlist, register by
+  register, with the copies that the clock tree stage makes of each clock gate taken as copies. The routed netlist is
+  written from the database without the scan outputs, which the RTL ties low, and without filler, decap and antenna
+  cells. Both revisions are proved against the base's stitched netlist (``EQUIVALENCE_BUILD=build/vetchling_eco``
+  selects the second). Together the two proofs join the RTL to each routed netlist. ``make equivalence-final-bad``
+  changes one NAND2 of the routed netlist into a NOR2 and passes only when the proof fails and the checker names
+  that gate as the place where the netlists part. ``make signoff`` runs both on both revisions.
 - Sign-off's equiv check proves the final netlist equal to the synthesized one, and its rtl check pairs the
   final netlist's registers with the RTL's by name.
+
+A single proof of the routed netlist against the RTL was tried first, on the base's routed netlist, and did not
+complete. With registers free and no reset named it found no relation between the registers (1,582 without a partner,
+among them the clock gates' copies) and ended without a verdict after 736 s. With both resets named and the gates'
+copies allowed, it ran out of its 1,800 s budget. With the clock gates read as enables, it was stopped at 480 s of
+its budget without a verdict. Register by register it cannot hold, since 30 register bits of the RTL (among them the
+low seven bits of the combiner's ``d3_low`` words) have no flip-flop in the netlist. The chain through the stitched
+netlist takes about two minutes for the first proof and seconds for the second.
 
 Synthesis keeps every register one to one with the RTL and with its polarity. Before, it named the bits of unpacked
 arrays by element, and under that policy joined rows of arrays that only constant indexes reach, where the rtl
@@ -163,7 +173,7 @@ combiner wrote its slot tags and slot sums at a 4-bit index into arrays of eight
 which the standard drops, is wrapped round by the rtl check's reading. The writes now name slots 0 to 7 only, with
 the function unchanged. Without any ``[[retimed]]`` entry the rtl check pairs every register; 873 of its 48,309
 compare points, in the regeneration tree's and residual update's adders and in the combiner's multipliers, stay
-undecided and rest on 20,000 random cycles. ``make equivalence-final`` proves those points too.
+undecided and rest on 20,000 random cycles; the two proofs above cover them.
 
 Known mutation survivors
 ------------------------
