@@ -296,7 +296,7 @@ The first estimate of about 33,000 cells, 0.85 mm2 after scan with more than 5,0
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of section Size take 1.611 mm2 once the scan flip-flops are swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab).
+The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of section Size take 1.611 mm2 once the scan flip-flops are swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab). That outline was fixed at RTL freeze for both revisions: the floorplan stage now takes the core of 2959.68 by 1848.42 um as given, prints the utilization that the netlist gives in it (52.0% for the netlist of commit dd18ad3) and stops if it would exceed 52.5%.
 
 .. code-block:: none
 
@@ -339,4 +339,4 @@ The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's
 Second revision
 ---------------
 
-The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). The routed base has 104,332 of them, so at most 3,129 instances may be added, resized, moved or removed, a removed one counting as changed. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). The routed base has 103,632 of them, so at most 3,108 instances may be added, resized, moved or removed, a removed one counting as changed. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).

@@ -21,12 +21,20 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+# The outline was sized for 52% utilization at the floorplan and fixed at RTL freeze for both revisions
+# (specification, section Floorplan): a core of 2959.68 x 1848.42 um in a die of 2979.84 x 1871.10 um. The
+# utilization that the netlist gives in it is printed, and a netlist that would need a larger core stops here.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_width $fixed_core_width
+set core_height $fixed_core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {$utilization > $target_utilization + 0.005} {
+  error [format "floorplan: utilization %.1f%% in the fixed core is over the plan's %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+}
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y

@@ -37,6 +37,9 @@ set dont_use_cells {
 # floorplan
 set site CoreSite
 set target_utilization 0.52
+# the outline fixed at RTL freeze: core in um, with the margins below a die of 2979.84 x 1871.10 um
+set fixed_core_width 2959.68
+set fixed_core_height 1848.42
 set aspect_ratio 1.6
 set core_margin_x 10.08
 set core_margin_y 11.34
