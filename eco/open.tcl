@@ -5,9 +5,9 @@ source flow/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Setup margin of the rounds at 7.233 ns: about the slack that the base has at its own period (0.73 ns in its
+# Setup margin of the rounds at 7.233 ns: about the slack that the base has at its own period (0.68 ns in its
 # flow's final report), so that the second revision keeps the base's margin against the extraction and sign-off.
-set eco_setup_margin 0.75
+set eco_setup_margin 0.7
 set parasitics $build_dir/$previous_stage.spef
 source flow/report_procs.tcl
 source flow/extract.tcl

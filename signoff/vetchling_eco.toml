@@ -116,12 +116,12 @@ sources.VSS = [
 start = "build/vetchling/final/vetchling.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# At most 3% of the base's 104,332 placed instances without filler (the 16 SRAMs included; the kit's rows need no
+# At most 3% of the base's 103,632 placed instances without filler (the 16 SRAMs included; the kit's rows need no
 # tap cells) may be added, resized, moved or removed over all rounds (specification, section Second revision).
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
-max = 3129
+max = 3108
 
 # The second revision's hand-off views, written by make handoff-eco and copied by make views-eco.
 [[rebuilt]]
