@@ -10,17 +10,18 @@ figure names the run, or the make target and commit, that measured it.
 Outline and pins
 ----------------
 
-The die is 2979.84 x 1871.10 um in runs 7 to 12, long side east-west. Pins are on Metal3 along the west and east edges
-and on Metal4 along the south edge. The figures below are from ``make handoff`` at commit 91d47b4, on a rebuild of the
-base whose clock report equals that of run 12.
+The die is 2979.84 x 1871.10 um, long side east-west, fixed at RTL freeze for both revisions. Pins are on Metal3 along
+the west and east edges and on Metal4 along the south edge. The figures below are from ``make handoff`` at commit
+0f7f68e (the database of the release run, run 27). The second revision keeps every pin of the base: its pin file
+equals the base's line for line.
 
 =============== ========= ======================================================================
 Edge            Layer     Pins
 =============== ========= ======================================================================
 west            Metal3    ``ing_clk``, ``ing_valid``, ``ing_last``, ``ing_data``, ``ing_ready``,
-                          823.2 to 866.0 um from the south edge, facing the front end
-east            Metal3    ``egr_valid``, ``egr_last``, ``egr_data``, ``egr_ready``, 1,114.7 to
-                          1,491.8 um from the south edge, facing the rake receiver
+                          392.3 to 686.3 um from the south edge, facing the front end
+east            Metal3    ``egr_valid``, ``egr_last``, ``egr_data``, ``egr_ready``, 520.0 to
+                          759.4 um from the south edge, facing the rake receiver
 south           Metal4    ``clk`` at 14.88 um from the west edge, then ``scan_in``, ``scan_out``,
                           ``ing_rst_n``, ``test_mode``, ``rst_n`` and ``scan_en`` up to 189.1 um
 =============== ========= ======================================================================
@@ -28,7 +29,8 @@ south           Metal4    ``clk`` at 14.88 um from the west edge, then ``scan_in
 The exact order is in ``views/vetchling/vetchling_pins.txt``, which ``make handoff`` writes from the final DEF. Each
 signal pin has a row with its direction, edge, layer, its order along the edge and the centre of its shape in um from
 the die's lower left corner. Order counts from the south end of the west and east edges and from the west end of the
-south edge. The second revision's table is written the same way from its own final DEF, by ``make handoff-eco``.
+south edge. The second revision's file, ``views/vetchling_eco/vetchling_pins.txt``, is written the same way from its own
+final DEF by ``make handoff-eco``.
 
 Signals use Metal1 to Metal5 only. TopMetal2 is free for the chip over the whole block.
 
@@ -43,20 +45,21 @@ each corner, from the same root. The latest sink, SRAMs included, is given for t
 The table gives the arrival from the clock pin in ns, as the flow's report (``make mode-report``, functional mode) reads
 it on the final database and its SPEF, one corner a session. The reference columns give the arrival at the register
 that the handed SDC names as reference pin, read by the integration check in OpenSTA (``make integration-check``).
-Both ran at commit 91d47b4. The second revision's figures come from ``make mode-report-eco`` and
-``make integration-check-eco`` once its routed database exists.
+Both ran at commit 0f7f68e, on the databases that the release run (run 27) rebuilt to the same DEF; the second
+revision's columns are from ``make mode-report-eco`` and ``make integration-check-eco``. The ECO round resized no
+clock cell, so the two trees differ only by the loads of the 21 resized flip-flops.
 
 ======= ====== ======= ======= ========= ======= ======= =========
 Clock   Corner Base                      Second revision
 ------- ------ ------------------------- -------------------------
 (ns)           mean    latest  reference mean    latest  reference
 ======= ====== ======= ======= ========= ======= ======= =========
-clk     slow   2.2335  2.4797  2.2325    open    open    open
-clk     typ    1.4324  1.6273  1.4337    open    open    open
-clk     fast   0.9776  1.1564  0.9768    open    open    open
-ing_clk slow   0.7741  0.8191  0.7743    open    open    open
-ing_clk typ    0.5013  0.5315  0.5014    open    open    open
-ing_clk fast   0.3466  0.3693  0.3466    open    open    open
+clk     slow   2.1397  2.3965  2.1382    2.1391  2.3959  2.1379
+clk     typ    1.3910  1.5851  1.3919    1.3906  1.5847  1.3916
+clk     fast   0.9679  1.1222  0.9686    0.9676  1.1219  0.9684
+ing_clk slow   0.6467  0.6900  0.6469    0.6467  0.6900  0.6469
+ing_clk typ    0.4120  0.4439  0.4122    0.4120  0.4439  0.4122
+ing_clk fast   0.2817  0.3074  0.2820    0.2817  0.3074  0.2820
 ======= ====== ======= ======= ========= ======= ======= =========
 
 Both resets are active low, assert asynchronously and are released inside the block through two-stage synchronizers, so
@@ -79,8 +82,9 @@ VSS    12, from 151.20 to 1814.40 every 151.2          20, from 23.68 to 2896.48
 ====== =============================================== ===============================================
 
 ``scripts/feed_points`` prints this list from a DEF. On the base's placed DEF (``build/vetchling/pdn.def``) and on its
-final DEF it prints the same points. Before the second revision's drop figure is taken as the base's, the same script
-must print the same list from ``build/vetchling_eco/final/vetchling.def``. A chip grid with a coarser pitch must be checked
+final DEF it prints the same points, and it prints them again from the second revision's final DEF
+(``build/vetchling_eco/final/vetchling.def``, whose grid ``make check-frozen-grid`` finds equal to the base's), so
+the second revision's sign-off configuration lists the same feed points. A chip grid with a coarser pitch must be checked
 again for drop. The static IR drop limit of 3% per rail is the block's own share, since the chip's grid adds its drop
 to it.
 
@@ -114,8 +118,8 @@ The project's SDCs compute their numbers from the period and find each port budg
 final database and its SPEF, with the clock tree built and clocks propagated, and all three corners loaded. They hold the
 numbers and the reference pins as plain values and source nothing, so any STA reads them with the handed netlist alone.
 ``set_driving_cell`` names no library in them, so the cell is taken from whichever corner's library is loaded. The
-reference pins of the base are ``g_lane[2].u_correlator_lane.chip_count[0]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_ingress_fifo.memory[4][44]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes.
+reference pins of both revisions are ``g_lane[1].u_correlator_lane.user_spreading[0]$_DFF_P_/CLK`` for ``clk`` and
+``u_ingress_fifo.memory[11][34]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes (views of commit 0f7f68e).
 
 Each Liberty model is written in a session of its own with only that corner's libraries loaded, so no other corner's
 delays reach it, and from the functional SDC less its ``set_driving_cell`` lines, so that the chip's own drivers are not
@@ -163,7 +167,12 @@ make targets                        ``handoff``,            ``handoff-eco``,
 ``egr_valid``, ``egr_last``,        3.774 ns                3.6165 ns
 ``egr_data`` output delay, max
 ``egr_ready`` input delay, max      3.3966 ns               3.25485 ns
-reference pins                      as above                open
+reference pins                      as above                the same as the base's
+cells changed from the base         none                    92 resized, 41 of them
+                                                            also shifted (round 1)
+outline, pins, macros, grid, clock  as built                the base's (sign-off's
+tree                                                        frozen check and
+                                                            ``make check-frozen-grid``)
 =================================== ======================= =======================
 
 Integration check
@@ -178,25 +187,25 @@ netlist and SPEF (``make mode-report``) within 5 ps, and a figure missing from e
 the project's own functional SDC, and passes only if both fail. At commit 91d47b4 it failed on the first by 9.3 ps of
 setup at the slow corner, and refused the second.
 
-The figures below are worst slack in ns, from ``make integration-check`` at commit 91d47b4. The second revision's
-columns are filled from ``make integration-check-eco``.
+The figures below are worst slack in ns, from ``make integration-check`` and ``make integration-check-eco`` at commit
+0f7f68e. Every figure of both revisions is within 1.1 ps of the flow's.
 
 ===== ====== ====== ========= ========== ========== ============ ============
 Mode  Corner Slack  Base,     Base,      Difference Second, flow Second,
                     flow      handed                             handed
 ===== ====== ====== ========= ========== ========== ============ ============
-func  slow   setup  0.4838    0.4845     +0.0007    open         open
-func  slow   hold   0.2829    0.2829     0.0000     open         open
-func  typ    setup  2.0990    2.0976     -0.0014    open         open
-func  typ    hold   0.1751    0.1747     -0.0004    open         open
-func  fast   setup  2.7337    2.7344     +0.0007    open         open
-func  fast   hold   0.0987    0.0987     0.0000     open         open
-shift slow   setup  4.3392    4.3392     0.0000     open         open
-shift slow   hold   0.3048    0.3044     -0.0004    open         open
-shift typ    setup  5.3386    5.3386     0.0000     open         open
-shift typ    hold   0.1751    0.1747     -0.0004    open         open
-shift fast   setup  5.9211    5.9211     0.0000     open         open
-shift fast   hold   0.0987    0.0987     0.0000     open         open
+func  slow   setup  0.6803    0.6805     +0.0002    0.6269       0.6272
+func  slow   hold   0.3414    0.3414     +0.0000    0.3422       0.3423
+func  typ    setup  2.2340    2.2330     -0.0010    2.0708       2.0697
+func  typ    hold   0.2150    0.2151     +0.0001    0.2148       0.2149
+func  fast   setup  2.8608    2.8598     -0.0010    2.6976       2.6965
+func  fast   hold   0.0979    0.0980     +0.0001    0.0978       0.0979
+shift slow   setup  4.7629    4.7629     +0.0000    4.7629       4.7629
+shift slow   hold   0.2651    0.2652     +0.0001    0.2651       0.2652
+shift typ    setup  5.6831    5.6832     +0.0001    5.6831       5.6832
+shift typ    hold   0.1511    0.1514     +0.0003    0.1511       0.1514
+shift fast   setup  6.1812    6.1813     +0.0001    6.1812       6.1813
+shift fast   hold   0.0791    0.0795     +0.0004    0.0791       0.0795
 ===== ====== ====== ========= ========== ========== ============ ============
 
 Test
