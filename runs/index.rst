@@ -1,13 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow or of sign-off that decided something. Figures are at the slow corner with OCV and uncertainty unless a column says otherwise. WNS and TNS are setup slack in ns at 7.548 ns, with the 7.233 ns figure of the second revision in brackets. From run 8 on, WNS and hold are sign-off's, on its own extraction and worst over both modes and every corner, and the bracketed 7.233 ns figure is the flow's. Hold is the worst hold slack in ns at the slow and fast corners. Overflow is global-route overflow, and DRC is the router's violation count. Area is the die.
+Each row is one run of the flow or of sign-off that decided something. Figures are at the slow corner with OCV and uncertainty unless a column says otherwise. WNS and TNS are setup slack in ns at 7.548 ns, with the 7.233 ns figure of the second revision in brackets. From run 8 on, WNS and hold are sign-off's, on its own extraction and worst over both modes and every corner, and the bracketed 7.233 ns figure is the flow's, except in runs 15, 23, 24, 26 and 27, where it is sign-off's (run 15 timed the base at 7.233 ns; from run 23 it is the second revision's own sign-off). Run 15's database was not kept under a commit of its own. Hold is the worst hold slack in ns at the slow and fast corners. Overflow is global-route overflow, and DRC is the router's violation count. Area is the die.
 
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 Run Commit     Stage reached                    WNS             TNS            Hold         Overflow DRC   Area                  Record
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 1   75bca92    synthesis, ``LANES`` = 12        (estimate only) none           none         none     none  2.908 mm2 of cells    `001-cell-count.rst`_
-                                                                                                          and macros
+                                                                                                           and macros
 2   69f6dbe    global placement, stitched       -0.19 (-0.50)   -0.19 (-1.06)  -0.72, -0.30 0        none  2960.2 x 1859.8 um    `002-first-placement.rst`_
 3   69f6dbe    trial clock tree, global route   -0.39 (-0.69)   -0.39 (-3.04)  -0.76, -0.62 0        none  2960.2 x 1859.8 um    `002-first-placement.rst`_
 4   6867cc0    sign-off: bench, coverage,       none            none           none         none     none  none                  `003-bench-and-mutants.rst`_
@@ -26,6 +26,34 @@ Run Commit     Stage reached                    WNS             TNS            H
 12  5f40c95    ``make signoff``, clean checkout +0.16 (+0.18)   0 (0)          +0.08        0        0     2979.8 x 1871.1 um    `006-release-run.rst`_
 13  c17c58f    sign-off: slack at 7.233 ns      -0.15           -0.15          +0.08        0        0     2979.8 x 1871.1 um    `006-release-run.rst`_
                (probe, fail)
+14  cff2551    sign-off: slack, base closure    +0.51 (+0.21)   0 (0)          +0.071       0        0     2979.8 x 1871.1 um    `007-base-closure.rst`_
+15  not kept   sign-off: slack at 7.233 ns      (-0.23)         none           +0.087       0        0     2979.8 x 1871.1 um    `007-base-closure.rst`_
+               (fail)
+16  ca563fa    sign-off: slack, clocks,         +0.77 (+0.47)   0 (0)          +0.093       0        0     2979.8 x 1871.1 um    `007-base-closure.rst`_
+               electrical
+17  283651b    whole sign-off, registers named  +0.60 (+0.27)   0 (0)          +0.102       0        0     2977.9 x 1871.1 um    `008-equivalence-chain.rst`_
+               as the RTL (fail: rebuilt,
+               record)
+18  283651b    sign-off: rtl, ``[[retimed]]``   none            none           none         none     none  none                  `008-equivalence-chain.rst`_
+               narrowed (error)
+19  dd18ad3    sign-off: rtl, no                none            none           none         none     none  none                  `008-equivalence-chain.rst`_
+               ``[[retimed]]`` (4 threads)
+20  dd18ad3    equivalence, routed netlist      none            none           none         none     none  none                  `008-equivalence-chain.rst`_
+               against RTL (no answer)
+21  50cd966    whole sign-off, base             +0.77 (+0.43)   0 (0)          +0.117       0        0     2977.4 x 1871.1 um    `008-equivalence-chain.rst`_
+               (fail: record)
+22  95bd21b    ECO round 1, second revision     (+0.75)         (0)            +0.12        none     0     2977.4 x 1871.1 um    `009-eco-rounds.rst`_
+23  50cd966    whole sign-off, second revision  (+0.78)         (0)            +0.118       0        0     2977.4 x 1871.1 um    `009-eco-rounds.rst`_
+               (fail: record)
+24  50cd966    whole sign-off of both with      +0.77 (+0.78)   0 (0)          +0.117       0        0     2977.4 x 1871.1 um    `010-release-run.rst`_
+               ``--record``: PASS, PASS
+25  20d4de5    ``make signoff``, clean clone,   none            none           none         none     none  2977.4 x 1871.1 um    `010-release-run.rst`_
+               ``--release``: stopped
+26  0f7f68e    whole sign-off of both with      +0.73 (+0.69)   0 (0)          +0.079       0        0     2979.8 x 1871.1 um    `010-release-run.rst`_
+               ``--record``, fixed outline:
+               PASS, PASS
+27  b711f11    ``make signoff``, clean clone,   +0.73 (+0.69)   0 (0)          +0.079       0        0     2979.8 x 1871.1 um    `010-release-run.rst`_
+               ``--release``: PASS, PASS
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -34,3 +62,7 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _004-first-route.rst: 004-first-route.rst
 .. _005-whole-signoff.rst: 005-whole-signoff.rst
 .. _006-release-run.rst: 006-release-run.rst
+.. _007-base-closure.rst: 007-base-closure.rst
+.. _008-equivalence-chain.rst: 008-equivalence-chain.rst
+.. _009-eco-rounds.rst: 009-eco-rounds.rst
+.. _010-release-run.rst: 010-release-run.rst
