@@ -163,16 +163,16 @@ low seven bits of the combiner's ``d3_low`` words) have no flip-flop in the netl
 netlist takes about two minutes for the first proof and seconds for the second.
 
 Synthesis keeps every register one to one with the RTL and with its polarity. Before, it named the bits of unpacked
-arrays by element, and under that policy joined rows of arrays that only constant indexes reach, where the rtl
-check's reading of the RTL names them by bit and keeps the rows apart. The rtl check then could not pair the
+arrays by element, where the rtl check's reading of the RTL names them by bit; naming them by bit alone made it join
+rows of arrays that only constant indexes reach, which that reading keeps apart. The rtl check then could not pair the
 registers of the combiner, the egress packer, the scheduler, the parser and the lanes' clear registers, and those
 stood under ``[[retimed]]``: 7,468 of 34,497 compare points rested on random cycles, in which 6,739 registers
 behind them never changed. Synthesis now names array bits as that reading does, and a first pass lists the
 registers that it keeps so that the final pass holds them to those names. The last mismatch was in the text: the
 combiner wrote its slot tags and slot sums at a 4-bit index into arrays of eight slots, and a write past the end,
 which the standard drops, is wrapped round by the rtl check's reading. The writes now name slots 0 to 7 only, with
-the function unchanged. Without any ``[[retimed]]`` entry the rtl check pairs every register; 873 of its 48,309
-compare points, in the regeneration tree's and residual update's adders and in the combiner's multipliers, stay
+the function unchanged. Without any ``[[retimed]]`` entry the rtl check pairs every register; in the release run (run 27) 870 of
+its 48,309 compare points on the base and 887 of 48,372 on the second revision, in the regeneration tree's and residual update's adders and in the combiner's multipliers, stay
 undecided and rest on 20,000 random cycles; the two proofs above cover them.
 
 Known mutation survivors
