@@ -55,7 +55,7 @@ registers paired, copies allowed                no answer (exit 2): 1,582 regist
 The stitched netlist has no gate copies, and its proof against the RTL (``make equivalence``) ends in about two
 minutes. ``make equivalence-final`` therefore proves the routed netlist equal to the stitched one, register by
 register with the gates' copies allowed, which takes seconds (commit 0abdeba). With one ``sg13g2_nand2_1`` of the
-routed netlist made a ``sg13g2_nor2_1`` the proof failed: eqcheck ended without a verdict (exit 2) and named the
+routed netlist made a ``sg13g2_nor2_1`` the proof failed: the checker ended without a verdict (exit 2) and named the
 changed gate, ``_071799_``, as the suspect. ``make equivalence-final-bad`` requires exactly that.
 
 Base revision against run 12
