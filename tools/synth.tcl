@@ -26,20 +26,38 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 # Registers stay one to one with the RTL, under the names that sign-off's reading of the RTL (Yosys with slang)
 # gives them, and hold its polarity. Left alone, keep joins rows of arrays that only constant indexes reach, as
-# Yosys's synthesis does but its plain reading does not, so the draft run lists the registers that it keeps by
-# their names in the source and the final run holds them to those names.
+# Yosys's synthesis does but its plain reading does not. The draft run names these arrays (SEQ-016) and lists the
+# registers that it keeps, and the final run holds the rows of those arrays to their names in the source. A list
+# of every register would keep each one with its multiplexer, and clock gating takes no enable of a listed register.
 if {$draft} {
   set_register_policy keep
 } else {
+  set arrays {}
+  set log [open $out/synth_draft.log]
+  while {[gets $log line] >= 0} {
+    if {[regexp {SEQ-016\] [^ ]+: ([^ ]+) has constant indexes} $line -> array]} { lappend arrays $array }
+  }
+  close $log
+  if {![llength $arrays]} { error "synth: the draft run names no array with constant indexes" }
   set record [open $out/synth_draft/registers.tsv]
   set names [open $out/synth_draft/names.txt w]
+  set listed 0
   while {[gets $record line] >= 0} {
     lassign [split $line \t] name fate
-    if {$fate eq "kept"} { puts $names $name }
+    if {$fate ne "kept"} continue
+    foreach array $arrays {
+      if {[string first "$array\[" $name] == 0} {
+        puts $names $name
+        incr listed
+        break
+      }
+    }
   }
   close $record
   close $names
+  puts "synth: $listed registers of [llength $arrays] arrays held to their names"
   set_register_policy keep -like $out/synth_draft/names.txt
+  set_reset_inputs {rst_n ing_rst_n}
 }
 set_keep_registers
 set_design_rules -same_polarity
@@ -49,8 +67,27 @@ set_design_rules -same_polarity
 read_rtl -top $top -arrays bits {*}$::env(RTL_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# Clock gating takes an enable only where the registers' reset is timed. Here the resets are timed as inputs of
+# their clocks and the test controls as inputs of clk, in place of the functional bounds and case analysis, which
+# leave the core resets (the test bypass of reset_sync) untimed and every enable behind them ungated.
+if {!$draft} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  unset_path_exceptions -from [get_ports {rst_n ing_rst_n}]
+  set_input_delay 0.5 -clock clk [get_ports {rst_n scan_en test_mode}]
+  set_input_delay 0.5 -clock ing_clk [get_ports ing_rst_n]
+}
+
 # instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+
+# Enables of four or more registers get the test-enabled gate, at most eight registers behind each, so that a
+# gate drives its registers without a tree (the Liberty fanout limit). None go behind the RTL's own gates. The
+# gate's check is set to 0.905 ns, which at 7.548 ns leaves the enable what a 0.6 ns check leaves it at the second
+# revision's 7.233 ns: about the delay of the gate and its buffer ahead of the registers' clock.
+if {!$draft} {
+  set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8 -not_behind_gates
+  set_clock_gating_check -setup 0.905
+}
 
 if {$draft} {
   synthesize
