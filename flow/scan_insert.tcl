@@ -38,5 +38,32 @@ if {$left} {
   error "scan_insert: $left flops left without scan"
 }
 
+# Synthesis ties the test enable of the clock gates that it adds low. They open in test as the RTL's gates do, on
+# the same net (scan_en or test_mode), so that shift reaches their registers.
+set test_enable NULL
+set added_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm SCE] getNet]
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+  }
+  if {$tied} {
+    lappend added_gates $inst
+  } elseif {$test_enable eq "NULL"} {
+    set test_enable $net
+  }
+}
+if {$test_enable eq "NULL"} {
+  error "scan_insert: no clock gate of the RTL gives the test enable"
+}
+foreach gate $added_gates {
+  set pin [$gate findITerm SCE]
+  $pin disconnect
+  $pin connect $test_enable
+}
+puts "scan_insert: [llength $added_gates] clock gates of synthesis on test enable [$test_enable getName]"
+
 write_db $build_dir/scan_insert.odb
 write_def $build_dir/scan_insert.def
