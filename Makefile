@@ -213,3 +213,4 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include tools/equivalence.mk
+include tools/power.mk
