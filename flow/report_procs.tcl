@@ -30,8 +30,8 @@ proc spread {values} {
 }
 
 # worst slack at one corner
-proc worst_at {delay corner} {
-  with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end }
+proc worst_at {delay corner args} {
+  with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end {*}$args }
   set worst ""
   foreach line [split $text "\n"] {
     if {[regexp {\s([-0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
