@@ -61,7 +61,26 @@ equivalence-final-bad: $(EQUIVALENCE_FINAL_NEEDS)
 	$(call equivalence_final_run,$(EQUIVALENCE_FINAL_BAD_DIR),equivalence-final-bad)
 	@test "$$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/status)" != 0 || { echo "equivalence-final-bad: the proof passed on the changed netlist"; false; }
 	@gate=$$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate); \
-	  grep -q "Verdict: NOT EQUIVALENT" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log \
+	  grep -q "Verdict: NOT.EQUIVALENT" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log \
 	  || grep -q "diagnosis: suspect: $$gate (sg13g2_nor2_1)" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log \
 	  || { echo "equivalence-final-bad: the proof failed, but not on gate $$gate"; false; }
 	@echo "equivalence-final-bad: fails as it should with gate $$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate) changed from NAND2 to NOR2, which the checker names"
+
+# The RTL proof holds test_mode at 0. With test_mode free it must fail on the gated netlist: a synthesized gate opens
+# under test_mode while the RTL register holds, since synthesis took its hold multiplexer away. Only a
+# not-equivalent verdict whose diagnosis names such a gate passes.
+EQUIVALENCE_TEST_MODE_DIR = $(realpath $(BUILD))/equivalence_test_mode
+
+.PHONY: equivalence-test-mode-bad
+
+equivalence-test-mode-bad: equivalence
+	@rm -rf $(EQUIVALENCE_TEST_MODE_DIR) && mkdir -p $(EQUIVALENCE_TEST_MODE_DIR)
+	@cp -r $(EQUIVALENCE_DIR)/in $(EQUIVALENCE_TEST_MODE_DIR)/in
+	@sed -e 's/^constants: .*/constants: {scan_en: 0}/' $(EQUIVALENCE_DIR)/job.yaml > $(EQUIVALENCE_TEST_MODE_DIR)/job.yaml
+	@grep -q "^constants: {scan_en: 0}$$" $(EQUIVALENCE_TEST_MODE_DIR)/job.yaml || { echo "equivalence-test-mode-bad: no constants line to change"; false; }
+	@cd $(EQUIVALENCE_TEST_MODE_DIR) && { $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -h "Verdict: " $(EQUIVALENCE_TEST_MODE_DIR)/run.log | tail -1 | sed 's/.*Verdict: /equivalence-test-mode-bad: /'
+	@test "$$(cat $(EQUIVALENCE_TEST_MODE_DIR)/status)" = 1 || { echo "equivalence-test-mode-bad: the checker did not find the netlists unequal"; false; }
+	@grep -q "diagnosis: suspect: clockgate\$$_[0-9]* (sg13g2_slgcp_1)" $(EQUIVALENCE_TEST_MODE_DIR)/run.log \
+	  || { echo "equivalence-test-mode-bad: the proof failed, but names no gate of synthesis"; false; }
+	@echo "equivalence-test-mode-bad: fails as it should with test_mode free, at $$(grep -o 'suspect: clockgate[^ ]*' $(EQUIVALENCE_TEST_MODE_DIR)/run.log | head -1 | cut -d' ' -f2)"
