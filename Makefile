@@ -200,7 +200,7 @@ signoff: route handoff eco handoff-eco
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
 	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad equivalence-test-mode-bad || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad EQUIVALENCE_BUILD=$(ECO_BUILD) || status=1; \
 	exit $$status
 
