@@ -5,9 +5,14 @@
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set design $::env(TOP)
-read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# the typical corner unless another is asked for
+array set cell_corner {typ typ_1p20V_25C slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set macro_corner {typ typ_1p20V_25C slow slow_1p08V_125C fast fast_1p32V_m55C}
+set corner typ
+if {[info exists ::env(POWER_CORNER)]} { set corner $::env(POWER_CORNER) }
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner($corner).lib
 foreach macro $::env(MACROS) {
-  read_liberty $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+  read_liberty $sram_dir/lib/${macro}_$macro_corner($corner).lib
 }
 read_verilog $::env(POWER_NETLIST)
 link_design $design
