@@ -26,7 +26,7 @@ power_report = scripts/power_report --netlist $(3) --saif $(1)/power/activity.sa
 
 # rules of one revision: target suffix, build folder, core period, routed netlist, name
 define power_revision
-.PHONY: power-report$(1) power-record$(1)
+.PHONY: power-report$(1) power-record$(1) power-corners$(1)
 
 $(2)/power/activity.saif: $(4) $(POWER_BENCH) tools/power.mk
 	@echo "power-report$(1): workload on $(4) at $(3) ns"
@@ -47,6 +47,17 @@ $(2)/power/power.tsv: $(2)/power/activity.saif $(4) flow/power_report.tcl constr
 
 power-report$(1): $(2)/power/power.tsv
 	@$(call power_report,$(2),$(3),$(4),$(5)) --out $(2)/power
+
+# the same activity at the slow and fast corners, on the extraction scaled as the timing corners read it
+power-corners$(1): $(2)/power/activity.saif $(4)
+	@for corner in slow fast; do \
+	  POWER_CORNER=$$$$corner PERIOD=$(3) POWER_NETLIST=$(4) POWER_SPEF=$(2)/final/$(TOP)_$$$$corner.spef POWER_SAIF=$$< \
+	    POWER_TSV=$(2)/power/power_$$$$corner.tsv sta -no_splash -exit flow/power_report.tcl > $(2)/power/analysis_$$$$corner.log 2>&1 \
+	    || { tail -20 $(2)/power/analysis_$$$$corner.log; exit 1; }; \
+	  total=$$$$(grep -m1 "^Total " $(2)/power/analysis_$$$$corner.log | awk '{printf "%.2f", $$$$5 * 1e3}'); \
+	  test -n "$$$$total" || { echo "power-corners$(1): no total in $(2)/power/analysis_$$$$corner.log"; exit 1; }; \
+	  echo "power-corners$(1): $(5) at $$$$corner, $$$$total mW, workload activity at $(3) ns"; \
+	done
 
 # the figures of this build as the release's, in the committed file that the report's first column reads
 power-record$(1): $(2)/power/power.tsv
