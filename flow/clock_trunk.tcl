@@ -75,6 +75,23 @@ foreach iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] eq "clock_trunk_0"} continue
   move_iterm $iterm $tap_net
 }
+
+# The tap feeds one buf_16 branch for each share of its loads, cut by location and placed at their centroid. The tree
+# builder then grows a tree from each branch, and no longer spends its top levels halving the whole core.
+set members [lmap iterm [$tap_net getITerms] { if {[$iterm isInputSignal]} { concat [iterm_location $iterm] [list $iterm] } else continue }]
+set index 0
+foreach group [split_by_location $members [expr {([llength $members] + $clock_branches - 1) / $clock_branches}]] {
+  set name "clock_trunk_branch_$index"
+  set buffer [odb::dbInst_create $block $trunk_master $name]
+  [$buffer findITerm A] connect $tap_net
+  set net [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm X] connect $net
+  foreach iterm $group { move_iterm $iterm $net }
+  lassign [centroid $group] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]]} {
@@ -86,11 +103,11 @@ foreach inst [$block getInsts] {
 
 # trunk wires at double width and spacing, on Metal4 and Metal5 as clock nets that reach no register or macro
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [concat [list $clock_net] [lrange $trunk_nets 0 end-1]] {
+foreach net [concat [list $clock_net] $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
-# The trunk is marked dont_touch, so that the tree builder keeps it as placed.
+# The trunk and its branches are marked dont_touch, so that the tree builder keeps them as placed.
 set_dont_touch [get_cells clock_trunk_*]
-set_dont_touch [get_nets [concat [list [$clock_net getName]] [lmap net [lrange $trunk_nets 0 end-1] { $net getName }]]]
+set_dont_touch [get_nets [concat [list [$clock_net getName]] [lmap net $trunk_nets { $net getName }]]]

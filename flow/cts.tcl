@@ -4,7 +4,7 @@ source flow/open.tcl
 source flow/reset_tree.tcl
 source flow/port_buffers.tcl
 
-# Clock gates are copied until each drives at most gate_group_size registers within gate_group_span, cut by location.
+# Clock gates are copied until each drives at most gate_group_size registers within gate_group_span.
 # The tree builder puts one buffer behind every gate, which then is the gate's leaf.
 set copies 0
 foreach gate [$block getInsts] {
@@ -12,7 +12,7 @@ foreach gate [$block getInsts] {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   set members [lmap iterm $sinks { concat [iterm_location $iterm] [list $iterm] }]
-  set groups [split_by_span $members $gate_group_size [expr {$gate_group_span * [$block getDbUnitsPerMicron]}]]
+  set groups [group_by_span $members $gate_group_size [expr {$gate_group_span * [$block getDbUnitsPerMicron]}]]
   if {[llength $groups] <= 1} continue
   set index 0
   foreach group [lrange $groups 1 end] {

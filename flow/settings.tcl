@@ -96,6 +96,7 @@ set tie_group_size 8
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 500.0
 set trunk_layers Metal4-Metal5
+set clock_branches 4
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set max_clock_fanout 8

@@ -41,27 +41,36 @@ proc move_iterm {iterm net} {
   $iterm connect $net
 }
 
-# Groups of split_by_location, each cut again at the median of its wider side until its sinks lie within span
-# (half perimeter, in database units).
-proc split_by_span {members size span} {
+# Groups grow from the register furthest from the centroid of those left, by its nearest neighbours, while the half
+# perimeter stays within span. Halving at the median instead left a third of the copies with one or two registers.
+proc group_by_span {members size span} {
   set groups {}
-  foreach group [split_by_location $members $size] {
-    set items [lmap member $members { if {[lindex $member 2] in $group} { set member } else continue }]
-    lappend groups {*}[split_group_by_span $items $span]
+  while {[llength $members]} {
+    set center [centroid [lmap member $members { lindex $member 2 }]]
+    set seed [lindex [lsort -real -decreasing -index 3 [lmap member $members {
+      list {*}$member [expr {abs([lindex $member 0] - [lindex $center 0]) + abs([lindex $member 1] - [lindex $center 1])}]
+    }]] 0]
+    set ranked [lsort -real -index 3 [lmap member $members {
+      list {*}$member [expr {abs([lindex $member 0] - [lindex $seed 0]) + abs([lindex $member 1] - [lindex $seed 1])}]
+    }]]
+    lassign [lrange $seed 0 1] x0 y0
+    lassign [lrange $seed 0 1] x1 y1
+    set group {}
+    set members {}
+    foreach member $ranked {
+      lassign $member x y item
+      set width [expr {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y)}]
+      if {[llength $group] < $size && $width <= $span} {
+        lappend group $item
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+      } else {
+        lappend members [list $x $y $item]
+      }
+    }
+    lappend groups $group
   }
   return $groups
-}
-
-proc split_group_by_span {members span} {
-  set xs [lmap member $members { lindex $member 0 }]
-  set ys [lmap member $members { lindex $member 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $members] <= 1 || $width + $height <= $span} {
-    return [list [lmap member $members { lindex $member 2 }]]
-  }
-  set members [lsort -real -index [expr {$width >= $height ? 0 : 1}] $members]
-  set cut [expr {[llength $members] / 2}]
-  concat [split_group_by_span [lrange $members 0 [expr {$cut - 1}]] $span] \
-    [split_group_by_span [lrange $members $cut end] $span]
 }
