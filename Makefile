@@ -19,6 +19,7 @@ export MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 export RTL_SOURCES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 export SDC_FUNC := $(CURDIR)/constraints/vetchling_func.sdc
 
+PIN_PLACES := flow/pin_places.txt
 STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt route_repair final
 LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
@@ -55,7 +56,7 @@ endef
 CLOCK_TREE := flow/tree_procs.tcl flow/clock_trunk.tcl flow/macro_clock.tcl flow/macro_lead.tcl
 REPORTS := flow/report_procs.tcl flow/clock_report.tcl flow/timing_report.tcl
 
-$(eval $(call layout_stage,floorplan,synth,,synth.v))
+$(eval $(call layout_stage,floorplan,synth,$(PIN_PLACES),synth.v))
 $(eval $(call layout_stage,scan_insert,floorplan,,floorplan.odb))
 $(eval $(call layout_stage,pdn,scan_insert,flow/supplies.tcl,scan_insert.odb))
 $(eval $(call layout_stage,place,pdn,flow/tree_procs.tcl,pdn.odb))

@@ -132,19 +132,30 @@ foreach inst [$block getInsts] {
 # halos: no rows within them
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# pins: ingress west, egress east, clock at the south-west corner, resets and scan along the south edge beside it
-set ingress_low [expr {$south_inner_y + $residual_height}]
-set ingress_high [expr {$middle_y - $table_height / 2 - $macro_halo}]
-set egress_low [expr {$south_inner_y + $residual_height}]
-set egress_high [expr {$north_inner_y}]
-set_io_pin_constraint -pin_names [get_ports {ing_clk ing_valid ing_last ing_data[*] ing_ready}] -region "left:$ingress_low-$ingress_high"
-set_io_pin_constraint -pin_names [get_ports {egr_*}] -region "right:$egress_low-$egress_high"
-set south_low [expr {$core_x0 + 12}]
-set south_high [expr {$core_x0 + $south_pin_span}]
-set_io_pin_constraint -pin_names [get_ports {rst_n ing_rst_n scan_en test_mode scan_in[*] scan_out[*]}] \
-  -region "bottom:$south_low-$south_high"
+# clock pin at the south-west corner
 place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$core_x0 + 4.8}] 1.0] -pin_size {0.4 2.0}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# every other signal pin where release 1.0 placed it
+set placed {}
+set file [open $pin_places]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin *" $line] || [llength $line] != 7} continue
+  lassign $line name direction edge layer order x y
+  if {$layer eq "TopMetal1" || $name eq "clk"} continue
+  set size [expr {$edge in {west east} ? {0.72 0.2} : {0.2 0.72}}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  lappend placed $name
+}
+close $file
+set missing [lmap port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $placed || $name eq "clk" || [get_property $port direction] eq ""} continue
+  set name
+}]
+if {[llength $missing]} {
+  error "floorplan: [llength $missing] pins without a place in $pin_places, such as [lindex $missing 0]"
+}
+puts "floorplan: [llength $placed] pins placed from $pin_places"
 
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

@@ -54,6 +54,7 @@ set track_pitch_y 0.42
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set south_pin_span 180.0
+set pin_places flow/pin_places.txt
 
 # power grid
 set rail_width 0.44
