@@ -116,12 +116,13 @@ sources.VSS = [
 start = "build/vetchling/final/vetchling.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# At most 3% of the base's 103,632 placed instances without filler (the 16 SRAMs included; the kit's rows need no
-# tap cells) may be added, resized, moved or removed over all rounds (specification, section Second revision).
+# At most 3% of the base's 98,875 placed instances without filler (the 16 SRAMs included; the kit's rows need no
+# tap cells) may be added, resized, moved or removed over all rounds (specification, section Second revision). The
+# count is that of the gated base of release 1.1.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
-max = 3108
+max = 2966
 
 # The second revision's hand-off views, written by make handoff-eco and copied by make views-eco.
 [[rebuilt]]
