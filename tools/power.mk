@@ -54,8 +54,9 @@ power-corners$(1): $(2)/power/activity.saif $(4)
 	  POWER_CORNER=$$$$corner PERIOD=$(3) POWER_NETLIST=$(4) POWER_SPEF=$(2)/final/$(TOP)_$$$$corner.spef POWER_SAIF=$$< \
 	    POWER_TSV=$(2)/power/power_$$$$corner.tsv sta -no_splash -exit flow/power_report.tcl > $(2)/power/analysis_$$$$corner.log 2>&1 \
 	    || { tail -20 $(2)/power/analysis_$$$$corner.log; exit 1; }; \
-	  total=$$$$(grep -m1 "^Total " $(2)/power/analysis_$$$$corner.log | awk '{printf "%.2f", $$$$5 * 1e3}'); \
-	  test -n "$$$$total" || { echo "power-corners$(1): no total in $(2)/power/analysis_$$$$corner.log"; exit 1; }; \
+	  total=$$$$(awk -F'\t' '$$$$1 == "end" { ended = 1 } NF == 8 && $$$$3 ~ /^[0-9]/ { sum += $$$$3 + $$$$4 + $$$$5 } \
+	    END { if (ended) printf "%.2f", sum * 1e3 }' $(2)/power/power_$$$$corner.tsv); \
+	  test -n "$$$$total" || { echo "power-corners$(1): no complete table $(2)/power/power_$$$$corner.tsv"; exit 1; }; \
 	  echo "power-corners$(1): $(5) at $$$$corner, $$$$total mW, workload activity at $(3) ns"; \
 	done
 
