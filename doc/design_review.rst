@@ -133,3 +133,43 @@ Second review
      - high
      - Only a core reset holds ``egr_valid`` low. An ingress reset clears the FIFO and the parser's packet state alone.
      - ``test=ingress_reset,seed=1``
+
+Power review
+------------
+
+The clock power work of release 1.1 was planned against the energy goal of 920 pJ per core cycle and reviewed before it started. The cases below are the faults that the review found in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Synthesis weighs its clock gates by a replay of the top with every clock ticking at one chosen rate. The ingress stream then arrives at the core rate, every packet has the wrong length and the core stays idle in the run that would choose the gates.
+     - medium
+     - Synthesis is given no activity. Its gates are chosen by enable width (four to eight registers) and enable timing alone, and the power report measures each enable's duty afterwards.
+     - tools/synth.tcl, and the run record Release 1.1: clock power, section Clock gating in synthesis (the gating set made without a replay)
+   * - P2
+     - An SRAM port that is enabled without an access was expected to cost clock energy, which would make gating the SRAM clocks worthwhile.
+     - medium
+     - The macro models give no energy to a clock edge without an access, so the SRAM clocks stay ungated and their power is read and write energy alone.
+     - The SRAM rows of the power report (23.7 mW in both releases)
+   * - P3
+     - A gated enable is checked at the gate, about 0.6 ns ahead of its registers' edge, and the gates stand above the tree's last level, which the second revision's rounds leave frozen. An enable that closed at 7.548 ns could therefore miss at 7.233 ns with nothing left to repair it.
+     - high
+     - Synthesis leaves out enables that a 0.905 ns gate check at 7.548 ns finds late, which equals a 0.6 ns check at 7.233 ns, and the base's timing report gives the worst enable slack at 7.233 ns.
+     - The second revision's sign-off, and the enable slack at 7.233 ns in the base's timing report
+   * - P4
+     - A proof that leaves ``test_mode`` free fails across the new gates. With ``test_mode`` at 1, ``scan_en`` at 0 and the enable at 0, the RTL register holds while the gated one loads.
+     - high
+     - The RTL proof holds ``test_mode`` at 0, its functional value. Capture under ``test_mode`` is no longer proved equal to the RTL for the gated registers.
+     - ``make equivalence``, ``make equivalence-test-mode-bad``
+   * - P5
+     - The ECO cap of 3% was counted on release 1.0's base, which has more placed instances than the gated base.
+     - medium
+     - The cap is counted again on the new base's placed instances without filler, and the goal's maximum follows it.
+     - The ``eco_changed_cells`` goal and runs/signoff.csv

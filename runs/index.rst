@@ -54,6 +54,20 @@ Run Commit     Stage reached                    WNS             TNS            H
                PASS, PASS
 27  b711f11    ``make signoff``, clean clone,   +0.73 (+0.69)   0 (0)          +0.079       0        0     2979.8 x 1871.1 um    `010-release-run.rst`_
                ``--release``: PASS, PASS
+28  5661be3    route and ``--only power,slack,  +0.71 (+0.40)   0 (0)          +0.096       0        0     2979.8 x 1871.1 um    `011-clock-power.rst`_
+               goals``, first gated base:
+               902.78 pJ per cycle
+29  dc4b848    gated base with branched tree    +0.52 (+0.55)   0 (0)          +0.29 +0.11  0        0     2979.8 x 1871.1 um    `011-clock-power.rst`_
+               and release 1.0's pins, second
+               revision by one round (flow's
+               figures)
+30  dc4b848    whole sign-off of the base with  +0.62           0              +0.111       0        0     2979.8 x 1871.1 um    `011-clock-power.rst`_
+               ``--record``: PASS, 889.2 pJ
+31  dc4b848    whole sign-off of the second     (+0.55)         (0)            +0.111       0        0     2979.8 x 1871.1 um    `011-clock-power.rst`_
+               revision with ``--record``:
+               FAIL (rtl: stale [[retimed]];
+               rebuilt: views copied late),
+               886.6 pJ
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -66,3 +80,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _008-equivalence-chain.rst: 008-equivalence-chain.rst
 .. _009-eco-rounds.rst: 009-eco-rounds.rst
 .. _010-release-run.rst: 010-release-run.rst
+.. _011-clock-power.rst: 011-clock-power.rst

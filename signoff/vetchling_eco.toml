@@ -34,14 +34,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Synthesis recodes and renames some registers: the parser's buffer states, the combiner's slot fields and sums, the
-# scheduler's block and carry registers, and the per-lane clear registers, which it keeps under other names or
-# widths. Register matching then fails on them and on what they feed. The equivalence check of the flow proves the
-# stitched netlist equal to the RTL (make equivalence); here what these registers feed rests on the random runs.
-[[retimed]]
-registers = ["u_combiner.*", "u_egress_packer.*", "u_stage_scheduler.*", "u_packet_parser.*", "g_lane*.lane_clear"]
-reason = "synthesis recodes these registers; the stitched netlist is proved equal to the RTL by the flow's equivalence check"
-
 # Crossings between clk and ing_clk, each with the structure that the specification's clocking section gives it.
 # Resets are judged in the functional mode only: under test_mode each reset reaches its flip-flops straight from the
 # pin, which the shift mode's constraints bound.
