@@ -4,16 +4,18 @@ Integration notes
 Vetchling-MUD is delivered as one hardened block, ``vetchling``, for the small-cell NodeB receiver, which places two of
 them, one per carrier. The block is flat, with no hardened partition inside it, so its timing needs no flat-timing step
 across levels. It ships in two revisions: the base at 132.48 MHz, and a second revision at 138.24 MHz made by ECO rounds
-on the base's routed database. This document gives what the chip needs to place, clock, power and time the block. Each
-figure names the run, or the make target and commit, that measured it.
+on the base's routed database. This document gives what the chip needs to place, clock, power and time the block, at
+release 1.1, whose synthesis gates the clock of 2,662 more registers and whose clock tree was rebuilt below the trunk.
+The outline, pins, SRAM places and supply grid are those of release 1.0. Each figure names the run, or the make target
+and commit, that measured it.
 
 Outline and pins
 ----------------
 
 The die is 2979.84 x 1871.10 um, long side east-west, fixed at RTL freeze for both revisions. Pins are on Metal3 along
-the west and east edges and on Metal4 along the south edge. The figures below are from ``make handoff`` at commit
-0f7f68e (the database of the release run, run 27). The second revision keeps every pin of the base: its pin file
-equals the base's line for line.
+the west and east edges and on Metal4 along the south edge. The floorplan fixes every pin where release 1.0 placed it
+(``flow/pin_places.txt``), so the pin file of release 1.1 (``make handoff`` at commit c247010) equals release 1.0's
+line for line. The second revision keeps every pin of the base: its pin file equals the base's.
 
 =============== ========= ======================================================================
 Edge            Layer     Pins
@@ -45,21 +47,21 @@ each corner, from the same root. The latest sink, SRAMs included, is given for t
 The table gives the arrival from the clock pin in ns, as the flow's report (``make mode-report``, functional mode) reads
 it on the final database and its SPEF, one corner a session. The reference columns give the arrival at the register
 that the handed SDC names as reference pin, read by the integration check in OpenSTA (``make integration-check``).
-Both ran at commit 0f7f68e, on the databases that the release run (run 27) rebuilt to the same DEF; the second
-revision's columns are from ``make mode-report-eco`` and ``make integration-check-eco``. The ECO round resized no
-clock cell, so the two trees differ only by the loads of the 21 resized flip-flops.
+Both ran at commit c247010, on the databases of runs 30 and 31; the second revision's columns are from ``make
+mode-report-eco`` and ``make integration-check-eco``. The ECO round resized no clock cell, so the two trees differ
+only by the loads of the resized cells.
 
 ======= ====== ======= ======= ========= ======= ======= =========
 Clock   Corner Base                      Second revision
 ------- ------ ------------------------- -------------------------
 (ns)           mean    latest  reference mean    latest  reference
 ======= ====== ======= ======= ========= ======= ======= =========
-clk     slow   2.1397  2.3965  2.1382    2.1391  2.3959  2.1379
-clk     typ    1.3910  1.5851  1.3919    1.3906  1.5847  1.3916
-clk     fast   0.9679  1.1222  0.9686    0.9676  1.1219  0.9684
-ing_clk slow   0.6467  0.6900  0.6469    0.6467  0.6900  0.6469
-ing_clk typ    0.4120  0.4439  0.4122    0.4120  0.4439  0.4122
-ing_clk fast   0.2817  0.3074  0.2820    0.2817  0.3074  0.2820
+clk     slow   1.9840  2.2441  1.9834    1.9858  2.2456  1.9853
+clk     typ    1.2712  1.4663  1.2708    1.2722  1.4671  1.2718
+clk     fast   0.8710  1.0227  0.8717    0.8716  1.0231  0.8719
+ing_clk slow   0.7048  0.7598  0.7046    0.7048  0.7598  0.7046
+ing_clk typ    0.4427  0.4794  0.4429    0.4427  0.4794  0.4429
+ing_clk fast   0.2955  0.3203  0.2955    0.2955  0.3203  0.2955
 ======= ====== ======= ======= ========= ======= ======= =========
 
 Both resets are active low, assert asynchronously and are released inside the block through two-stage synchronizers, so
@@ -90,6 +92,33 @@ to it.
 
 Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD inside the block.
 
+The block's power on the testbench's sustained workload (``+test=workload``), with each clock at its own rate, is given
+below. The typical figures are sign-off's power check (runs 30 and 31, commit c247010). The slow and fast figures are
+``make power-corners`` and ``make power-corners-eco`` on the same activity, at the corner's Liberty and the extraction
+scaled as for timing. Glitch power is not counted, since the activity comes from a simulation without cell delays.
+
+=========================== ================= ================= ==========================================
+Corner                      Base, 7.548 ns    Second, 7.233 ns  Energy per core cycle, base and second
+=========================== ================= ================= ==========================================
+typical, 1.20 V, 25 C       117.81 mW         122.57 mW         889.2 pJ and 886.6 pJ
+slow, 1.08 V, 125 C         97.76 mW          101.71 mW         737.9 pJ and 735.7 pJ
+fast, 1.32 V, -40 C         145.80 mW         151.71 mW         1,100.5 pJ and 1,097.3 pJ
+=========================== ================= ================= ==========================================
+
+Of the base's typical figure (``make power-report``, 118.07 mW), register clock pins draw 35.5 mW, register data
+17.2 mW, clock buffers 23.6 mW, clock gates 4.4 mW, the SRAMs 23.7 mW and the rest of the logic 13.7 mW. Release 1.0
+drew 136.0 and 141.5 mW at the typical corner.
+
+Fill
+~~~~
+
+The block holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free site of its rows, and no decap
+cells, since they break the kit's Metal1 spacing rule. It holds no metal or active fill: the GDS has only the cells',
+SRAMs' and routing's shapes. The chip must fill Activ, GatPoly and Metal1 to TopMetal2 over and inside the block, outside the
+SRAM macros, to meet the kit's density rules. Sign-off ran DRC and LVS on the block without the
+kit's extra rules, which its configuration leaves out for a design of over 10,000 cells, and without a density check,
+so neither density nor those rules were checked on the block.
+
 Timing views
 ------------
 
@@ -118,8 +147,9 @@ The project's SDCs compute their numbers from the period and find each port budg
 final database and its SPEF, with the clock tree built and clocks propagated, and all three corners loaded. They hold the
 numbers and the reference pins as plain values and source nothing, so any STA reads them with the handed netlist alone.
 ``set_driving_cell`` names no library in them, so the cell is taken from whichever corner's library is loaded. The
-reference pins of both revisions are ``g_lane[1].u_correlator_lane.user_spreading[0]$_DFF_P_/CLK`` for ``clk`` and
-``u_ingress_fifo.memory[11][34]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes (views of commit 0f7f68e).
+reference pins are ``u_egress_packer.read_pointer[1]$_DFFE_PP0P_/CLK`` in the base and
+``g_lane[4].u_regenerator_lane.x_current[41]$_DFF_P_/CLK`` in the second revision for ``clk``, and
+``u_ingress_fifo.accepted_data_q[46]$_DFF_P_/CLK`` in both for ``ing_clk`` (views of commit c247010).
 
 Each Liberty model is written in a session of its own with only that corner's libraries loaded, so no other corner's
 delays reach it, and from the functional SDC less its ``set_driving_cell`` lines, so that the chip's own drivers are not
@@ -167,8 +197,8 @@ make targets                        ``handoff``,            ``handoff-eco``,
 ``egr_valid``, ``egr_last``,        3.774 ns                3.6165 ns
 ``egr_data`` output delay, max
 ``egr_ready`` input delay, max      3.3966 ns               3.25485 ns
-reference pins                      as above                the same as the base's
-cells changed from the base         none                    92 resized, 41 of them
+reference pins                      as above                as above
+cells changed from the base         none                    34 resized, 2 of them
                                                             also shifted (round 1)
 outline, pins, macros, grid, clock  as built                the base's (sign-off's
 tree                                                        frozen check and
@@ -188,24 +218,30 @@ the project's own functional SDC, and passes only if both fail. At commit 91d47b
 setup at the slow corner, and refused the second.
 
 The figures below are worst slack in ns, from ``make integration-check`` and ``make integration-check-eco`` at commit
-0f7f68e. Every figure of both revisions is within 1.1 ps of the flow's.
+c247010. Every figure of the slow corner and of the shift mode is within 1.3 ps of the flow's. The functional setup
+figures at the typical and fast corners are 8 to 54 ps above the flow's, and the check fails there. Their worst paths
+are the egress outputs, whose budget counts from one reference register. The flow's report, one corner a session,
+takes the register nearest that corner's mean clock arrival, while the handed SDC names one register for all three
+corners. Both arrive within 1 ps of the mean, but the output check takes the early arrival and the common-path credit
+shared with the launching register, which differ between the two registers. The slack at those corners is above 2.6
+ns, so the chip can take the handed SDC as it is.
 
 ===== ====== ====== ========= ========== ========== ============ ============
 Mode  Corner Slack  Base,     Base,      Difference Second, flow Second,
                     flow      handed                             handed
 ===== ====== ====== ========= ========== ========== ============ ============
-func  slow   setup  0.6803    0.6805     +0.0002    0.6269       0.6272
-func  slow   hold   0.3414    0.3414     +0.0000    0.3422       0.3423
-func  typ    setup  2.2340    2.2330     -0.0010    2.0708       2.0697
-func  typ    hold   0.2150    0.2151     +0.0001    0.2148       0.2149
-func  fast   setup  2.8608    2.8598     -0.0010    2.6976       2.6965
-func  fast   hold   0.0979    0.0980     +0.0001    0.0978       0.0979
-shift slow   setup  4.7629    4.7629     +0.0000    4.7629       4.7629
-shift slow   hold   0.2651    0.2652     +0.0001    0.2651       0.2652
-shift typ    setup  5.6831    5.6832     +0.0001    5.6831       5.6832
-shift typ    hold   0.1511    0.1514     +0.0003    0.1511       0.1514
-shift fast   setup  6.1812    6.1813     +0.0001    6.1812       6.1813
-shift fast   hold   0.0791    0.0795     +0.0004    0.0791       0.0795
+func  slow   setup  0.5239    0.5242     +0.0003    0.5484       0.5492
+func  slow   hold   0.2915    0.2911     -0.0004    0.2915       0.2911
+func  typ    setup  2.7568    2.7813     +0.0245    2.6095       2.6176
+func  typ    hold   0.1929    0.1929     +0.0000    0.1929       0.1929
+func  fast   setup  3.0461    3.1000     +0.0539    2.8988       2.9523
+func  fast   hold   0.1110    0.1110     +0.0000    0.1110       0.1110
+shift slow   setup  4.1789    4.1798     +0.0009    4.1789       4.1798
+shift slow   hold   0.3519    0.3532     +0.0013    0.3532       0.3532
+shift typ    setup  5.3444    5.3443     -0.0001    5.3444       5.3443
+shift typ    hold   0.1929    0.1929     +0.0000    0.1929       0.1929
+shift fast   setup  5.9848    5.9848     +0.0000    5.9848       5.9848
+shift fast   hold   0.1110    0.1110     +0.0000    0.1110       0.1110
 ===== ====== ====== ========= ========== ========== ============ ============
 
 Test

@@ -123,12 +123,14 @@ What failed or was left open
 ----------------------------
 
 - ``make integration-check`` fails on both revisions at the typical and fast corners: the handed SDC's worst setup
-  slack is 8 to 54 ps above the flow's, against a bound of 5 ps, and at the slow corner the second revision's is
-  9.7 ps below. The worst paths there are the egress outputs, whose budget counts from one reference register. The
-  handed SDC is written with all three corners loaded and takes the register nearest the mean at all of them, while
-  the flow's report loads one corner and takes the nearest at that one. With a third of the registers behind a
-  synthesized gate, no register stays within 5 ps of the mean at all three corners. Setup slack there is above
-  2.6 ns, so the chip is not at risk, but the check stands failed and listed.
+  slack is 8 to 54 ps above the flow's, against a bound of 5 ps (slow corner and shift mode within 1.3 ps). The worst paths there are the egress outputs, whose budget counts from one reference register's
+  clock. The flow's report, one corner a session, takes the register nearest that corner's mean (at the typical
+  corner ``u_combiner.record_sum[3][13]``), while the handed SDC names one register for all three corners
+  (``u_egress_packer.read_pointer[1]``, behind a synthesized gate). Both arrive within 1 ps of the mean midway
+  between early and late, but the output check takes the early arrival and the common-path credit shared with the
+  launching register, and these differ between the two registers. In release 1.0 the worst paths at these corners
+  were internal, so the budgets' reference never decided the figure. Setup slack there is above 2.6 ns, so the
+  chip is not at risk, but the check stands failed and listed.
 - The SRAM clock pins lead the registers' mean by up to 0.283 ns, over the 0.25 ns of the design target (a target,
   not a limit). Hold into the SRAMs is met with 0.11 ns at the fast corner.
 - Capture under ``test_mode`` is no longer proved equal to the RTL for the gated registers (tools/README.rst,
