@@ -289,7 +289,7 @@ The regenerator lanes include the four control registers that each lane has at t
 
 The count follows from the arithmetic of section Function. A correlator lane keeps two copies of the 22-bit despread sums of I and Q for both antennas, one integrating and one dumped (176 registers), besides its despread terms, its finger's weights, gain and user fields and a code generator (384 registers and 1,778 logic cells a lane). A regenerator lane holds the 16-bit x_I and x_Q of both antennas for the current and the next symbol, spreads them with 16-bit adders and holds its two 32-bit outputs (324 registers and 1,526 logic cells a lane). The combiner, a quarter of the logic cells, serves every lane with eight 16 x 8 multipliers, used in turn for y' w and q' wa, the 26-bit weighted sums, the product v g as two 26 x 8 products for each component, the stage weight products, and an 88-bit selector over the lanes' dump sums. It also keeps 768 bits of sums and queues in flip-flops: the 20-bit sums of each slot (320), the record sums (160) and a queue of eight 36-bit regeneration values (288). The regeneration tree adds the 16-bit I and Q values of eight lanes for two antennas and two phases in 56 adders, with 8 more for the read-add-write. The residual update forms the half-chip interpolation with eight 17 x 8 products and saturates eight 12-bit differences.
 
-Most registers of the edge units are storage: the ingress FIFO's 16 entries of 49 bits (784 registers), the packet parser's table write queue (512) and the egress packer's queue (512). The SRAM wrappers hold the port and capture registers of section Memories. The library has no flip-flop with an enable, so 4,869 registers that hold a value take a feedback multiplexer, most of them in the combiner, the edge units and the scheduler. The lanes, the tree and the update hold theirs mostly behind clock gates instead.
+Most registers of the edge units are storage: the ingress FIFO's 16 entries of 49 bits (784 registers), the packet parser's table write queue (512) and the egress packer's queue (512). The SRAM wrappers hold the port and capture registers of section Memories. The library has no flip-flop with an enable, so 4,869 registers that hold a value took a feedback multiplexer at release 1.0, most of them in the combiner, the edge units and the scheduler. The lanes, the tree and the update hold theirs mostly behind the RTL's clock gates. Since release 1.1 synthesis gates the clock of 2,662 of the others, four to eight registers behind each of its 365 gates (combiner 1,390, egress packer 784, scheduler 531 and the rest), which takes their multiplexers away and brings synthesis to 80,321 cells. The packet parser and the ingress FIFO keep their multiplexers: the parser's reset is the AND of two resets, which synthesis does not take as a reset, and the FIFO's words are read under the crossing bound.
 
 The first estimate of about 33,000 cells, 0.85 mm2 after scan with more than 5,000 registers, took ``LANES`` as the parameter that sets the area, so that the lane count could bring the block to it. It left out the widths above, the 2,576 bits of buffers and queues in flip-flops, the 1,603 registers at the macros, the feedback multiplexers and the pipeline of section Designed paths. The registers alone are nearly three times the estimate's. The combiner, tree and update hold 35,880 logic cells, more than the whole estimate, and all units outside the lanes 54,512, while the lanes hold 26,435. ``LANES`` was set to 8, the lowest count, and no function was cut or added to move the count.
 
@@ -322,7 +322,7 @@ Clock tree
 
 The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 13,000 registers on ``clk`` (section Size), with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
 
-Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late.
+Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. At release 1.1 this gives 1,549 gate instances and 2,702 clock buffers for 13,946 sinks on ``clk`` and 872 on ``ing_clk``.
 
 The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
 
