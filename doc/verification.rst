@@ -154,6 +154,13 @@ Three proofs join the RTL to each routed revision, all in functional mode (``sca
 - Sign-off's equiv check proves the final netlist equal to the synthesized one, and its rtl check pairs the
   final netlist's registers with the RTL's by name.
 
+Up to release 1.0 the first proof left ``test_mode`` free. Since release 1.1 synthesis gates the clock of 2,662
+registers and takes their hold multiplexers away, so with ``test_mode`` at 1, ``scan_en`` at 0 and an enable at 0 the
+gate opens and such a register loads where the RTL's holds. The proof therefore holds ``test_mode`` at 0, and the
+netlist's behaviour under ``test_mode`` (scan capture and the resets' test bypass) is not proved equal to the RTL.
+``make equivalence-test-mode-bad`` runs the proof with ``test_mode`` free and passes only when it fails at a gate
+of synthesis; ``make signoff`` runs it on the base.
+
 A single proof of the routed netlist against the RTL was tried first, on the base's routed netlist, and did not
 complete. With registers free and no reset named it found no relation between the registers (1,582 without a partner,
 among them the clock gates' copies) and ended without a verdict after 736 s. With both resets named and the gates'
