@@ -83,7 +83,8 @@ Pins
 
 The pin placer follows the netlist, and the gated netlist moved 124 of 156 pins. The floorplan now fixes every pin
 where release 1.0 had it (``flow/pin_places.txt``, commit 9cde75c), and all 156 have release 1.0's layer, shape and
-place.
+place. ``scripts/check_frozen_grid``, run with release 1.0's final DEF (rebuilt from commit fe9c13d) as the base and
+release 1.1's as the revision, finds the 16 SRAMs in their places and all 96,650 lines of supply wiring equal.
 
 Result
 ------

@@ -68,6 +68,9 @@ Run Commit     Stage reached                    WNS             TNS            H
                FAIL (rtl: stale [[retimed]];
                rebuilt: views copied late),
                886.6 pJ
+32  c247010    ``make signoff``, clean clone,   +0.62 (+0.55)   0 (0)          +0.111       0        0     2979.8 x 1871.1 um    `012-release-run.rst`_
+               ``--release``: PASS, PASS;
+               integration check failed
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -81,3 +84,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _009-eco-rounds.rst: 009-eco-rounds.rst
 .. _010-release-run.rst: 010-release-run.rst
 .. _011-clock-power.rst: 011-clock-power.rst
+.. _012-release-run.rst: 012-release-run.rst
