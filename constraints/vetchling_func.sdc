@@ -29,15 +29,30 @@ set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets count from one register of each clock, the same at every corner: the register whose clock arrival
+# lies nearest the registers' mean at all three corners at once, which at_mean_arrival finds with the three loaded.
+# Each routed revision makes that choice once (flow/reference_pins.tcl) into the file that REFERENCE_PINS names, and
+# every later session with a built tree, whatever corners it loads, takes the pin from there. Before the tree
+# at_mean_arrival gives the clock alone, and the flow's own stages, which name no file, let it choose.
+proc budget_clock {mode clock} {
+  set words [at_mean_arrival $clock]
+  if {"-reference_pin" ni $words || ![info exists ::env(REFERENCE_PINS)]} { return $words }
+  source $::env(REFERENCE_PINS)
+  if {![info exists reference_pin($mode,$clock)]} {
+    error "budget_clock: $::env(REFERENCE_PINS) names no reference pin for $clock in mode $mode"
+  }
+  list -clock $clock -reference_pin [get_pins $reference_pin($mode,$clock)]
+}
+
 # ingress, against ing_clk
-set ingress_clock [at_mean_arrival ing_clk]
+set ingress_clock [budget_clock func ing_clk]
 set_input_delay {*}$ingress_clock -max 7.3 [get_ports {ing_valid ing_last ing_data[*]}]
 set_input_delay {*}$ingress_clock -min 0.0 [get_ports {ing_valid ing_last ing_data[*]}]
 set_output_delay {*}$ingress_clock -max 6.5 [get_ports ing_ready]
 set_output_delay {*}$ingress_clock -min 0.0 [get_ports ing_ready]
 
 # egress, against clk
-set core_clock [at_mean_arrival clk]
+set core_clock [budget_clock func clk]
 set_output_delay {*}$core_clock -max [expr {0.50 * $core_period}] [get_ports {egr_valid egr_last egr_data[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {egr_valid egr_last egr_data[*]}]
 set_input_delay {*}$core_clock -max [expr {0.45 * $core_period}] [get_ports egr_ready]

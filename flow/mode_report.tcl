@@ -40,3 +40,17 @@ if {$mode eq "func"} {
       [mean_clock_arrival $clock] $latest($clock)]
   }
 }
+
+# the register that each clock's port budgets count from, with its early and late clock arrival
+if {![info exists ::env(REFERENCE_PINS)]} {
+  error "mode_report: no REFERENCE_PINS, so the budgets would not count from the revision's chosen registers"
+}
+source $::env(REFERENCE_PINS)
+foreach clock {clk ing_clk} {
+  set pin $reference_pin($mode,$clock)
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "mode_report: no rising $clock edge at $pin"
+  }
+  puts [format "mode_report: %s %s clock %s reference early %.4f late %.4f at %s" $mode $corner $clock $early $late $pin]
+}

@@ -15,7 +15,8 @@ kit_liberty = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_$(MACRO_CORNER_$(1)).lib)
 
 # one layout session: build folder, period, target suffix, settings, log name
-handoff_layout = { BUILD_DIR=$(abspath $(1)) PERIOD=$(2) HANDOFF_TARGET=handoff$(3) $(4) $(LAYOUT_RUN) flow/handoff.tcl \
+handoff_layout = { BUILD_DIR=$(abspath $(1)) PERIOD=$(2) HANDOFF_TARGET=handoff$(3) REFERENCE_PINS=$(abspath $(1))/final/reference_pins.tcl \
+  $(4) $(LAYOUT_RUN) flow/handoff.tcl \
   > $(1)/handoff/$(5).log 2>&1 || { tail -20 $(1)/handoff/$(5).log; false; }; }
 
 # one timing session on the handed views, which fails on any warning: handoff folder, SDC, mode, corner, log folder
@@ -27,11 +28,28 @@ integration_sta = { CHECK_SDC=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_NETLI
 
 # rules of one revision: target suffix, build folder, core period, committed views folder, stage of its routed database
 define handoff_revision
-.PHONY: handoff$(1) views$(1) mode-report$(1) integration-check$(1) integration-check-bad$(1)
+.PHONY: handoff$(1) views$(1) mode-report$(1) integration-check$(1) integration-check-bad$(1) reference-pins$(1)
 
-$(2)/handoff.hash: FORCE | $(5)
+# The register that each clock's port budgets count from in each mode, chosen once with the three corners loaded.
+# The mode report, the hand-off views and sign-off read it through REFERENCE_PINS.
+$(2)/reference.hash: FORCE | $(5)
+	@scripts/stamp $$@ flow/reference_pins.tcl flow/report_procs.tcl $(LAYOUT_COMMON) $(2)/final/$(TOP).odb \
+	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef -- PERIOD=$(3)
+$(2)/reference.done: $(2)/reference.hash
+	@rm -f $(2)/final/reference_pins.tcl $(2)/final/reference_pins.log
+	@$(foreach mode,$(HANDOFF_MODES),{ BUILD_DIR=$(abspath $(2)) PERIOD=$(3) MODE=$(mode) CORNERS="$(HANDOFF_CORNERS)" \
+	  REFERENCE_OUT=$(abspath $(2))/final/reference_$(mode).tcl $(LAYOUT_RUN) flow/reference_pins.tcl > $(2)/final/reference_$(mode).log 2>&1 \
+	  || { tail -20 $(2)/final/reference_$(mode).log; false; }; } &&) true
+	@cat $(foreach mode,$(HANDOFF_MODES),$(2)/final/reference_$(mode).tcl) > $(2)/final/reference_pins.tcl
+	@grep -h "^reference_pins:" $(foreach mode,$(HANDOFF_MODES),$(2)/final/reference_$(mode).log) | tee $(2)/final/reference_pins.log
+	@touch $$@
+
+reference-pins$(1): $(2)/reference.done
+
+$(2)/handoff.hash: FORCE | $(2)/reference.done
 	@scripts/stamp $$@ flow/handoff.tcl $(LAYOUT_COMMON) scripts/pin_order $(2)/final/$(TOP).odb $(2)/final/$(TOP).def \
-	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef $(2)/final/$(TOP).gds -- PERIOD=$(3) handoff$(1)
+	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef $(2)/final/$(TOP).gds \
+	  $(2)/final/reference_pins.tcl -- PERIOD=$(3) handoff$(1)
 $(2)/handoff.done: $(2)/handoff.hash
 	@echo "handoff$(1): $(2)/handoff at $(3) ns"
 	@rm -rf $(2)/handoff && mkdir -p $(2)/handoff
@@ -54,13 +72,13 @@ views$(1): $(2)/handoff.done
 	@echo "views$(1): $(HANDOFF_VIEWS) copied to $(4)"
 
 # the flow's own worst slacks and clock arrivals, one mode and corner a session
-$(2)/mode_report.hash: FORCE | $(5)
+$(2)/mode_report.hash: FORCE | $(2)/reference.done
 	@scripts/stamp $$@ flow/mode_report.tcl flow/report_procs.tcl $(LAYOUT_COMMON) $(2)/final/$(TOP).odb \
-	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef -- PERIOD=$(3)
+	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef $(2)/final/reference_pins.tcl -- PERIOD=$(3)
 $(2)/mode_report.done: $(2)/mode_report.hash
 	@rm -rf $(2)/mode_report && mkdir -p $(2)/mode_report
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),{ BUILD_DIR=$(abspath $(2)) PERIOD=$(3) MODE=$(mode) \
-	  CORNERS=$(corner) $(LAYOUT_RUN) flow/mode_report.tcl > $(2)/mode_report/$(mode)_$(corner).log 2>&1 \
+	  CORNERS=$(corner) REFERENCE_PINS=$(abspath $(2))/final/reference_pins.tcl $(LAYOUT_RUN) flow/mode_report.tcl > $(2)/mode_report/$(mode)_$(corner).log 2>&1 \
 	  || { tail -20 $(2)/mode_report/$(mode)_$(corner).log; false; }; } &&)) true
 	@cd $(2)/mode_report && grep -h "^mode_report:" $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).log)) > figures.txt
 	@touch $$@
@@ -78,7 +96,8 @@ integration-check$(1): $(2)/handoff.done $(2)/mode_report.done
 	  > $(2)/integration/compare.txt || { cat $(2)/integration/compare.txt; false; }
 	@cat $(2)/integration/compare.txt
 
-# the check must fail on a handed SDC whose clk setup uncertainty is 10 ps larger, and on an SDC that sources a file
+# the check must fail on a handed SDC whose clk setup uncertainty is 10 ps larger, on an SDC that sources a file, and
+# on a handed SDC whose clk budgets count from another egress register
 integration-check-bad$(1): $(2)/handoff.done $(2)/mode_report.done
 	@rm -rf $(2)/integration_bad && mkdir -p $(2)/integration_bad
 	@awk '/^set_clock_uncertainty -setup [0-9.]+ clk$$$$/ { $$$$3 = sprintf("%.6f", $$$$3 + 0.010) } { print }' \
@@ -92,7 +111,21 @@ integration-check-bad$(1): $(2)/handoff.done $(2)/mode_report.done
 	@! CHECK_SDC=constraints/vetchling_func.sdc CHECK_MODE=func CHECK_CORNER=slow sta -no_splash -exit scripts/integration_check.tcl \
 	  > $(2)/integration_bad/sourced.log 2>&1
 	@grep -q "does not stand alone" $(2)/integration_bad/sourced.log
-	@echo "integration_check: fails as it should with the clk setup uncertainty 10 ps larger, and on the project's SDC"
+	@mkdir -p $(2)/integration_bad/pin
+	@reference=$$$$(sed -n 's/.*-clock \[get_clocks {clk}\].* -reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(2)/handoff/$(TOP)_func.sdc | sort -u); \
+	  test $$$$(echo "$$$$reference" | wc -l) = 1 || { echo "integration-check-bad: not one clk reference pin in the handed SDC"; exit 1; }; \
+	  other=$$$$(sed -n 's/^ *sg13g2_sdfrbpq*_[0-9] \\\(u_egress_packer\.[^ ]*\) .*/\1/p' $(2)/handoff/$(TOP).v | grep -vxF "$$$${reference%/CLK}" | head -1); \
+	  test -n "$$$$other" || { echo "integration-check-bad: no other egress register in the handed netlist"; exit 1; }; \
+	  OLD="{$$$$reference}" NEW="{$$$$other/CLK}" perl -pe 's/\Q$$$$ENV{OLD}\E/$$$$ENV{NEW}/g' \
+	    $(2)/handoff/$(TOP)_func.sdc > $(2)/integration_bad/pin/$(TOP)_func.sdc; \
+	  ! cmp -s $(2)/handoff/$(TOP)_func.sdc $(2)/integration_bad/pin/$(TOP)_func.sdc || { echo "integration-check-bad: the pin was not replaced"; exit 1; }; \
+	  echo "integration-check-bad: clk budgets moved from $$$$reference to $$$$other/CLK"
+	@$(call integration_sta,$(2)/handoff,$(2)/integration_bad/pin/$(TOP)_func.sdc,func,typ,$(2)/integration_bad/pin)
+	@grep -h "^integration_check:" $(2)/integration_bad/pin/func_typ.log > $(2)/integration_bad/pin/figures.txt
+	@! scripts/compare_slack $(2)/mode_report/figures.txt $(2)/integration_bad/pin/figures.txt func typ > $(2)/integration_bad/pin/compare.txt
+	@grep -q "^integration_check: FAIL func typ clk reference pin" $(2)/integration_bad/pin/compare.txt
+	@grep "reference pin" $(2)/integration_bad/pin/compare.txt
+	@echo "integration_check: fails as it should with the clk setup uncertainty 10 ps larger, on the project's SDC, and with another clk reference pin"
 endef
 
 $(eval $(call handoff_revision,,$(BUILD),7.548,views/$(TOP),$(BUILD)/gds.done))

@@ -65,6 +65,6 @@ foreach clock [lsort [array names reference]] {
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "integration_check: no rising $clock edge at $reference($clock)"
   }
-  puts [format "integration_check: %s %s clock %s reference %.4f at %s" $mode $corner $clock \
-    [expr {($early + $late) / 2}] $reference($clock)]
+  puts [format "integration_check: %s %s clock %s reference early %.4f late %.4f at %s" $mode $corner $clock \
+    $early $late $reference($clock)]
 }

@@ -7,14 +7,18 @@ synth = "build/vetchling/synth.v"
 def = "build/vetchling_eco/final/vetchling.def"
 gds = "build/vetchling_eco/final/vetchling.gds"
 
+# Port budgets count from the register that build/vetchling_eco/final/reference_pins.tcl names for each clock and mode,
+# chosen once on the routed revision with the three corners loaded (flow/reference_pins.tcl), so that every corner
+# here times them against the same pin as the flow's report and the hand-off views.
 [[mode]]
 name = "func"
 sdc = ["constraints/vetchling_func.sdc"]
-vars = { PERIOD = "7.233" }
+vars = { PERIOD = "7.233", REFERENCE_PINS = "build/vetchling_eco/final/reference_pins.tcl" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vetchling_shift.sdc"]
+vars = { REFERENCE_PINS = "build/vetchling_eco/final/reference_pins.tcl" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
