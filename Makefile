@@ -26,7 +26,7 @@ STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
 .PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
   equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff clean FORCE \
-  size-report size-report-bad equivalence-final equivalence-final-bad
+  size-report size-report-bad equivalence-final equivalence-final-bad gate-enables gate-enables-bad
 .DELETE_ON_ERROR:
 
 all: flow
@@ -131,6 +131,21 @@ equivalence: $(BUILD)/scan_stitch.done
 	@cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1 || { grep -v "search is at work" run.log | tail -20; false; }
 	@grep "Verdict" $(EQUIVALENCE_DIR)/run.log | sed 's/.*Verdict/equivalence: verdict/'
 
+# Where the enables of synthesis's clock gates come from in the stitched netlist. In capture (test_mode 1, scan_en 0)
+# these gates follow their enables, so each enable must come from scan registers and ports alone; the check fails on
+# an SRAM output, latch or register outside the chains, and is seen to fail with one gate moved onto an SRAM output.
+GATE_ENABLES = ENABLE_LIBERTY="$(EQUIVALENCE_LIBS)" sta -no_splash -exit scripts/gate_enable_sources.tcl
+
+gate-enables: $(DFT_NETLIST)
+	@ENABLE_NETLIST=$(DFT_NETLIST) $(GATE_ENABLES) > $(DFT_DIR)/gate_enables.log 2>&1 || { tail -5 $(DFT_DIR)/gate_enables.log; false; }
+	@grep "^gate_enable_sources:" $(DFT_DIR)/gate_enables.log
+
+gate-enables-bad: $(DFT_NETLIST)
+	@! ENABLE_BREAK=1 ENABLE_NETLIST=$(DFT_NETLIST) $(GATE_ENABLES) > $(DFT_DIR)/gate_enables_bad.log 2>&1
+	@grep -q "FAIL 1 gates have an enable that the tester does not set" $(DFT_DIR)/gate_enables_bad.log \
+	  || { tail -5 $(DFT_DIR)/gate_enables_bad.log; false; }
+	@echo "gate_enable_sources: fails as it should with $$(grep -o 'clockgate[^ ]* enable moved onto SRAM output' $(DFT_DIR)/gate_enables_bad.log)"
+
 # Cells, registers and buffers of each unit in the flow's netlist, beside a synthesis that keeps the module borders.
 # Cells with made-up names go with the unit that reads most of their output.
 SIZE_DIR := $(BUILD)/size
@@ -164,7 +179,7 @@ bench:
 
 ci-flow: scan_stitch checks
 
-ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest bench-selftest
+ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest bench-selftest gate-enables gate-enables-bad
 
 picture: $(BUILD)/scan_stitch.done
 	PICTURE_DEF=$(BUILD)/scan_stitch.def PICTURE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
@@ -193,8 +208,10 @@ clock-report-bad: $(BUILD)/final.done
 # Both revisions: the base, then the second built from it by the ECO stages. SIGNOFF_FLAGS = --release for a release.
 # Each revision's routed netlist is then proved equal to the RTL, and the proof is seen to fail on one changed gate.
 SIGNOFF_FLAGS ?=
-BASE_CHECKS := scan-shift-final reset-xcheck-final clock-report clock-report-bad integration-check integration-check-bad
-ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-clock-report check-frozen-grid check-frozen-grid-bad integration-check-eco
+BASE_CHECKS := gate-enables gate-enables-bad scan-shift-final reset-xcheck-final clock-report clock-report-bad integration-check \
+  integration-check-bad
+ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-clock-report eco-clock-report-bad check-frozen-grid check-frozen-grid-bad \
+  integration-check-eco integration-check-bad-eco
 
 signoff: route handoff eco handoff-eco
 	@status=0; \

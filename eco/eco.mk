@@ -116,4 +116,10 @@ eco-clock-report: $(ECO_BUILD)/final.done
 	$(ECO_ENV) $(LAYOUT_RUN) flow/route_report.tcl > $(ECO_BUILD)/final/clock_report.log 2>&1 || { tail -30 $(ECO_BUILD)/final/clock_report.log; false; }
 	@grep -h "^clock_report:\|^timing_report:" $(ECO_BUILD)/final/clock_report.log
 
-.PHONY: eco-scan-shift eco-reset-xcheck eco-clock-report
+# the clock report must fail on a skew limit that the tree misses
+eco-clock-report-bad: $(ECO_BUILD)/final.done
+	@! SKEW_LIMIT_TEST=0.1 $(ECO_ENV) $(LAYOUT_RUN) flow/route_report.tcl > $(ECO_BUILD)/final/clock_report_bad.log 2>&1
+	@grep -q "clock_report: 1 figures over their limits" $(ECO_BUILD)/final/clock_report_bad.log
+	@echo "clock_report: fails as it should on the second revision with a skew limit of 0.1 ns"
+
+.PHONY: eco-scan-shift eco-reset-xcheck eco-clock-report eco-clock-report-bad

@@ -38,9 +38,11 @@ if {$left} {
   error "scan_insert: $left flops left without scan"
 }
 
-# Synthesis ties the test enable of the clock gates that it adds low. They open in test as the RTL's gates do, on
-# the same net (scan_en or test_mode), so that shift reaches their registers.
-set test_enable NULL
+# Synthesis ties the test enable of the clock gates that it adds low. Their test enable is scan_en alone: shift
+# opens them, as it opens the RTL's own gates, while in capture (test_mode at 1, scan_en at 0) each follows its
+# enable, as the register's hold multiplexer in the RTL does, so that the netlist captures what the RTL captures and
+# the enable's logic stays observable. The RTL's gates keep the test enable of their RTL (scan_en or test_mode).
+set rtl_gates 0
 set added_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -51,19 +53,19 @@ foreach inst [$block getInsts] {
   }
   if {$tied} {
     lappend added_gates $inst
-  } elseif {$test_enable eq "NULL"} {
-    set test_enable $net
+  } else {
+    incr rtl_gates
   }
 }
-if {$test_enable eq "NULL"} {
-  error "scan_insert: no clock gate of the RTL gives the test enable"
+if {!$rtl_gates} {
+  error "scan_insert: no clock gate of the RTL, so the gates of synthesis are not told apart"
 }
 foreach gate $added_gates {
   set pin [$gate findITerm SCE]
   $pin disconnect
-  $pin connect $test_enable
+  $pin connect $scan_enable
 }
-puts "scan_insert: [llength $added_gates] clock gates of synthesis on test enable [$test_enable getName]"
+puts "scan_insert: [llength $added_gates] clock gates of synthesis on scan_en, $rtl_gates of the RTL left on their test enable"
 
 write_db $build_dir/scan_insert.odb
 write_def $build_dir/scan_insert.def
