@@ -1,5 +1,5 @@
-# Equivalence of a routed revision with the RTL, by eqcheck in functional mode (scan_en and test_mode at 0), as a
-# chain of two proofs: make equivalence proves the stitched netlist equal to the RTL (registers free to pair), and
+# Equivalence of a routed revision with the RTL, by eqcheck with scan_en at 0, as a chain of two proofs: make
+# equivalence proves the stitched netlist equal to the RTL (registers free to pair, test_mode free), and
 # equivalence-final proves the routed netlist equal to that stitched netlist register by register, with the copies
 # of each clock gate that the clock tree stage makes taken as copies. EQUIVALENCE_BUILD is the revision's build
 # folder, which holds final/$(TOP).odb; both revisions come from the base's stitched netlist.
@@ -66,9 +66,10 @@ equivalence-final-bad: $(EQUIVALENCE_FINAL_NEEDS)
 	  || { echo "equivalence-final-bad: the proof failed, but not on gate $$gate"; false; }
 	@echo "equivalence-final-bad: fails as it should with gate $$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate) changed from NAND2 to NOR2, which the checker names"
 
-# The RTL proof holds test_mode at 0. With test_mode free it must fail on the gated netlist: a synthesized gate opens
-# under test_mode while the RTL register holds, since synthesis took its hold multiplexer away. Only a
-# not-equivalent verdict whose diagnosis names such a gate passes.
+# The RTL proof leaves test_mode free. It must fail on a netlist whose synthesized clock gates take test_mode on
+# their test enable, as release 1.1's did: such a gate opens in capture while the RTL register holds. The bad input
+# is a copy of the stitched netlist with those gates' test enable on scan_en OR test_mode (scripts/gates_on_test_mode),
+# proved with the same job. Only a not-equivalent verdict whose diagnosis names such a gate passes.
 EQUIVALENCE_TEST_MODE_DIR = $(realpath $(BUILD))/equivalence_test_mode
 
 .PHONY: equivalence-test-mode-bad
@@ -76,11 +77,12 @@ EQUIVALENCE_TEST_MODE_DIR = $(realpath $(BUILD))/equivalence_test_mode
 equivalence-test-mode-bad: equivalence
 	@rm -rf $(EQUIVALENCE_TEST_MODE_DIR) && mkdir -p $(EQUIVALENCE_TEST_MODE_DIR)
 	@cp -r $(EQUIVALENCE_DIR)/in $(EQUIVALENCE_TEST_MODE_DIR)/in
-	@sed -e 's/^constants: .*/constants: {scan_en: 0}/' $(EQUIVALENCE_DIR)/job.yaml > $(EQUIVALENCE_TEST_MODE_DIR)/job.yaml
-	@grep -q "^constants: {scan_en: 0}$$" $(EQUIVALENCE_TEST_MODE_DIR)/job.yaml || { echo "equivalence-test-mode-bad: no constants line to change"; false; }
+	@scripts/gates_on_test_mode $(EQUIVALENCE_DIR)/in/netlist.v $(EQUIVALENCE_TEST_MODE_DIR)/in/netlist.v
+	@cp $(EQUIVALENCE_DIR)/job.yaml $(EQUIVALENCE_TEST_MODE_DIR)/job.yaml
+	@grep -q "^constants: {scan_en: 0}$$" $(EQUIVALENCE_TEST_MODE_DIR)/job.yaml || { echo "equivalence-test-mode-bad: the job does not leave test_mode free"; false; }
 	@cd $(EQUIVALENCE_TEST_MODE_DIR) && { $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1; echo $$? > status; }
 	@grep -h "Verdict: " $(EQUIVALENCE_TEST_MODE_DIR)/run.log | tail -1 | sed 's/.*Verdict: /equivalence-test-mode-bad: /'
 	@test "$$(cat $(EQUIVALENCE_TEST_MODE_DIR)/status)" = 1 || { echo "equivalence-test-mode-bad: the checker did not find the netlists unequal"; false; }
 	@grep -q "diagnosis: suspect: clockgate\$$_[0-9]* (sg13g2_slgcp_1)" $(EQUIVALENCE_TEST_MODE_DIR)/run.log \
 	  || { echo "equivalence-test-mode-bad: the proof failed, but names no gate of synthesis"; false; }
-	@echo "equivalence-test-mode-bad: fails as it should with test_mode free, at $$(grep -o 'suspect: clockgate[^ ]*' $(EQUIVALENCE_TEST_MODE_DIR)/run.log | head -1 | cut -d' ' -f2)"
+	@echo "equivalence-test-mode-bad: fails as it should with the gates of synthesis on test_mode, at $$(grep -o 'suspect: clockgate[^ ]*' $(EQUIVALENCE_TEST_MODE_DIR)/run.log | head -1 | cut -d' ' -f2)"
