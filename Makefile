@@ -131,21 +131,6 @@ equivalence: $(BUILD)/scan_stitch.done
 	@cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1 || { grep -v "search is at work" run.log | tail -20; false; }
 	@grep "Verdict" $(EQUIVALENCE_DIR)/run.log | sed 's/.*Verdict/equivalence: verdict/'
 
-# Where the enables of synthesis's clock gates come from in the stitched netlist. In capture (test_mode 1, scan_en 0)
-# these gates follow their enables, so each enable must come from scan registers and ports alone; the check fails on
-# an SRAM output, latch or register outside the chains, and is seen to fail with one gate moved onto an SRAM output.
-GATE_ENABLES = ENABLE_LIBERTY="$(EQUIVALENCE_LIBS)" sta -no_splash -exit scripts/gate_enable_sources.tcl
-
-gate-enables: $(DFT_NETLIST)
-	@ENABLE_NETLIST=$(DFT_NETLIST) $(GATE_ENABLES) > $(DFT_DIR)/gate_enables.log 2>&1 || { tail -5 $(DFT_DIR)/gate_enables.log; false; }
-	@grep "^gate_enable_sources:" $(DFT_DIR)/gate_enables.log
-
-gate-enables-bad: $(DFT_NETLIST)
-	@! ENABLE_BREAK=1 ENABLE_NETLIST=$(DFT_NETLIST) $(GATE_ENABLES) > $(DFT_DIR)/gate_enables_bad.log 2>&1
-	@grep -q "FAIL 1 gates have an enable that the tester does not set" $(DFT_DIR)/gate_enables_bad.log \
-	  || { tail -5 $(DFT_DIR)/gate_enables_bad.log; false; }
-	@echo "gate_enable_sources: fails as it should with $$(grep -o 'clockgate[^ ]* enable moved onto SRAM output' $(DFT_DIR)/gate_enables_bad.log)"
-
 # Cells, registers and buffers of each unit in the flow's netlist, beside a synthesis that keeps the module borders.
 # Cells with made-up names go with the unit that reads most of their output.
 SIZE_DIR := $(BUILD)/size

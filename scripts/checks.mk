@@ -6,7 +6,7 @@ XCHECK_NETLIST ?= $(BUILD)/synth.v
 CHECK_THREADS := 4
 CHECK_RUN = SIMULATOR=$(SIMULATOR) SIMULATION_THREADS=$(CHECK_THREADS)
 
-.PHONY: scan-shift reset-xcheck checks-selftest scan-shift-final reset-xcheck-final
+.PHONY: scan-shift reset-xcheck checks-selftest scan-shift-final reset-xcheck-final gate-enables gate-enables-bad
 
 # the stitched netlist from the placed DEF
 $(DFT_NETLIST): $(BUILD)/scan_stitch.done scripts/write_netlist.tcl
@@ -22,6 +22,21 @@ reset-xcheck: $(BUILD)/synth.done
 
 checks-selftest: $(DFT_NETLIST) $(BUILD)/synth.done
 	$(CHECK_RUN) tests/checks_selftest.sh $(DFT_NETLIST) $(XCHECK_NETLIST) $(DFT_DIR)/selftest
+
+# Where the enables of synthesis's clock gates come from in the stitched netlist. In capture (test_mode 1, scan_en 0)
+# these gates follow their enables, so each enable must come from scan registers and ports alone; the check fails on
+# an SRAM output, latch or register outside the chains, and is seen to fail with one gate moved onto an SRAM output.
+GATE_ENABLES = ENABLE_LIBERTY="$(EQUIVALENCE_LIBS)" sta -no_splash -exit scripts/gate_enable_sources.tcl
+
+gate-enables: $(DFT_NETLIST)
+	@ENABLE_NETLIST=$(DFT_NETLIST) $(GATE_ENABLES) > $(DFT_DIR)/gate_enables.log 2>&1 || { tail -5 $(DFT_DIR)/gate_enables.log; false; }
+	@grep "^gate_enable_sources:" $(DFT_DIR)/gate_enables.log
+
+gate-enables-bad: $(DFT_NETLIST)
+	@! ENABLE_BREAK=1 ENABLE_NETLIST=$(DFT_NETLIST) $(GATE_ENABLES) > $(DFT_DIR)/gate_enables_bad.log 2>&1
+	@grep -q "FAIL 1 gates have an enable that the tester does not set" $(DFT_DIR)/gate_enables_bad.log \
+	  || { tail -5 $(DFT_DIR)/gate_enables_bad.log; false; }
+	@echo "gate_enable_sources: fails as it should with $$(grep -o 'clockgate[^ ]* enable moved onto SRAM output' $(DFT_DIR)/gate_enables_bad.log)"
 
 # the same two checks on the routed netlist, without fill
 FINAL_NETLIST := $(DFT_DIR)/final.v
