@@ -71,14 +71,17 @@ views$(1): $(2)/handoff.done
 	@cd $(2)/handoff && cp $(HANDOFF_VIEWS) $(CURDIR)/$(4)/
 	@echo "views$(1): $(HANDOFF_VIEWS) copied to $(4)"
 
-# the flow's own worst slacks and clock arrivals, one mode and corner a session
-$(2)/mode_report.hash: FORCE | $(2)/reference.done
-	@scripts/stamp $$@ flow/mode_report.tcl flow/report_procs.tcl $(LAYOUT_COMMON) $(2)/final/$(TOP).odb \
+# the flow's own worst slacks and clock arrivals, one mode and corner a session, in sign-off's timer on the routed
+# netlist and the flow's SPEF with the project's constraints
+$(2)/mode_report.hash: FORCE | $(2)/handoff.done
+	@scripts/stamp $$@ scripts/mode_report.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(2)/handoff/$(TOP).v \
 	  $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef $(2)/final/reference_pins.tcl -- PERIOD=$(3)
 $(2)/mode_report.done: $(2)/mode_report.hash
 	@rm -rf $(2)/mode_report && mkdir -p $(2)/mode_report
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),{ BUILD_DIR=$(abspath $(2)) PERIOD=$(3) MODE=$(mode) \
-	  CORNERS=$(corner) REFERENCE_PINS=$(abspath $(2))/final/reference_pins.tcl $(LAYOUT_RUN) flow/mode_report.tcl > $(2)/mode_report/$(mode)_$(corner).log 2>&1 \
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),{ REPORT_MODE=$(mode) REPORT_CORNER=$(corner) PERIOD=$(3) \
+	  REPORT_NETLIST=$(2)/handoff/$(TOP).v REPORT_SPEF=$(2)/final/$(call corner_spef,$(corner)) REPORT_LIBERTY="$(call kit_liberty,$(corner))" \
+	  REPORT_SDC=constraints/vetchling_$(mode).sdc REFERENCE_PINS=$(abspath $(2))/final/reference_pins.tcl \
+	  sta -no_splash -exit scripts/mode_report.tcl > $(2)/mode_report/$(mode)_$(corner).log 2>&1 \
 	  || { tail -20 $(2)/mode_report/$(mode)_$(corner).log; false; }; } &&)) true
 	@cd $(2)/mode_report && grep -h "^mode_report:" $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).log)) > figures.txt
 	@touch $$@
