@@ -17,6 +17,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set block [ord::get_db_block]
 set db [ord::get_db]
+set macro_lead_parasitics global_routing
 source flow/macro_lead.tcl
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   set output_net [[$inst findITerm X] getNet]
   if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} continue
   set arrival [clock_latency [get_pins [$inst getName]/X] slow]
-  if {[lindex $arrival 0] ne "clk"} continue
+  if {[lindex $arrival 0] ne "clk" || ![free_running_buffer $inst]} continue
   set loads [llength [lmap iterm [$output_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
   lappend candidates [list $inst [lindex $arrival 1]]
   set spare_fanout($inst) [expr {$max_clock_fanout - $loads}]
@@ -90,8 +90,8 @@ for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
   }
 }
 
-# The last word goes to trial: the best candidates by the learned offset are fed in turn, timed, and the nearest lead
-# kept. No feed takes a load beyond the fanout limit.
+# The last word goes to trial: the best candidates by the learned offset are fed in turn and timed with each size of
+# the buffer, and the nearest lead kept. No feed takes a load beyond the fanout limit.
 proc feeding_driver {buffer} {
   foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -106,7 +106,12 @@ foreach entry $feeds {
   lassign $entry buffer iterm offset
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set current [feeding_driver $buffer]
-  set best [list $current [expr {abs($register_mean - [lindex [clock_latency $pin slow] 1] - $lead_target)}]]
+  set best [list $current 1e30 [[$buffer getMaster] getName]]
+  foreach size $macro_clock_sizes {
+    $buffer swapMaster [$db findMaster $size]
+    set miss [expr {abs($register_mean - [lindex [clock_latency $pin slow] 1] - $lead_target)}]
+    if {$miss < [lindex $best 1]} { set best [list $current $miss $size] }
+  }
   lassign [$iterm getAvgXY] found x y
   set ranked {}
   foreach candidate $candidates {
@@ -121,15 +126,20 @@ foreach entry $feeds {
     set driver [lindex $try 0]
     feed $buffer $driver
     estimate_parasitics -placement
-    set miss [expr {abs($register_mean - [lindex [clock_latency $pin slow] 1] - $lead_target)}]
-    if {$miss < [lindex $best 1]} { set best [list $driver $miss] }
+    foreach size $macro_clock_sizes {
+      $buffer swapMaster [$db findMaster $size]
+      set miss [expr {abs($register_mean - [lindex [clock_latency $pin slow] 1] - $lead_target)}]
+      if {$miss < [lindex $best 1]} { set best [list $driver $miss $size] }
+    }
   }
   feed $buffer [lindex $best 0]
+  $buffer swapMaster [$db findMaster [lindex $best 2]]
   incr taken($current) -1
   incr taken([lindex $best 0])
 }
 detailed_placement
 estimate_parasitics -placement
 
+set macro_lead_parasitics placement
 source flow/macro_lead.tcl
 set_dont_touch [get_cells macro_clock_*]

@@ -54,3 +54,22 @@ proc load_parasitics {} {
     }
   }
 }
+
+# whether a clock buffer carries the free-running clock: the drivers above it are buffers only, up to the clk port,
+# with no clock gate between
+proc free_running_buffer {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} { return 1 }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+  return 0
+}

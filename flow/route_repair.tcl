@@ -38,6 +38,7 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 
 global_route -start_incremental
 source flow/clock_balance.tcl
+set macro_lead_parasitics extracted
 source flow/macro_lead.tcl
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 source flow/port_buffers.tcl
