@@ -166,10 +166,30 @@ The clock power work of release 1.1 was planned against the energy goal of 920 p
    * - P4
      - A proof that leaves ``test_mode`` free fails across the new gates. With ``test_mode`` at 1, ``scan_en`` at 0 and the enable at 0, the RTL register holds while the gated one loads.
      - high
-     - The RTL proof holds ``test_mode`` at 0, its functional value. Capture under ``test_mode`` is no longer proved equal to the RTL for the gated registers.
+     - The RTL proof holds ``test_mode`` at 0, its functional value. Capture under ``test_mode`` is no longer proved equal to the RTL for the gated registers. This was release 1.1's fix; release 1.2 replaces it (case H1 below).
      - ``make equivalence``, ``make equivalence-test-mode-bad``
    * - P5
      - The ECO cap of 3% was counted on release 1.0's base, which has more placed instances than the gated base.
      - medium
      - The cap is counted again on the new base's placed instances without filler, and the goal's maximum follows it.
      - The ``eco_changed_cells`` goal and runs/signoff.csv
+
+Hand-off review
+---------------
+
+Release 1.1's records were read against what the chip takes from the block. The case below is the one that changed the netlist in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 on a register behind a gate that synthesis added, with the enable at 0. Release 1.1 put these gates' test enable on ``scan_en`` OR ``test_mode``, so the gate opened and the register loaded where the RTL's register holds. Gate-level capture and RTL simulation part there, and patterns computed from the RTL would fail on the tester.
+     - high
+     - The synthesized gates take ``scan_en`` alone (``flow/scan_insert.tcl``); the RTL's gates keep ``scan_en`` OR ``test_mode``. The enables of the synthesized gates come only from scan flip-flops and ports, so none is unknown in capture.
+     - ``make equivalence`` with ``test_mode`` free; ``make equivalence-test-mode-bad``, which fails on a netlist whose synthesized gates take ``test_mode``; ``make gate-enables`` and its bad run

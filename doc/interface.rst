@@ -29,6 +29,8 @@ Port            Dir    Width Clock      Function
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. The RTL holds ``scan_out`` at 0, and the chains are stitched after placement.
 
+``scan_en`` at 1 shifts every chain and opens every clock gate. ``test_mode`` at 1 makes both resets follow their pins without the synchronizers and keeps the RTL's own clock gates open. It leaves the clock gates that synthesis adds to their enables, so a register behind one of them loads or holds in capture as the RTL's register does. The netlist is proved equal to the RTL with ``test_mode`` free (verification document, section Equivalence).
+
 Both streams follow the usual valid/ready rule. A beat is transferred on a rising clock edge where valid and ready are both high. Once the design raises ``egr_valid``, it holds ``egr_valid``, ``egr_last`` and ``egr_data`` until the beat is transferred. The design never waits for ``egr_valid`` to be taken before it offers a beat, and ``egr_ready`` may rise before or after ``egr_valid``. The host may hold ``ing_valid`` low for any number of cycles between beats, and ``ing_ready`` may fall at any time when the ingress FIFO fills.
 
 Resets

@@ -258,7 +258,12 @@ Budgets count from the mean clock arrival at the block's registers. Every port i
 Test
 ----
 
-Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains, each in one clock domain and none ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` with their test enable driven by ``scan_en`` or ``test_mode``. SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly.
+Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains, each in one clock domain and none ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` of two kinds, which ``test_mode`` treats differently:
+
+- The RTL's own 74 gates (``clock_gate``) take ``scan_en`` OR ``test_mode`` on their test enable. With ``test_mode`` at 1 they stay open in capture as in shift, as the RTL says.
+- The 365 gates that synthesis adds in place of a register's hold multiplexer take ``scan_en`` alone. Shift opens them. In capture (``test_mode`` at 1, ``scan_en`` at 0) each follows its enable, so the register loads or holds as the RTL's multiplexer makes it, and the enable's logic is tested. Every such enable comes from scan flip-flops and ports only (``make gate-enables``): no SRAM output, latch or register outside the chains reaches one, so none is unknown in capture.
+
+SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly.
 
 Size
 ----
