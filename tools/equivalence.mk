@@ -1,5 +1,5 @@
-# Equivalence of a routed revision with the RTL, by eqcheck with scan_en at 0, as a chain of two proofs: make
-# equivalence proves the stitched netlist equal to the RTL (registers free to pair, test_mode free), and
+# Equivalence of a routed revision with the RTL, by eqcheck with scan_en at 0 and test_mode free, as a chain of two
+# proofs: make equivalence proves the stitched netlist equal to the RTL (registers free to pair), and
 # equivalence-final proves the routed netlist equal to that stitched netlist register by register, with the copies
 # of each clock gate that the clock tree stage makes taken as copies. EQUIVALENCE_BUILD is the revision's build
 # folder, which holds final/$(TOP).odb; both revisions come from the base's stitched netlist.
