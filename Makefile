@@ -193,10 +193,10 @@ clock-report-bad: $(BUILD)/final.done
 # Both revisions: the base, then the second built from it by the ECO stages. SIGNOFF_FLAGS = --release for a release.
 # Each revision's routed netlist is then proved equal to the RTL, and the proof is seen to fail on one changed gate.
 SIGNOFF_FLAGS ?=
-BASE_CHECKS := gate-enables gate-enables-bad scan-shift-final reset-xcheck-final clock-report clock-report-bad integration-check \
-  integration-check-bad
-ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-clock-report eco-clock-report-bad check-frozen-grid check-frozen-grid-bad \
-  integration-check-eco integration-check-bad-eco
+BASE_CHECKS := gate-enables gate-enables-bad scan-shift-final reset-xcheck-final checks-selftest-final clock-report \
+  clock-report-bad integration-check integration-check-bad
+ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad check-frozen-grid \
+  check-frozen-grid-bad integration-check-eco integration-check-bad-eco
 
 signoff: route handoff eco handoff-eco
 	@status=0; \

@@ -112,6 +112,10 @@ eco-scan-shift: $(ECO_NETLIST)
 eco-reset-xcheck: $(ECO_NETLIST)
 	$(CHECK_RUN) scripts/reset_xcheck --work $(ECO_BUILD)/dft/reset_xcheck_final $(ECO_NETLIST)
 
+# both checks' bad inputs, cut from the second revision's routed netlist
+eco-checks-selftest: $(ECO_NETLIST)
+	$(CHECK_RUN) tests/checks_selftest.sh $(ECO_NETLIST) $(ECO_NETLIST) $(ECO_BUILD)/dft/selftest_final
+
 eco-clock-report: $(ECO_BUILD)/final.done
 	$(ECO_ENV) $(LAYOUT_RUN) flow/route_report.tcl > $(ECO_BUILD)/final/clock_report.log 2>&1 || { tail -30 $(ECO_BUILD)/final/clock_report.log; false; }
 	@grep -h "^clock_report:\|^timing_report:" $(ECO_BUILD)/final/clock_report.log
@@ -122,4 +126,4 @@ eco-clock-report-bad: $(ECO_BUILD)/final.done
 	@grep -q "clock_report: 1 figures over their limits" $(ECO_BUILD)/final/clock_report_bad.log
 	@echo "clock_report: fails as it should on the second revision with a skew limit of 0.1 ns"
 
-.PHONY: eco-scan-shift eco-reset-xcheck eco-clock-report eco-clock-report-bad
+.PHONY: eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad

@@ -6,7 +6,7 @@ XCHECK_NETLIST ?= $(BUILD)/synth.v
 CHECK_THREADS := 4
 CHECK_RUN = SIMULATOR=$(SIMULATOR) SIMULATION_THREADS=$(CHECK_THREADS)
 
-.PHONY: scan-shift reset-xcheck checks-selftest scan-shift-final reset-xcheck-final gate-enables gate-enables-bad
+.PHONY: scan-shift reset-xcheck checks-selftest scan-shift-final reset-xcheck-final checks-selftest-final gate-enables gate-enables-bad
 
 # the stitched netlist from the placed DEF
 $(DFT_NETLIST): $(BUILD)/scan_stitch.done scripts/write_netlist.tcl
@@ -51,6 +51,10 @@ scan-shift-final: $(FINAL_NETLIST)
 
 reset-xcheck-final: $(FINAL_NETLIST)
 	$(CHECK_RUN) scripts/reset_xcheck --work $(DFT_DIR)/reset_xcheck_final $(FINAL_NETLIST)
+
+# both checks' bad inputs, cut from the routed netlist
+checks-selftest-final: $(FINAL_NETLIST)
+	$(CHECK_RUN) tests/checks_selftest.sh $(FINAL_NETLIST) $(FINAL_NETLIST) $(DFT_DIR)/selftest_final
 
 # the bench's reset-rise check must fail on a copy of the RTL with a stuck synchronizer stage
 bench-selftest:
