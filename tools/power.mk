@@ -1,7 +1,7 @@
 # power of each revision's routed database with the workload's activity, included by Makefile after its own variables
 
 POWER_THREADS := 4
-POWER_RELEASE := release-1.0
+POWER_RELEASE := release-1.1
 POWER_BUILD_COMMAND := make route eco handoff handoff-eco
 POWER_BENCH_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 POWER_BENCH := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
