@@ -1,32 +1,32 @@
 name,figure,value
 vetchling,bench_block_cycles,7752
-vetchling,cell_area_um2,1.76817e+06
+vetchling,cell_area_um2,1.76142e+06
 vetchling,core_area_um2,5.47073e+06
 vetchling,die_area_um2,5.57558e+06
-vetchling,energy_per_cycle_pj,889.246
+vetchling,energy_per_cycle_pj,886.992
 vetchling,excepted_endpoints,344
 vetchling,exceptions,19
-vetchling,hold_slack_ns,0.110619
+vetchling,hold_slack_ns,0.078705
 vetchling,max_delays_ns,7
 vetchling,period_ns,7.548
-vetchling,power_mw,117.812
-vetchling,setup_slack_ns,0.61985
+vetchling,power_mw,117.513
+vetchling,setup_slack_ns,0.639963
 vetchling,synth_cells,80321
-vetchling,timed_endpoints,64601
-vetchling,wire_length_um,6.62714e+06
+vetchling,timed_endpoints,64613
+vetchling,wire_length_um,6.56082e+06
 vetchling_eco,bench_block_cycles,7752
-vetchling_eco,cell_area_um2,1.76827e+06
+vetchling_eco,cell_area_um2,1.76149e+06
 vetchling_eco,core_area_um2,5.47073e+06
 vetchling_eco,die_area_um2,5.57558e+06
-vetchling_eco,eco_changed_cells,36
-vetchling_eco,energy_per_cycle_pj,886.562
+vetchling_eco,eco_changed_cells,35
+vetchling_eco,energy_per_cycle_pj,884.281
 vetchling_eco,excepted_endpoints,344
 vetchling_eco,exceptions,19
-vetchling_eco,hold_slack_ns,0.110619
+vetchling_eco,hold_slack_ns,0.078705
 vetchling_eco,max_delays_ns,7
 vetchling_eco,period_ns,7.233
-vetchling_eco,power_mw,122.572
-vetchling_eco,setup_slack_ns,0.55035
+vetchling_eco,power_mw,122.256
+vetchling_eco,setup_slack_ns,0.730145
 vetchling_eco,synth_cells,80321
-vetchling_eco,timed_endpoints,64601
-vetchling_eco,wire_length_um,6.62217e+06
+vetchling_eco,timed_endpoints,64613
+vetchling_eco,wire_length_um,6.55895e+06
