@@ -5,8 +5,9 @@ Vetchling-MUD is delivered as one hardened block, ``vetchling``, for the small-c
 them, one per carrier. The block is flat, with no hardened partition inside it, so its timing needs no flat-timing step
 across levels. It ships in two revisions: the base at 132.48 MHz, and a second revision at 138.24 MHz made by ECO rounds
 on the base's routed database. This document gives what the chip needs to place, clock, power and time the block, at
-release 1.1, whose synthesis gates the clock of 2,662 more registers and whose clock tree was rebuilt below the trunk.
-The outline, pins, SRAM places and supply grid are those of release 1.0. Each figure names the run, or the make target
+release 1.2. Its synthesis gates the clock of 2,662 registers, as release 1.1's did, and the gates that synthesis adds
+now take ``scan_en`` alone on their test enable; every port budget counts from one reference register a revision. The
+outline, pins, SRAM places and supply grid are those of release 1.0. Each figure names the run, or the make target
 and commit, that measured it.
 
 Outline and pins
@@ -44,25 +45,51 @@ west edge and is asynchronous to ``clk``. The port budgets of each clock count f
 block's registers, so the chip's tree must bring the rake receiver's registers to the block's mean ``clk`` arrival, at
 each corner, from the same root. The latest sink, SRAMs included, is given for the limit of 3.0 ns on insertion delay.
 
-The table gives the arrival from the clock pin in ns, as the flow's report (``make mode-report``, functional mode) reads
-it on the final database and its SPEF, one corner a session. The reference columns give the arrival at the register
-that the handed SDC names as reference pin, read by the integration check in OpenSTA (``make integration-check``).
-Both ran at commit c247010, on the databases of runs 30 and 31; the second revision's columns are from ``make
-mode-report-eco`` and ``make integration-check-eco``. The ECO round resized no clock cell, so the two trees differ
-only by the loads of the resized cells.
+Each clock's port budgets count from one reference register of each revision, the same at every corner and in both
+modes. The rule that chooses it: among the flip-flops that the clock reaches on its rising edge, not inverted, leaving
+out SRAMs and clock gates, the one whose clock arrival (midway between early and late) lies nearest the registers' mean
+arrival at the slow, typical and fast corners at once, that is, whose largest distance from the mean over the three
+corners is least; names break ties. This is the choice of ``at_mean_arrival`` with the three corners loaded.
+``make reference-pins`` makes it once on the routed database with the final extraction (``flow/reference_pins.tcl``)
+and writes ``build/vetchling/final/reference_pins.tcl``. The project's constraints read the pins from that file in
+every later session, and so do the flow's mode report, the handed SDCs and sign-off, whose configurations name the
+file. Release 1.2's pins are ``g_lane[5].u_correlator_lane.accumulator[1][10]$_DFF_P_/CLK`` for ``clk`` and
+``u_ingress_fifo.memory[0][38]$_DFFE_PP_/CLK`` for ``ing_clk``, in both revisions and both modes.
 
-======= ====== ======= ======= ========= ======= ======= =========
-Clock   Corner Base                      Second revision
-------- ------ ------------------------- -------------------------
-(ns)           mean    latest  reference mean    latest  reference
-======= ====== ======= ======= ========= ======= ======= =========
-clk     slow   1.9840  2.2441  1.9834    1.9858  2.2456  1.9853
-clk     typ    1.2712  1.4663  1.2708    1.2722  1.4671  1.2718
-clk     fast   0.8710  1.0227  0.8717    0.8716  1.0231  0.8719
-ing_clk slow   0.7048  0.7598  0.7046    0.7048  0.7598  0.7046
-ing_clk typ    0.4427  0.4794  0.4429    0.4427  0.4794  0.4429
-ing_clk fast   0.2955  0.3203  0.2955    0.2955  0.3203  0.2955
-======= ====== ======= ======= ========= ======= ======= =========
+The tables give the arrival from the clock pin in ns in the functional mode, as the flow's report (``make mode-report``
+and ``make mode-report-eco``) reads it in OpenSTA on the routed netlist and its SPEF, one corner a session: the
+registers' mean, the latest sink with SRAMs included, and the reference register's early and late arrival. The
+midpoint of the reference register's arrival lies within 1.0 ps of the mean at every corner. At the outputs, the setup
+check counts the budget from the reference register's late arrival, as OpenSTA times it (see Integration check). Both
+tables are of commit e9ed615's build (runs 33 and 34).
+
+Base, arrival in ns:
+
+======= ====== ======= ======= ========= =========
+Clock   Corner Mean    Latest  Reference Reference
+                               early     late
+======= ====== ======= ======= ========= =========
+clk     slow   2.0263  2.3047  1.9243    2.1269
+clk     typ    1.2896  1.4804  1.2258    1.3548
+clk     fast   0.8760  1.0271  0.8315    0.9190
+ing_clk slow   0.6820  0.7285  0.6481    0.7164
+ing_clk typ    0.4302  0.4596  0.4089    0.4520
+ing_clk fast   0.2894  0.3111  0.2754    0.3044
+======= ====== ======= ======= ========= =========
+
+Second revision, arrival in ns:
+
+======= ====== ======= ======= ========= =========
+Clock   Corner Mean    Latest  Reference Reference
+                               early     late
+======= ====== ======= ======= ========= =========
+clk     slow   2.0266  2.3051  1.9246    2.1272
+clk     typ    1.2898  1.4807  1.2260    1.3550
+clk     fast   0.8761  1.0272  0.8316    0.9191
+ing_clk slow   0.6820  0.7285  0.6481    0.7164
+ing_clk typ    0.4302  0.4596  0.4089    0.4520
+ing_clk fast   0.2894  0.3111  0.2754    0.3044
+======= ====== ======= ======= ========= =========
 
 Both resets are active low, assert asynchronously and are released inside the block through two-stage synchronizers, so
 the chip needs no reset synchronizer of its own. Each may be asserted alone, with the behaviour the interface document
@@ -93,21 +120,22 @@ to it.
 Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD inside the block.
 
 The block's power on the testbench's sustained workload (``+test=workload``), with each clock at its own rate, is given
-below. The typical figures are sign-off's power check (runs 30 and 31, commit c247010). The slow and fast figures are
+below. The typical figures are sign-off's power check (runs 35 and 36, commit 84c1d0d). The slow and fast figures are
 ``make power-corners`` and ``make power-corners-eco`` on the same activity, at the corner's Liberty and the extraction
-scaled as for timing. Glitch power is not counted, since the activity comes from a simulation without cell delays.
+scaled as for timing, on the builds of runs 33 and 34. Glitch power is not counted, since the activity comes from a
+simulation without cell delays.
 
 =========================== ================= ================= ==========================================
 Corner                      Base, 7.548 ns    Second, 7.233 ns  Energy per core cycle, base and second
 =========================== ================= ================= ==========================================
-typical, 1.20 V, 25 C       117.81 mW         122.57 mW         889.2 pJ and 886.6 pJ
-slow, 1.08 V, 125 C         97.76 mW          101.71 mW         737.9 pJ and 735.7 pJ
-fast, 1.32 V, -40 C         145.80 mW         151.71 mW         1,100.5 pJ and 1,097.3 pJ
+typical, 1.20 V, 25 C       117.51 mW         122.26 mW         887.0 pJ and 884.3 pJ
+slow, 1.08 V, 125 C         97.54 mW          101.48 mW         736.2 pJ and 734.0 pJ
+fast, 1.32 V, -40 C         145.47 mW         151.35 mW         1,098.0 pJ and 1,094.7 pJ
 =========================== ================= ================= ==========================================
 
-Of the base's typical figure (``make power-report``, 118.07 mW), register clock pins draw 35.5 mW, register data
-17.2 mW, clock buffers 23.6 mW, clock gates 4.4 mW, the SRAMs 23.7 mW and the rest of the logic 13.7 mW. Release 1.0
-drew 136.0 and 141.5 mW at the typical corner.
+Of the base's typical figure in ``make power-report`` (117.78 mW), register clock pins draw 35.5 mW, register data
+17.3 mW, clock buffers 23.4 mW, clock gates 4.4 mW, the SRAMs 23.7 mW and the rest of the logic 13.5 mW. Release 1.1
+drew 118.07 and 122.85 mW in the same report (run 32's databases), and release 1.0 136.0 and 141.5 mW in sign-off.
 
 Fill
 ~~~~
@@ -142,14 +170,13 @@ File                            Content                                         
 ``vetchling_pins.txt``          pin order                                                       yes
 =============================== ============================================================== ==========
 
-The project's SDCs compute their numbers from the period and find each port budget's reference pin through
-``/opt/signoff/sdc.tcl``, which they source from the sign-off command's installation. The handed SDCs are written instead by the timer after it has read the project's SDC on the
-final database and its SPEF, with the clock tree built and clocks propagated, and all three corners loaded. They hold the
-numbers and the reference pins as plain values and source nothing, so any STA reads them with the handed netlist alone.
-``set_driving_cell`` names no library in them, so the cell is taken from whichever corner's library is loaded. The
-reference pins are ``u_egress_packer.read_pointer[1]$_DFFE_PP0P_/CLK`` in the base and
-``g_lane[4].u_regenerator_lane.x_current[41]$_DFF_P_/CLK`` in the second revision for ``clk``, and
-``u_ingress_fifo.accepted_data_q[46]$_DFF_P_/CLK`` in both for ``ing_clk`` (views of commit c247010).
+The project's SDCs compute their numbers from the period, source ``/opt/signoff/sdc.tcl`` from the sign-off command's
+installation, and take each port budget's reference pin from the revision's ``reference_pins.tcl`` (section Clocks and
+resets). The handed SDCs are written instead by the timer after it has read the project's SDC on the final database and
+its SPEF, with the clock tree built and clocks propagated, and all three corners loaded. They hold the numbers and the
+reference pins as plain values and source nothing, so any STA reads them with the handed netlist alone, at any
+corner: one SDC serves all three, since the reference pins are the same at every corner. ``set_driving_cell`` names no
+library in them, so the cell is taken from whichever corner's library is loaded.
 
 Each Liberty model is written in a session of its own with only that corner's libraries loaded, so no other corner's
 delays reach it, and from the functional SDC less its ``set_driving_cell`` lines, so that the chip's own drivers are not
@@ -157,9 +184,28 @@ counted twice. The models leave out path exceptions given with ``-through`` or `
 so they can be tighter than the block there. The chip's clock tree should allow for the block's insertion delay that the
 models give.
 
-The handed SPEF is the flow's extraction. Sign-off extracts afresh and found less setup slack: +0.159 ns in the
-functional mode at the slow corner in run 12, where the flow's report reads +0.484 ns on the handed SPEF. The chip should
-keep sign-off's figure as the block's margin.
+The handed SPEF is the flow's extraction; sign-off extracts afresh. The table gives the worst slack in ns of each mode
+and corner on both: the handed SPEF as the integration check times it (commit e9ed615's build, runs 33 and 34) and
+sign-off's own extraction (runs 35 and 36). The chip should keep the smaller of the two as the block's margin.
+
+===== ====== ====== ======= ========= ======= =========
+Mode  Corner Slack  Base,   Base,     Second, Second,
+                    handed  sign-off  handed  sign-off
+                    SPEF              SPEF
+===== ====== ====== ======= ========= ======= =========
+func  slow   setup  0.5746  0.6400    0.6949  0.7301
+func  slow   hold   0.3386  0.3301    0.3386  0.3301
+func  typ    setup  2.7919  2.8157    2.6287  2.6525
+func  typ    hold   0.2203  0.2136    0.2203  0.2136
+func  fast   setup  3.1349  3.1374    2.9874  2.9898
+func  fast   hold   0.1274  0.1253    0.1274  0.1253
+shift slow   setup  4.3606  4.3904    4.3606  4.3904
+shift slow   hold   0.2633  0.2645    0.2633  0.2645
+shift typ    setup  5.4386  5.4556    5.4386  5.4556
+shift typ    hold   0.1496  0.1501    0.1496  0.1501
+shift fast   setup  6.0355  6.0451    6.0355  6.0451
+shift fast   hold   0.0785  0.0787    0.0785  0.0787
+===== ====== ====== ======= ========= ======= =========
 
 Every signal port but the clocks meets one buffer at its pin, so the chip sees one cell's input load on each input and
 one cell's drive on each output. Port budgets count from the mean clock arrival, so the chip's budget of the same
@@ -197,9 +243,11 @@ make targets                        ``handoff``,            ``handoff-eco``,
 ``egr_valid``, ``egr_last``,        3.774 ns                3.6165 ns
 ``egr_data`` output delay, max
 ``egr_ready`` input delay, max      3.3966 ns               3.25485 ns
-reference pins                      as above                as above
-cells changed from the base         none                    34 resized, 2 of them
-                                                            also shifted (round 1)
+reference pins                      as above                the base's registers,
+                                                            chosen again on its own
+                                                            database
+cells changed from the base         none                    35: 29 resized, 6 moved
+                                                            (round 1)
 outline, pins, macros, grid, clock  as built                the base's (sign-off's
 tree                                                        frozen check and
                                                             ``make check-frozen-grid``)
@@ -213,36 +261,41 @@ mode and corner. The session loads only the handed netlist, the handed SPEF, the
 that corner, and the handed SDC. It fails if the SDC sources a file or uses a variable, if a net with a load has no
 parasitics, or if the timer warns. Its worst setup and hold slack must equal those of the flow's own report on the same
 netlist and SPEF (``make mode-report``) within 5 ps, and a figure missing from either side fails it.
-``make integration-check-bad`` runs it on a handed functional SDC with the ``clk`` setup uncertainty 10 ps larger, and on
-the project's own functional SDC, and passes only if both fail. At commit 91d47b4 it failed on the first by 9.3 ps of
-setup at the slow corner, and refused the second.
 
-The figures below are worst slack in ns, from ``make integration-check`` and ``make integration-check-eco`` at commit
-c247010. Every figure of the slow corner and of the shift mode is within 1.3 ps of the flow's. The functional setup
-figures at the typical and fast corners are 8 to 54 ps above the flow's, and the check fails there. Their worst paths
-are the egress outputs, whose budget counts from one reference register. The flow's report, one corner a session,
-takes the register nearest that corner's mean clock arrival, while the handed SDC names one register for all three
-corners. Both arrive within 1 ps of the mean, but the output check takes the early arrival and the common-path credit
-shared with the launching register, which differ between the two registers. The slack at those corners is above 2.6
-ns, so the chip can take the handed SDC as it is.
+Both sides also print the reference pin of each clock at every mode and corner, and the check fails unless they name
+the same one. ``make integration-check-bad`` (``-eco``) runs it on a handed functional SDC with the ``clk`` setup
+uncertainty 10 ps larger, on the project's own functional SDC, and on a handed SDC whose ``clk`` budgets count from
+another egress register, and passes only if all three fail.
 
-===== ====== ====== ========= ========== ========== ============ ============
-Mode  Corner Slack  Base,     Base,      Difference Second, flow Second,
-                    flow      handed                             handed
-===== ====== ====== ========= ========== ========== ============ ============
-func  slow   setup  0.5239    0.5242     +0.0003    0.5484       0.5492
-func  slow   hold   0.2915    0.2911     -0.0004    0.2915       0.2911
-func  typ    setup  2.7568    2.7813     +0.0245    2.6095       2.6176
-func  typ    hold   0.1929    0.1929     +0.0000    0.1929       0.1929
-func  fast   setup  3.0461    3.1000     +0.0539    2.8988       2.9523
-func  fast   hold   0.1110    0.1110     +0.0000    0.1110       0.1110
-shift slow   setup  4.1789    4.1798     +0.0009    4.1789       4.1798
-shift slow   hold   0.3519    0.3532     +0.0013    0.3532       0.3532
-shift typ    setup  5.3444    5.3443     -0.0001    5.3444       5.3443
-shift typ    hold   0.1929    0.1929     +0.0000    0.1929       0.1929
-shift fast   setup  5.9848    5.9848     +0.0000    5.9848       5.9848
-shift fast   hold   0.1110    0.1110     +0.0000    0.1110       0.1110
-===== ====== ====== ========= ========== ========== ============ ============
+In release 1.1 the check failed at the typical and fast corners, 8 to 54 ps over its bound, for two causes. The handed
+SDC, written with three corners loaded, named one reference register, while the flow's report, one corner a session,
+took the register nearest that corner's mean. And the layout tool, which made that report, times an output budget
+against its reference register's early clock arrival with common-path credit, while OpenSTA, which sign-off and the
+chip's STA run, takes the register's late arrival without credit: 40.3 ps apart at the fast corner on release 1.2's
+first build, with the same register on both sides. Release 1.2 chooses the register once a revision, and makes the
+flow's report in OpenSTA.
+
+The figures below are worst slack in ns from ``make integration-check`` and ``make integration-check-eco`` on commit
+e9ed615's build (runs 33 and 34). Every figure is the same to the 0.1 ps that both print, and both sides name the
+same reference pins.
+
+===== ====== ====== ======= ======= ========== ======= ======= ==========
+Mode  Corner Slack  Base,   Base,   Difference Second, Second, Difference
+                    flow    handed             flow    handed
+===== ====== ====== ======= ======= ========== ======= ======= ==========
+func  slow   setup  0.5746  0.5746  +0.0000    0.6949  0.6949  +0.0000
+func  slow   hold   0.3386  0.3386  +0.0000    0.3386  0.3386  +0.0000
+func  typ    setup  2.7919  2.7919  +0.0000    2.6287  2.6287  +0.0000
+func  typ    hold   0.2203  0.2203  +0.0000    0.2203  0.2203  +0.0000
+func  fast   setup  3.1349  3.1349  +0.0000    2.9874  2.9874  +0.0000
+func  fast   hold   0.1274  0.1274  +0.0000    0.1274  0.1274  +0.0000
+shift slow   setup  4.3606  4.3606  +0.0000    4.3606  4.3606  +0.0000
+shift slow   hold   0.2633  0.2633  +0.0000    0.2633  0.2633  +0.0000
+shift typ    setup  5.4386  5.4386  +0.0000    5.4386  5.4386  +0.0000
+shift typ    hold   0.1496  0.1496  +0.0000    0.1496  0.1496  +0.0000
+shift fast   setup  6.0355  6.0355  +0.0000    6.0355  6.0355  +0.0000
+shift fast   hold   0.0785  0.0785  +0.0000    0.0785  0.0785  +0.0000
+===== ====== ====== ======= ======= ========== ======= ======= ==========
 
 Test
 ----

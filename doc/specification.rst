@@ -327,9 +327,11 @@ Clock tree
 
 The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 13,000 registers on ``clk`` (section Size), with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
 
-Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. At release 1.1 this gives 1,549 gate instances and 2,702 clock buffers for 13,946 sinks on ``clk`` and 872 on ``ing_clk``.
+Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. At release 1.2 this gives 1,555 gate instances and 2,720 clock buffers for 13,946 sinks on ``clk`` and 872 on ``ing_clk`` (run 33).
 
 The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
+
+Each SRAM clock pin has a buffer of its own, fed from a free-running tree buffer (one with no clock gate above it), so that the pin leads the registers' mean by 0.20 to 0.25 ns at the slow corner. At the tree stage the candidate feeds are tried with every size of the buffer. At global route and after detailed route a lead outside the target is sized again and, where no size brings it in, fed again from another tree buffer with a spare load, each try counted as its difference from the present feed on placement estimates. The routed leads of release 1.2 are 0.194 to 0.260 ns, with four of the 20 pins outside the target by 2 to 10 ps (run 33); hold into the SRAMs is met.
 
 Reset distribution
 ------------------

@@ -140,7 +140,8 @@ The despread value y' = sat_16(y >> s) cannot reach its limits. The two chips of
 Equivalence
 -----------
 
-Three proofs join the RTL to each routed revision, all in functional mode (``scan_en`` and ``test_mode`` at 0):
+Three proofs join the RTL to each routed revision. The project's two hold ``scan_en`` at 0 and leave ``test_mode`` free, so
+they cover capture and the resets' test bypass as well as functional operation; sign-off's hold both at 0:
 
 - ``make equivalence`` proves the stitched netlist equal to the RTL, with registers free to pair as the proof needs
   and an unknown of the RTL allowed to take either value.
@@ -154,12 +155,15 @@ Three proofs join the RTL to each routed revision, all in functional mode (``sca
 - Sign-off's equiv check proves the final netlist equal to the synthesized one, and its rtl check pairs the
   final netlist's registers with the RTL's by name.
 
-Up to release 1.0 the first proof left ``test_mode`` free. Since release 1.1 synthesis gates the clock of 2,662
-registers and takes their hold multiplexers away, so with ``test_mode`` at 1, ``scan_en`` at 0 and an enable at 0 the
-gate opens and such a register loads where the RTL's holds. The proof therefore holds ``test_mode`` at 0, and the
-netlist's behaviour under ``test_mode`` (scan capture and the resets' test bypass) is not proved equal to the RTL.
-``make equivalence-test-mode-bad`` runs the proof with ``test_mode`` free and passes only when it fails at a gate
-of synthesis; ``make signoff`` runs it on the base.
+Up to release 1.0 the first proof left ``test_mode`` free. Release 1.1's synthesis gated the clock of 2,662 registers,
+took their hold multiplexers away and gave the new gates ``scan_en`` OR ``test_mode`` as test enable, so with
+``test_mode`` at 1, ``scan_en`` at 0 and an enable at 0 the gate opened and such a register loaded where the RTL's
+holds; that release's proof held ``test_mode`` at 0. Since release 1.2 these gates take ``scan_en`` alone, and both
+proofs leave ``test_mode`` free again (the routed-netlist proof had held it at 0 up to release 1.1 as well).
+``make equivalence-test-mode-bad`` proves a copy of the stitched netlist whose synthesized gates take ``scan_en`` OR
+``test_mode`` and passes only when the proof fails at such a gate (NOT-EQUIVALENT at ``clockgate$_365`` on run 33's
+build); ``make signoff`` runs it on the base. ``make gate-enables`` checks that every enable of these gates comes from
+scan flip-flops and ports, so that none is unknown in capture, and its bad run moves one enable onto an SRAM output.
 
 A single proof of the routed netlist against the RTL was tried first, on the base's routed netlist, and did not
 complete. With registers free and no reset named it found no relation between the registers (1,582 without a partner,

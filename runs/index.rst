@@ -71,6 +71,19 @@ Run Commit     Stage reached                    WNS             TNS            H
 32  c247010    ``make signoff``, clean clone,   +0.62 (+0.55)   0 (0)          +0.111       0        0     2979.8 x 1871.1 um    `012-release-run.rst`_
                ``--release``: PASS, PASS;
                integration check failed
+33  e9ed615    base with synthesis's gates on   +0.57 (+0.27)   0 (0)          +0.34 +0.13  not read 0     2979.8 x 1871.1 um    `013-handoff-corrections.rst`_
+               ``scan_en``, one reference
+               register, SRAM feeds tried
+               again after routing (flow's
+               figures)
+34  e9ed615    second revision by one round:    (+0.69)         (0)            +0.34 +0.13  not read 0     2979.8 x 1871.1 um    `013-handoff-corrections.rst`_
+               35 changed instances (flow's
+               figures)
+35  84c1d0d    whole sign-off of the base with  +0.64           0              +0.079       not read 0     2979.8 x 1871.1 um    `013-handoff-corrections.rst`_
+               ``--record``: PASS, 887.0 pJ
+36  84c1d0d    whole sign-off of the second     (+0.73)         (0)            +0.079       not read 0     2979.8 x 1871.1 um    `013-handoff-corrections.rst`_
+               revision with ``--record``:
+               PASS, 884.3 pJ
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -85,3 +98,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _010-release-run.rst: 010-release-run.rst
 .. _011-clock-power.rst: 011-clock-power.rst
 .. _012-release-run.rst: 012-release-run.rst
+.. _013-handoff-corrections.rst: 013-handoff-corrections.rst
