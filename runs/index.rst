@@ -84,6 +84,9 @@ Run Commit     Stage reached                    WNS             TNS            H
 36  84c1d0d    whole sign-off of the second     (+0.73)         (0)            +0.079       not read 0     2979.8 x 1871.1 um    `013-handoff-corrections.rst`_
                revision with ``--record``:
                PASS, 884.3 pJ
+37  84c1d0d    ``make signoff``, clean clone,   +0.64 (+0.73)   0 (0)          +0.079       not read 0     2979.8 x 1871.1 um    `014-release-run.rst`_
+               ``--release``: PASS, PASS;
+               exit 0
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -99,3 +102,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _011-clock-power.rst: 011-clock-power.rst
 .. _012-release-run.rst: 012-release-run.rst
 .. _013-handoff-corrections.rst: 013-handoff-corrections.rst
+.. _014-release-run.rst: 014-release-run.rst
