@@ -303,4 +303,6 @@ Test
 Scan has 16 chains: chains 0 to 14 on ``clk`` with 928 to 929 flip-flops each (runs 7 and 10), and chain 15 on
 ``ing_clk`` with 872. Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets are a quarter of
 the shift period at every scan port. Both resets are held inactive through shift, and the test procedure asserts and
-releases them only with the clocks stopped.
+releases them only with the clocks stopped. In capture (``test_mode`` at 1, ``scan_en`` at 0) the RTL's own clock gates stay open and
+the gates that synthesis added follow their enables, whose sources are all scan flip-flops and ports, so the
+netlist captures what the RTL does; the equivalence chain proves this with ``test_mode`` free (release 1.2).
