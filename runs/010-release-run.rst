@@ -14,12 +14,12 @@ configurations, at commit 0f7f68e) wrote their figures to ``runs/signoff.csv``.
 Run 27
 ------
 
-Run 27 cloned commit 0f7f68e into ``/work/release``, an empty folder beside the project's, with ``build/`` a link to an
-empty cache folder, and ran ``make route eco handoff handoff-eco`` there, which builds both revisions from the
-committed files (673 s on 8 threads). Once run 26's figures had landed as commit b711f11, which changes
-``runs/signoff.csv`` and ``doc/integration.rst`` alone, the clone took that commit and ran ``make signoff SIGNOFF_FLAGS=--release``. Make found
-every stage up to date by the content of its inputs, and went on to both sign-off runs and the project's checks
-(3,173 s); it ended with exit 0.
+Run 27 ran in a clean clone of commit 0f7f68e, made in an empty folder beside the project's, with its build folder on
+a local disk (``build/`` a link to an empty cache folder). It ran ``make route eco handoff handoff-eco`` there, which
+builds both revisions from the committed files (673 s on 8 threads). Once run 26's figures had landed as commit
+b711f11, which changes ``runs/signoff.csv`` and ``doc/integration.rst`` alone, the clone took that commit and ran
+``make signoff SIGNOFF_FLAGS=--release``. Make found every stage up to date by the content of its inputs, and went on
+to both sign-off runs and the project's checks (3,173 s); it ended with exit 0.
 
 Both configurations passed with the release bars, against the locked limits beside the clone:
 

@@ -1,10 +1,11 @@
 Release 1.1: both revisions from a clean clone
 ==============================================
 
-Run 32 cloned commit c247010 into ``/work/release``, an empty folder beside the project's locked limits, with
-``build/`` a link to an empty cache folder, and ran ``make signoff SIGNOFF_FLAGS=--release`` there once. Make built
-both revisions from the committed files, signed off both configurations with the release bars and ran the project's
-checks, in 3,737 s on 8 threads. The commits after c247010 change documents, pictures and records only.
+Run 32 ran ``make signoff SIGNOFF_FLAGS=--release`` once in a clean clone of commit c247010, made in an empty folder
+beside the project's locked limits, with its build folder on a local disk (``build/`` a link to an empty cache
+folder). Make built both revisions from the committed files, signed off both configurations with the release bars and
+ran the project's checks, in 3,737 s on 8 threads. The commits after c247010 change documents, pictures and records
+only.
 
 Both configurations passed with the release bars, against the locked limits beside the clone, and their figures lie
 within the record's tolerance of ``runs/signoff.csv``:

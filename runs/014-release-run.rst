@@ -1,12 +1,12 @@
 Release 1.2: both revisions from a clean clone
 ==============================================
 
-Run 37 cloned commit 84c1d0d into ``/work/release``, an empty folder beside the project's locked limits, with
-``build/`` a link to an empty cache folder, and ran ``make signoff SIGNOFF_FLAGS=--release`` there once. Make built
-both revisions from the committed files, signed off both configurations with the release bars and ran the project's
-checks on both routed netlists, in 4,284 s on 8 threads. ``make signoff`` ended with exit 0. The commits after
-84c1d0d change documents, pictures and records, and the column labels of the power report, which ``make signoff``
-does not run.
+Run 37 ran ``make signoff SIGNOFF_FLAGS=--release`` once in a clean clone of commit 84c1d0d, made in an empty folder
+beside the project's locked limits, with its build folder on a local disk (``build/`` a link to an empty cache
+folder). Make built both revisions from the committed files, signed off both configurations with the release bars and
+ran the project's checks on both routed netlists, in 4,284 s on 8 threads. ``make signoff`` ended with exit 0. The
+commits after 84c1d0d change documents, pictures and records, and the column labels of the power report, which
+``make signoff`` does not run.
 
 - ``SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults``
 - ``SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults``
