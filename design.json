@@ -74,7 +74,11 @@
       "+test=ingress_reset +seed=1",
       "+test=saturation +seed=1",
       "+test=lanes +seed=1"
-    ]
+    ],
+    "defines": {
+      "BENCH_LANES": "8",
+      "BENCH_TOP": "vetchling"
+    }
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

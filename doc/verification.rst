@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench drives ``vetchling`` only through its ports and checks every egress beat against a reference model. The model is written from the specification alone and computes each block bit for bit as the specification's section Function states it, so a SYMBOLS or RESIDUAL beat either matches exactly or fails the run. The bench stands in for the host on ingress and for the rake receiver on egress, and it keeps the host-visible state (mask, weights, record pointers, finger table and counters) next to the model.
+The top-level testbench drives ``vetchling``, or its derivative ``vetchling_lanes12`` at 12 lanes, only through its ports and checks every egress beat against a reference model. The model is written from the specification alone and computes each block bit for bit as the specification's section Function states it, so a SYMBOLS or RESIDUAL beat either matches exactly or fails the run. The bench stands in for the host on ingress and for the rake receiver on egress, and it keeps the host-visible state (mask, weights, record pointers, finger table and counters) next to the model.
 
 Testbench
 ---------
@@ -20,10 +20,11 @@ File                         Contents
                              resets, block pacing and the sanity checks
 ``tb/tests.sv``              package ``vetchling_tests``: one task for each ``+test`` name
 ``tb/vetchling_ports.sv``    interface between the bench's classes and the ports
-``tb/vetchling_tb.sv``       top ``vetchling_tb``: clocks, the design as ``dut``, watchdog
+``tb/vetchling_tb.sv``       top ``vetchling_tb``: clocks, the design as ``dut``, watchdog, lane count
+                             and top from the defines ``BENCH_LANES`` and ``BENCH_TOP``
 ============================ ==========================================================================
 
-The bench parameter ``LANES`` must equal the design's, because the workload run loads the design with the full load of that lane count (3 high-rate and 20 voice users of four fingers from 12 lanes up, 3 and 18 below). The core clock period comes from ``+period_ns`` and the ingress clock runs at 16.276 ns. Stimulus comes from seeds alone, so no file under ``tests/cases`` is needed. A run prints ``BENCH PASS`` as its last line only when every check passed. It prints ``BENCH FAIL`` and raises ``$error`` otherwise, and a watchdog ends any run at 3 ms of simulated time.
+One bench serves both lane counts. It takes the lane count and the design's top from the defines ``BENCH_LANES`` and ``BENCH_TOP``, which the bench of each design description names and sign-off passes to Verilator as ``-D``: 8 and ``vetchling`` in ``design.json``, 12 and ``vetchling_lanes12`` in ``designs/vetchling_lanes12.json``. Without them, as in the power simulation, it builds 8 lanes and ``vetchling``, and the runs print the same lines as with the base's defines. The lane count must equal the design's, because the workload run loads the design with the full load of that lane count (3 high-rate and 20 voice users of four fingers from 12 lanes up, 3 and 18 below). The core clock period comes from ``+period_ns`` and the ingress clock runs at 16.276 ns. Stimulus comes from seeds alone, so no file under ``tests/cases`` is needed. A run prints ``BENCH PASS`` as its last line only when every check passed. It prints ``BENCH FAIL`` and raises ``$error`` otherwise, and a watchdog ends any run at 3 ms of simulated time.
 
 Stimulus
 --------
@@ -59,6 +60,12 @@ reset release              after every release of the later reset pin, ``ing_rea
                            in the two reset runs
 sanity                     soft-symbol signs against the transmitted data and residual power, on top of the exact
                            comparison, where noise and load allow it
+FIFO capacity              from 12 lanes: with the core clock stopped and the FIFO empty, the port takes 16 beats
+                           on consecutive ``ing_clk`` edges and then none until the clock runs again
+reset release in test mode from 12 lanes: after a release of both pins with ``test_mode`` at 1, where both resets
+                           follow their pins, ``ing_ready`` rising on the second ``ing_clk`` edge after the first
+                           one that follows the first ``clk`` edge after the release, with one edge earlier allowed
+                           only where a clock edge falls at the very time of the release or of that ``clk`` edge
 ========================== ======================================================================================
 
 The model decides which packets a block sampled from the times at the ports. A block starts no earlier than the sixth egress beat before the previous block's last SYMBOLS beat and no earlier than its own last sample beat. It starts no later than 0.5 us after the later of the previous SYMBOLS packet being taken and its own samples plus 1.5 us of ingress latency. A packet counts for a block when it precedes the block's SAMPLES packet or its last beat was taken 1.5 us before the earliest start, and for a later block when its first beat came after the latest start. A packet in between fails the run as a fault of the test, unless it changes nothing. The tests send configuration packets clear of these windows.
@@ -111,6 +118,58 @@ Run                             What it covers
 
 In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 
+From 12 lanes three runs do more. At 8 lanes they run as before, so that the base's runs, and the bench, coverage, mutant and energy figures recorded with them, stay as they are. ``+test=lanes`` takes its full group from the last ``LANES``/4 users, 21 and 22 at 8 lanes and 20 to 22 at 12, so that the pieces at 63 chips reach lanes 8 to 11. From 12 lanes it then adds three blocks of users 12 to 14 of four fingers at SF 256, 64 and 128, one full group in which user 14, the highest enabled user, follows user 13, which still fits. ``+test=ingress_reset`` starts with both resets released together with ``test_mode`` at 1, 1 ns after an ``ing_clk`` edge, and then both again with ``test_mode`` at 0. That adds two rises of ``ing_ready`` to the run's count, nine in all. Before its last block the run stops the core clock with the FIFO empty and sends a TABLE packet to a spare slot, of which the port must take 16 beats (section Checks). The workload run needs no change: it already takes 20 voice users from 12 lanes up.
+
+Runs at 12 lanes
+~~~~~~~~~~~~~~~~
+
+Sign-off ran the function checks of both configurations on the RTL of commit 74a2f28 with this bench, each into its own folder:
+
+.. code-block:: none
+
+   signoff run signoff/vetchling_lanes12.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/lanes12.bench
+   signoff run signoff/vetchling.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/base.bench
+
+Every run passed at both lane counts. The table gives each run's simulated time and Verilator's wall time from the bench check of those two sign-off runs, on a machine that was running another sign-off at the same time.
+
+=============================== ====== ================ ================ =============================================
+Run                             Result 8 lanes          12 lanes         Figure
+=============================== ====== ================ ================ =============================================
+``+test=traffic +seed=1``       pass   325 us, 1.04 s   260 us, 0.59 s
+``+test=traffic +seed=2``       pass   289 us, 0.78 s   254 us, 0.60 s
+``+test=workload +seed=1``      pass   260 us, 0.70 s   225 us, 0.61 s   ``FIGURE block_cycles``: 7,752 at 8 lanes,
+                                                                         6,572 at 12 lanes (limit 8,192)
+``+test=edges +seed=1``         pass   198 us, 0.33 s   198 us, 0.38 s
+``+test=stalls +seed=1``        pass   276 us, 0.74 s   250 us, 0.54 s
+``+test=stalls +seed=2``        pass   272 us, 0.91 s   245 us, 0.52 s
+``+test=config +seed=1``        pass   244 us, 0.45 s   208 us, 0.49 s
+``+test=overflow +seed=1``      pass   280 us, 1.01 s   293 us, 0.64 s
+``+test=core_reset +seed=1``    pass   235 us, 0.49 s   233 us, 0.49 s
+``+test=ingress_reset +seed=1`` pass   219 us, 0.48 s   219 us, 0.51 s   nine rises of ``ing_ready`` at 12 lanes, seven
+                                                                         at 8
+``+test=saturation +seed=1``    pass   88 us, 0.15 s    88 us, 0.18 s
+``+test=lanes +seed=1``         pass   97 us, 0.32 s    127 us, 0.28 s   ten blocks at 12 lanes, seven at 8
+all twelve                             7.4 s            5.8 s            sign-off's ``rtl_simulation_s``: 5.97 s and
+                                                                         5.55 s, against the limit of 40 s
+=============================== ====== ================ ================ =============================================
+
+The stage scheduler's assertions, ``subtract_turnaround`` among them, held in every run at both lane counts: the builds compile them, and a failed assertion fails a run. Seeds 2 to 9 of every run at 12 lanes, run outside sign-off with the same build, passed as well, and the workload measured 6,575 to 6,590 cycles on them.
+
+=============================== ======================================== ========================================
+Figure                          ``vetchling``, 8 lanes                   ``vetchling_lanes12``, 12 lanes
+                                (``build/signoff/base.bench``)           (``build/signoff/lanes12.bench``)
+=============================== ======================================== ========================================
+``bench_block_cycles``          7,752                                    6,572
+lines covered                   98.361% (1,860 of 1,891)                 98.362% (1,861 of 1,892)
+branches covered                97.143% (782 of 805)                     97.270% (784 of 806)
+mutants caught, whole draw      28 of 30 (bar 26), one proved            26 of 30 (bar 26), three set aside by
+                                equivalent and redrawn                   rule and redrawn
+mutants caught, control logic   20 of 20 (bar 14), one proved            15 of 20 (bar 14)
+                                equivalent and redrawn
+=============================== ======================================== ========================================
+
+The base's figures are those recorded before the derivative was added, and its runs print the same lines as before: the logs of a bench check made before the change (``build/signoff/base.before``) and of ``build/signoff/base.bench`` differ only in the line number of ``$finish`` in ``tb/vetchling_tb.sv``, with the same FIGURE line, STATUS counts and cycle counts of both clocks in all twelve runs. A compile of the bench without defines gives the same lines too. The derivative's survivors are in section Known mutation survivors.
+
 Readings of the specification
 -----------------------------
 
@@ -128,12 +187,19 @@ blocks waiting at an ingress reset          kept, and the runs reset the ingress
 packets in the FIFO at a reset              lost without a count, and the runs reset with the host idle, or mid-packet after
                                             the parser has taken the header
 the final RESIDUAL packet                   sent without waiting for a next block
+capacity of the ingress FIFO                16 beats, its 16 entries: with ``clk`` stopped the port takes 16 beats in a row
+                                            and then holds ``ing_ready`` low, since the interface lets ``ing_ready`` fall
+                                            when the FIFO fills, not before
+rise of ``ing_ready`` after a release in    the rule of the interface (section Resets) without the synchronizers: the write
+test mode                                   side leaves reset at the release, the read side raises its flag on the first
+                                            ``clk`` edge, and the flag reaches ``ing_ready`` through two ``ing_clk`` stages
+                                            and the ready register, so from the first ``ing_clk`` edge on
 =========================================== ================================================================================
 
 Not checked by the bench
 ------------------------
 
-The bench sees the ports alone. The order of decision-buffer reads and writes (O3) and the high-rate subtract turnaround of at most 12 cycles (B4) are left to the assertions in the stage scheduler, which sign-off's mutation check leaves out of its runs. Gate simulation from random and all-ones starts (O5, E2) is run by sign-off on the netlists. The dropped-block counter is not driven to saturation, which would take 256 SAMPLES packets.
+The bench sees the ports alone. The order of decision-buffer reads and writes (O3) and the high-rate subtract turnaround of at most 12 cycles (B4) are left to the assertions in the stage scheduler, which sign-off's mutation check leaves out of its runs. They held in every run at 8 and at 12 lanes. Gate simulation from random and all-ones starts (O5, E2) is run by sign-off on the netlists. The dropped-block counter is not driven to saturation, which would take 256 SAMPLES packets.
 
 The despread value y' = sat_16(y >> s) cannot reach its limits. The two chips of a pair share c2e, so only one of them can add 4,096 and a pair adds at most 8,191 in either direction, which keeps y >> s within 32,764 of zero at every spreading factor.
 
@@ -240,3 +306,38 @@ The bound. The reads share the decision port with the combiner's record writes, 
 The state. The pieces do not depend on the reads, so the despread pass, its pieces and its records are the same in both designs, except that a record write may go out a cycle later in the design in which a read took the port first. The last read takes the port at least 12 cycles before its weighted symbol is written, so by chip 236. From then on only record writes use the port, each in the first cycle in which its record is complete once any record that a read held back has gone out. A record completes for every symbol, one every eight chips, so one completes after that and is written in the same cycle by both designs before chip 246, ahead of the first request of the subtract pass at chip 257 at the earliest. After that write both designs hold the same state. The lanes have the same two weighted symbols and cursors, the combiner the same pieces, records, port history (``last_was_x``) and empty read queue, and the scheduler the same pass. Only storage that is written again before it is next read can differ, such as the entries of the read queue, whose order follows the order in which the reads were taken. From that cycle on the two designs are the same machine in the same state, so every later cycle and output agrees. A core reset puts both in the same reset state, an ingress reset touches neither the scheduler nor the combiner, and the egress packer reads the decision buffer only between blocks.
 
 A cycle-by-cycle comparison of the scheduler's and combiner's controls in the traffic, workload, edges and lanes runs found the two designs apart only within chips 201 to 247 of each high-rate despread pass, and the egress beats of all twelve runs agree in time and value.
+
+Survivors at 12 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The draw at 12 lanes (``build/signoff/lanes12.bench``) is another draw, over the instances of ``vetchling_lanes12``. With the base's runs alone it caught 23 of 30 in the whole draw and 15 of 20 in control logic. The three scenes that the runs add from 12 lanes (section Runs) catch three more: the census's lookup after user 13 with user 14 left out, caught by users 12 to 14 in ``+test=lanes``; the test-mode bypass of the core side's ingress reset synchronizer, caught by the release in test mode; and a bit of the FIFO's claimed entries stuck at 1, caught by the FIFO capacity check. The nine that are left change no output from any state that the block reaches from reset in functional operation, or change only the cycles that a block takes, which the bench bounds but does not predict.
+
+=================================================== ===================================================================
+Mutant                                              Why no run sees it
+=================================================== ===================================================================
+``scan_en`` inverted in the test enable of the      every register behind the open gate loads only under a condition
+clock gate of regenerator lane 5 (all)              that also opens it, or reloads the value it holds, except
+                                                    ``regen_a0`` and ``regen_a1``, which it zeroes where they are zero
+                                                    already
+``b1_flush`` stuck at 0 (all)                       a flush adds its piece to a slot sum after the record has read it,
+                                                    and the slot is invalid until a piece opens it again at zero
+``lane_paired`` of lane 10 stuck at 0 (all)         a high-rate load clears every correlator lane and fills lanes 0 to
+                                                    3 only, so lane 10 copies a disabled finger either way
+bit 4 of the product into ``d3_low`` stuck at 1     ``d3_low`` is added to a value whose low eight bits are zero, and
+(all)                                               the sum is shifted right by seven, so its bits 0 to 6 reach no
+                                                    output
+``word_valid`` stuck at 1 in the loader's           every load reads word 1 first, which sets ``user_gain`` again before
+``user_gain`` (control)                             a lane takes it at word 7, and no census read falls between the
+                                                    words of a load
+``term_valid && term_final`` stuck at 1 for lane    after the last chip the code phase stays in the same symbol for SF
+10's ``pending_symbol`` (control)                   64, 128 and 256 at every delay; SF 8 runs on lanes 0 to 3 only
+lane 11's term of ``lane_enable_mux`` inverted      ``c1_enable`` matters only in a high-rate flush, which selects
+(control)                                           lane 0
+``pending_symbol[7] == x0_symbol`` stuck at 1       holds a regeneration read while lane 7 has a piece pending; it
+(control)                                           costs cycles, not values
+lane 9's ``last_symbol`` never loaded (control)     only a stale value below the last symbol of a user on lane 9 ends
+                                                    its requests early; the wrap at the symbol count bounds them
+                                                    otherwise, so the mutant shows only from some starting values
+=================================================== ===================================================================
+
+The bars are met at 26 of 30 (at least 26) and 15 of 20 (at least 14). None of the four in the whole draw can be caught by a run, so the draw leaves no margin at 12 lanes.
