@@ -16,16 +16,19 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export BUILD_DIR := $(abspath $(BUILD))
 export MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-export RTL_SOURCES := $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+# Each top is its own file among the RTL: a design reads the shared units and its own top alone.
+TOP_FILES := $(CURDIR)/rtl/vetchling_lanes12.sv
+export RTL_SOURCES := $(sort $(filter-out $(TOP_FILES),$(wildcard $(CURDIR)/rtl/*.sv)) $(filter %/$(TOP).sv,$(TOP_FILES)))
 export SDC_FUNC := $(CURDIR)/constraints/vetchling_func.sdc
 
 PIN_PLACES := flow/pin_places.txt
 STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt route_repair final
-LAYOUT_COMMON := flow/settings.tcl flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
+LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/$(TOP).tcl) flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
 .PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
-  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff clean FORCE \
+  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff signoff-derivative \
+  ci-derivative clean FORCE \
   size-report size-report-bad equivalence-final equivalence-final-bad gate-enables gate-enables-bad
 .DELETE_ON_ERROR:
 
@@ -65,7 +68,7 @@ $(eval $(call layout_stage,cts_trial,scan_stitch,$(CLOCK_TREE) $(REPORTS),scan_s
 $(eval $(call layout_stage,cts,scan_stitch,$(CLOCK_TREE) flow/reset_tree.tcl flow/port_buffers.tcl flow/shift_hold.tcl $(REPORTS),scan_stitch.odb))
 $(eval $(call layout_stage,grt,cts,flow/macro_lead.tcl flow/shift_hold.tcl $(REPORTS),cts.odb))
 $(eval $(call layout_stage,drt,grt,flow/extract.tcl $(REPORTS),grt.odb))
-$(eval $(call layout_stage,route_repair,drt,flow/extract.tcl flow/clock_balance.tcl flow/macro_lead.tcl flow/port_buffers.tcl flow/tree_procs.tcl flow/shift_hold.tcl $(REPORTS),drt.odb))
+$(eval $(call layout_stage,route_repair,drt,flow/extract.tcl flow/clock_balance.tcl flow/macro_lead.tcl flow/macro_lead_routed.tcl flow/port_buffers.tcl flow/tree_procs.tcl flow/shift_hold.tcl $(REPORTS),drt.odb))
 $(eval $(call layout_stage,final,route_repair,flow/extract.tcl flow/supplies.tcl $(REPORTS),route_repair.odb))
 
 # GDS of the routed DEF with the cells' and SRAMs' own layouts
@@ -91,14 +94,18 @@ check-floorplan: $(BUILD)/scan_stitch.done
 	openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || { grep "^check_floorplan" $(BUILD)/check_floorplan.log; tail -5 $(BUILD)/check_floorplan.log; false; }
 	@grep "^check_floorplan" $(BUILD)/check_floorplan.log
 
-# the check must fail on a flipped macro and on a signal layer above Metal5
+# the check must fail on a flipped macro, on a signal layer above Metal5 and on a macro row too long for the core
 check-floorplan-bad: $(BUILD)/scan_stitch.done
 	@sed -e '/u_residual_a0_sic.u_macro RM_IHPSG13/s/ N ;/ FS ;/' $(BUILD)/scan_stitch.def > $(BUILD)/bad_macro.def
 	@! CHECK_DEF=$(BUILD)/bad_macro.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_bad_macro.log 2>&1
 	@grep -q "FAIL.*u_residual_a0_sic" $(BUILD)/check_bad_macro.log
 	@! CHECK_SETTINGS=tests/cases/layers_above_metal5.tcl openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_bad_layers.log 2>&1
 	@grep -q "FAIL.*layer" $(BUILD)/check_bad_layers.log
-	@echo "check_floorplan: fails as it should on tests/cases"
+	@perl -pe 's/(u_residual_a1_sic\.u_macro RM_IHPSG13\S* \+ FIXED \( )(\d+)/$$1.($$2 + 1000000)/e' $(BUILD)/scan_stitch.def > $(BUILD)/bad_row.def
+	@! cmp -s $(BUILD)/scan_stitch.def $(BUILD)/bad_row.def
+	@! CHECK_DEF=$(BUILD)/bad_row.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_bad_row.log 2>&1
+	@grep -q "FAIL macro row" $(BUILD)/check_bad_row.log
+	@echo "check_floorplan: fails as it should on tests/cases and on a macro row too long for the core"
 
 checks: check-constraints check-floorplan check-floorplan-bad
 
@@ -146,7 +153,8 @@ size-report: $(SIZE_DIR)/borders.done
 
 # the report must fail on a register of no unit and on a count that the synthesis log does not give
 size-report-bad: $(SIZE_DIR)/borders.done
-	@sed -e '0,/^\( *sg13g2_dfrbpq_1 \\\)u_combiner\./s//\1u_unknown./' $(BUILD)/synth.v > $(SIZE_DIR)/bad_unit.v
+	@sed -e '0,/^\( *sg13g2_dfrbpq_1 \\$(INSTANCE_PATTERN)\)u_combiner\./s//\1u_unknown./' $(BUILD)/synth.v > $(SIZE_DIR)/bad_unit.v
+	@! cmp -s $(BUILD)/synth.v $(SIZE_DIR)/bad_unit.v
 	@! $(SIZE_REPORT) --log $(BUILD)/synth.log $(SIZE_DIR)/bad_unit.v > $(SIZE_DIR)/bad_unit.log
 	@grep -q "FAIL.*u_unknown.*belongs to no unit" $(SIZE_DIR)/bad_unit.log
 	@sed -E 's/^cells ([0-9]+)$$/cells 1\1/' $(BUILD)/synth.log > $(SIZE_DIR)/bad_count.log
@@ -164,7 +172,12 @@ bench:
 
 ci-flow: scan_stitch checks
 
-ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest bench-selftest gate-enables gate-enables-bad
+ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest bench-selftest gate-enables gate-enables-bad ci-derivative
+
+# the derivative's bench, and its flow through global placement with the floorplan, scan and equivalence checks
+DERIVATIVE := vetchling_lanes12
+ci-derivative:
+	@$(MAKE) --no-print-directory TOP=$(DERIVATIVE) bench ci-flow equivalence scan-shift
 
 picture: $(BUILD)/scan_stitch.done
 	PICTURE_DEF=$(BUILD)/scan_stitch.def PICTURE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
@@ -190,7 +203,8 @@ clock-report-bad: $(BUILD)/final.done
 	@echo "clock_report: fails as it should with a skew limit of 0.1 ns"
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
-# Both revisions: the base, then the second built from it by the ECO stages. SIGNOFF_FLAGS = --release for a release.
+# Both revisions: the base, then the second built from it by the ECO stages, and then the derivative at 12 lanes.
+# SIGNOFF_FLAGS = --release for a release.
 # Each revision's routed netlist is then proved equal to the RTL, and the proof is seen to fail on one changed gate.
 SIGNOFF_FLAGS ?=
 BASE_CHECKS := gate-enables gate-enables-bad scan-shift-final reset-xcheck-final checks-selftest-final clock-report \
@@ -205,6 +219,15 @@ signoff: route handoff eco handoff-eco
 	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad equivalence-test-mode-bad || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad EQUIVALENCE_BUILD=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory TOP=$(DERIVATIVE) signoff-derivative || status=1; \
+	exit $$status
+
+# a derivative has one revision, signed off and checked as the base is
+signoff-derivative: route handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory -k $(BASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad equivalence-test-mode-bad || status=1; \
 	exit $$status
 
 clean:

@@ -18,7 +18,7 @@ puts "clock_trunk: [llength $macro_clock_pins] macro clock pins held back"
 # tap beside the regeneration sums, on the south side nearest the middle of the registers
 set regeneration_box {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_regeneration_* [$inst getName]]} {
+  if {[[$inst getMaster] isBlock] && [string match ${instance_prefix}u_regeneration_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend regeneration_box [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
   }

@@ -31,9 +31,10 @@ set core_height $fixed_core_height
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
-if {$utilization > $target_utilization + 0.005} {
-  error [format "floorplan: utilization %.1f%% in the fixed core is over the plan's %.0f%%" \
-    [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+lassign $utilization_window utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  error [format "floorplan: utilization %.1f%% in the fixed core is outside %.1f to %.1f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $utilization_low}] [expr {100.0 * $utilization_high}]]
 }
 
 set core_x0 $core_margin_x
@@ -55,7 +56,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # south and MX north.
 proc find_macro {wrapper} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "${wrapper}?u_macro" [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match "${::instance_prefix}${wrapper}?u_macro" [$inst getName]]} {
       return $inst
     }
   }
@@ -88,13 +89,13 @@ set south_outer_y $core_y0
 set x $core_x0
 foreach buffer {in0 in1 sic} {
   put_macro u_residual_a0_$buffer $x $north_outer_y R0
-  set x [expr {$x + $residual_width + $macro_gap}]
+  set x [expr {$x + $residual_width + ($buffer eq "in1" ? $input_pair_gap : $macro_gap)}]
 }
 put_macro u_decision_buffer [expr {$core_x1 - $decision_width}] $north_outer_y R0
 set x [expr {$core_x0 + $south_row_offset}]
 foreach buffer {in0 in1 sic} {
   put_macro u_residual_a1_$buffer $x $south_outer_y MX
-  set x [expr {$x + $residual_width + $macro_gap}]
+  set x [expr {$x + $residual_width + ($buffer eq "in1" ? $input_pair_gap : $macro_gap)}]
 }
 
 # regeneration sums back to back at the middle, antenna 0 facing north, antenna 1 facing south
@@ -143,6 +144,14 @@ while {[gets $file line] >= 0} {
   lassign $line name direction edge layer order x y
   if {$layer eq "TopMetal1" || $name eq "clk"} continue
   set size [expr {$edge in {west east} ? {0.72 0.2} : {0.2 0.72}}]
+  if {$edge in {west east}} {
+    set y [expr {$y + $track_pitch_y * round($y * ($pin_scale_y - 1.0) / $track_pitch_y)}]
+  } else {
+    set x [expr {$x + $track_pitch_x * round($x * ($pin_scale_x - 1.0) / $track_pitch_x)}]
+  }
+  if {$edge eq "east" && $pin_scale_x != 1.0} {
+    set x [expr {$core_x1 + $core_margin_x - ([lindex $pin_places_die 0] - $x)}]
+  }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
   lappend placed $name
 }

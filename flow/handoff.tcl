@@ -3,7 +3,7 @@
 # and no other corner's delays reach the model). The model is timed with the functional constraints less their
 # set_driving_cell lines, so that the chip's own drivers are not counted twice.
 set ::clock_tree_built 1
-set previous_stage final/vetchling
+set previous_stage final/$::env(TOP)
 set mode view
 if {$::env(HANDOFF) eq "sdc"} { set mode $::env(MODE) }
 source flow/open.tcl

@@ -4,7 +4,7 @@
 # REFERENCE_OUT, which the constraints read through REFERENCE_PINS in every later session (the flow's mode report,
 # the hand-off views and sign-off), so that all of them time each budget against the same pin.
 set ::clock_tree_built 1
-set previous_stage final/vetchling
+set previous_stage final/$::env(TOP)
 set mode $::env(MODE)
 if {[info exists ::env(REFERENCE_PINS)]} {
   error "reference_pins: the choice is made without a file of pins, not from $::env(REFERENCE_PINS)"

@@ -72,6 +72,9 @@ puts "route_repair: $added cells added, $changed nets to route again"
 global_route -end_incremental
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 detailed_route -output_drc $build_dir/route_repair_violations.rpt -verbose 1
+if {$macro_lead_routed_rounds > 0} {
+  source flow/macro_lead_routed.tcl
+}
 check_antennas
 
 write_db $build_dir/route_repair.odb

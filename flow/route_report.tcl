@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set previous_stage final/vetchling
+set previous_stage final/$::env(TOP)
 source flow/open.tcl
 
 set parasitics $build_dir/final/$design.spef

@@ -1,4 +1,4 @@
-set design vetchling
+set design $::env(TOP)
 set platform_dir $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set build_dir $::env(BUILD_DIR)
@@ -24,7 +24,7 @@ set macro_corner_suffix(typ) typ_1p20V_25C
 set macro_corner_suffix(fast) fast_1p32V_m55C
 set func_sdc constraints/vetchling_func.sdc
 set shift_sdc constraints/vetchling_shift.sdc
-set view_sdc $build_dir/handoff/vetchling_view.sdc
+set view_sdc $build_dir/handoff/${design}_view.sdc
 set bounded_ports {rst_n ing_rst_n scan_in* scan_out*}
 set clock_ports {clk ing_clk}
 set port_buffer_cell sg13g2_buf_4
@@ -37,6 +37,8 @@ set dont_use_cells {
 # floorplan
 set site CoreSite
 set target_utilization 0.52
+# the base's outline, fixed at RTL freeze, only bounds the utilization from above
+set utilization_window {0.0 0.525}
 # the outline fixed at RTL freeze: core in um, with the margins below a die of 2979.84 x 1871.10 um
 set fixed_core_width 2959.68
 set fixed_core_height 1848.42
@@ -45,6 +47,7 @@ set core_margin_x 10.08
 set core_margin_y 11.34
 set cell_band 120.0
 set macro_gap 20.16
+set input_pair_gap $macro_gap
 set macro_halo 10.0
 set south_row_offset 200.16
 set finger_table_space 40.32
@@ -55,6 +58,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set south_pin_span 180.0
 set pin_places flow/pin_places.txt
+# the die that the pin places were taken from, and their spread along the edges of another
+set pin_places_die {2979.84 1871.10}
+set pin_scale_x 1.0
+set pin_scale_y 1.0
 
 # power grid
 set rail_width 0.44
@@ -109,6 +116,8 @@ set macro_buffer_delay 0.16
 set macro_clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_passes 3
 set macro_clock_trials 8
+# rounds of feed trials judged on the routed extraction, after the repair's routing
+set macro_lead_routed_rounds 0
 set gate_group_size 8
 set gate_group_span 150.0
 set reset_cluster_size 8
@@ -129,3 +138,10 @@ if {[info exists ::env(SKEW_LIMIT_TEST)]} { set skew_limit $::env(SKEW_LIMIT_TES
 set parasitics placement
 set report_periods {7.548 7.233}
 set report_paths 20
+
+# A derivative's top holds the canceller as u_vetchling, so its instances carry that prefix, and its own settings
+# follow here.
+set instance_prefix ""
+if {[file exists flow/$design.tcl]} {
+  source flow/$design.tcl
+}

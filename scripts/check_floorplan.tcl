@@ -88,6 +88,25 @@ foreach inst $macros {
   }
 }
 
+# Macro rows: the macros that share a bottom edge, west to east. Each row with its halos must lie inside the core,
+# where a macro flush with the core's edge needs no halo on that side.
+set rows {}
+foreach inst $macros {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+foreach y [lsort -integer [dict keys $rows]] {
+  set row [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} [dict get $rows $y]]
+  set west [[[lindex $row 0] getBBox] xMin]
+  set east [[[lindex $row end] getBBox] xMax]
+  set west_halo [expr {$west == [$core xMin] ? 0 : $halo_dbu}]
+  set east_halo [expr {$east == [$core xMax] ? 0 : $halo_dbu}]
+  set fits [expr {$west - $west_halo >= [$core xMin] && $east + $east_halo <= [$core xMax]}]
+  verdict $fits [format "macro row at y %.1f um: %d macros over %.1f um with halos, from %.1f to %.1f um in a core from %.1f to %.1f um" \
+    [micron $y] [llength $row] [micron [expr {$east + $east_halo - $west + $west_halo}]] [micron [expr {$west - $west_halo}]] \
+    [micron [expr {$east + $east_halo}]] [micron [$core xMin]] [micron [$core xMax]]]
+}
+
 # macro orientation: the signal pin edge faces a cell band or the lane band, never another macro's back or the die edge
 proc pin_side {inst} {
   set box [$inst getBBox]
@@ -136,7 +155,7 @@ foreach inst $macros {
 # data flow: antenna 0 north and antenna 1 south, buffers west to east in processing order
 proc macro_box {wrapper} {
   foreach inst $::macros {
-    if {[string match "${wrapper}?u_macro" [$inst getName]]} { return [$inst getBBox] }
+    if {[string match "${::instance_prefix}${wrapper}?u_macro" [$inst getName]]} { return [$inst getBBox] }
   }
   error "check_floorplan: no macro inside $wrapper"
 }
