@@ -1,6 +1,7 @@
 # Second revision at 138.24 MHz: timing ECO rounds on the base's routed database, each a stage of its own, then fill
 # and checks. Included by Makefile after its own variables.
 
+ifeq ($(TOP),$(BASE_TOP))
 ECO_BUILD := build/$(TOP)_eco
 ECO_PERIOD := 7.233
 # Round N is eco/round_N.tcl on the round before it, or on the base for the first;
@@ -127,3 +128,16 @@ eco-clock-report-bad: $(ECO_BUILD)/final.done
 	@echo "clock_report: fails as it should on the second revision with a skew limit of 0.1 ns"
 
 .PHONY: eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad
+
+else
+
+# the second revision is the base's alone
+ECO_TARGETS := eco eco-rounds eco-start-report eco-picture check-frozen-grid check-frozen-grid-bad eco-scan-shift \
+  eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad handoff-eco views-eco reference-pins-eco \
+  mode-report-eco integration-check-eco integration-check-bad-eco power-report-eco power-corners-eco power-record-eco
+
+.PHONY: $(ECO_TARGETS)
+
+$(ECO_TARGETS):
+	@echo "$@: the second revision is built from $(BASE_TOP) alone, not from $(TOP)"; false
+endif

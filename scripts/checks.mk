@@ -1,5 +1,12 @@
 # gate-level checks of scan and reset, included by Makefile after its own variables
 
+# The base is the top that design.json describes, and a derivative's description is designs/$(TOP).json. The flow's
+# settings of a derivative give the prefix of the canceller's instances in its flat netlist, empty for the base.
+BASE_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["top"])')
+DESIGN_DESCRIPTION := $(if $(filter $(BASE_TOP),$(TOP)),design.json,designs/$(TOP).json)
+INSTANCE_PREFIX := $(subst ",,$(shell sed -n 's/^set instance_prefix //p' flow/$(TOP).tcl 2>/dev/null))
+INSTANCE_PATTERN := $(subst .,\.,$(INSTANCE_PREFIX))
+
 DFT_DIR := $(BUILD)/dft
 DFT_NETLIST := $(DFT_DIR)/scan_stitch.v
 XCHECK_NETLIST ?= $(BUILD)/synth.v

@@ -8,7 +8,7 @@ foreach library $::env(ENABLE_LIBERTY) {
   read_liberty $library
 }
 read_verilog $::env(ENABLE_NETLIST)
-link_design vetchling
+link_design $::env(TOP)
 
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" {clockgate$_*}]

@@ -278,24 +278,63 @@ def constant_bits(text):
     return [f"1'b{bit}" for bit in binary]
 
 
-def flow_settings():
-    """chain count, ingress chains and SRAM masters from the flow's settings"""
+def default_top():
+    """the top that make exports, or else the base's"""
+    if os.environ.get("TOP"):
+        return os.environ["TOP"]
+    with open(os.path.join(REPOSITORY, "design.json")) as handle:
+        return json.load(handle)["top"]
+
+
+def design_description(top=None):
+    """design.json for the base, designs/TOP.json for a derivative"""
+    top = top or default_top()
+    for path in (os.path.join(REPOSITORY, "design.json"), os.path.join(REPOSITORY, "designs", f"{top}.json")):
+        if os.path.isfile(path):
+            with open(path) as handle:
+                design = json.load(handle)
+            if design.get("top") == top:
+                return design
+    raise NetlistError(f"no design description names the top {top}")
+
+
+def settings_text(top=None):
+    """the flow's settings, followed by the top's own, which override them"""
     path = os.path.join(REPOSITORY, "flow", "settings.tcl")
     with open(path) as handle:
         text = handle.read()
-    chains = re.search(r"^set scan_chains (\d+)", text, flags=re.M)
-    ingress = re.search(r"^set ingress_chains \{([\d ]*)\}", text, flags=re.M)
-    macros = re.search(r"^set macro_masters \{([^}]*)\}", text, flags=re.M)
-    if not (chains and ingress and macros):
+    own = os.path.join(REPOSITORY, "flow", f"{top or default_top()}.tcl")
+    if os.path.isfile(own):
+        with open(own) as handle:
+            text += "\n" + handle.read()
+    return path, text
+
+
+def setting(text, name, pattern):
+    found = re.findall(rf"^set {name} {pattern}", text, flags=re.M)
+    return found[-1] if found else None
+
+
+def flow_settings(top=None):
+    """chain count, ingress chains and SRAM masters from the flow's settings"""
+    path, text = settings_text(top)
+    chains = setting(text, "scan_chains", r"(\d+)")
+    ingress = setting(text, "ingress_chains", r"\{([\d ]*)\}")
+    macros = setting(text, "macro_masters", r"\{([^}]*)\}")
+    if chains is None or ingress is None or macros is None:
         raise NetlistError(f"{path} lacks scan_chains, ingress_chains or macro_masters")
-    return int(chains.group(1)), [int(word) for word in ingress.group(1).split()], macros.group(1).split()
+    return int(chains), [int(word) for word in ingress.split()], macros.split()
 
 
-def clock_periods():
-    """clock periods in ps by port, from design.json"""
-    with open(os.path.join(REPOSITORY, "design.json")) as handle:
-        design = json.load(handle)
-    return {clock["port"]: round(clock["period_ns"] * 1000) for clock in design["clocks"]}
+def instance_prefix(top=None):
+    """what the top puts before the canceller's instance names in its flat netlist, empty for the base"""
+    _, text = settings_text(top)
+    return (setting(text, "instance_prefix", r"(\S*)") or "").strip('"{}')
+
+
+def clock_periods(top=None):
+    """clock periods in ps by port, from the top's design description"""
+    return {clock["port"]: round(clock["period_ns"] * 1000) for clock in design_description(top)["clocks"]}
 
 
 class Tracer:

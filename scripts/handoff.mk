@@ -53,7 +53,7 @@ $(2)/handoff.hash: FORCE | $(2)/reference.done
 $(2)/handoff.done: $(2)/handoff.hash
 	@echo "handoff$(1): $(2)/handoff at $(3) ns"
 	@rm -rf $(2)/handoff && mkdir -p $(2)/handoff
-	@sed '/set_driving_cell/d' constraints/vetchling_func.sdc > $(2)/handoff/vetchling_view.sdc
+	@sed '/set_driving_cell/d' constraints/vetchling_func.sdc > $(2)/handoff/$(TOP)_view.sdc
 	@cp $(2)/final/$(TOP).gds $(2)/final/$(TOP).spef $(2)/final/$(TOP)_slow.spef $(2)/final/$(TOP)_fast.spef $(2)/handoff/
 	@$(call handoff_layout,$(2),$(3),$(1),HANDOFF=lef,lef)
 	@$(call handoff_layout,$(2),$(3),$(1),HANDOFF=netlist,netlist)
@@ -117,7 +117,7 @@ integration-check-bad$(1): $(2)/handoff.done $(2)/mode_report.done
 	@mkdir -p $(2)/integration_bad/pin
 	@reference=$$$$(sed -n 's/.*-clock \[get_clocks {clk}\].* -reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $(2)/handoff/$(TOP)_func.sdc | sort -u); \
 	  test $$$$(echo "$$$$reference" | wc -l) = 1 || { echo "integration-check-bad: not one clk reference pin in the handed SDC"; exit 1; }; \
-	  other=$$$$(sed -n 's/^ *sg13g2_sdfrbpq*_[0-9] \\\(u_egress_packer\.[^ ]*\) .*/\1/p' $(2)/handoff/$(TOP).v | grep -vxF "$$$${reference%/CLK}" | head -1); \
+	  other=$$$$(sed -n 's/^ *sg13g2_sdfrbpq*_[0-9] \\\($(INSTANCE_PATTERN)u_egress_packer\.[^ ]*\) .*/\1/p' $(2)/handoff/$(TOP).v | grep -vxF "$$$${reference%/CLK}" | head -1); \
 	  test -n "$$$$other" || { echo "integration-check-bad: no other egress register in the handed netlist"; exit 1; }; \
 	  OLD="{$$$$reference}" NEW="{$$$$other/CLK}" perl -pe 's/\Q$$$$ENV{OLD}\E/$$$$ENV{NEW}/g' \
 	    $(2)/handoff/$(TOP)_func.sdc > $(2)/integration_bad/pin/$(TOP)_func.sdc; \
@@ -132,4 +132,6 @@ integration-check-bad$(1): $(2)/handoff.done $(2)/mode_report.done
 endef
 
 $(eval $(call handoff_revision,,$(BUILD),7.548,views/$(TOP),$(BUILD)/gds.done))
+ifeq ($(TOP),$(BASE_TOP))
 $(eval $(call handoff_revision,-eco,$(BUILD)_eco,7.233,views/$(TOP)_eco,$(BUILD)_eco/gds.done))
+endif

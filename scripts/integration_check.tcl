@@ -22,7 +22,7 @@ foreach library $::env(CHECK_LIBERTY) {
   read_liberty $library
 }
 read_verilog $::env(CHECK_NETLIST)
-link_design vetchling
+link_design $::env(TOP)
 read_sdc $sdc
 read_spef $::env(CHECK_SPEF)
 

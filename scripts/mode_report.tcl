@@ -15,7 +15,7 @@ foreach library $::env(REPORT_LIBERTY) {
   read_liberty $library
 }
 read_verilog $::env(REPORT_NETLIST)
-link_design vetchling
+link_design $::env(TOP)
 read_spef $::env(REPORT_SPEF)
 read_sdc $::env(REPORT_SDC)
 read_spef $::env(REPORT_SPEF)

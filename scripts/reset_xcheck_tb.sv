@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the netlist's module, which the check passes as a define
+`ifndef BENCH_TOP
+`define BENCH_TOP vetchling
+`endif
+
 module reset_xcheck_tb;
 
   logic        clk = 1'b0;
@@ -12,7 +17,7 @@ module reset_xcheck_tb;
   logic [63:0] egr_data;
   logic [15:0] scan_out;
 
-  vetchling dut (
+  `BENCH_TOP dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .ing_clk   (ing_clk),

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the netlist's module, which the check passes as a define
+`ifndef BENCH_TOP
+`define BENCH_TOP vetchling
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
@@ -17,7 +22,7 @@ module scan_shift_tb;
   logic        egr_last;
   logic [63:0] egr_data;
 
-  vetchling dut (
+  `BENCH_TOP dut (
     .clk       (clk),
     .rst_n     (1'b1),
     .ing_clk   (ing_clk),

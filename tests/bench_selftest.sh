@@ -3,20 +3,31 @@
 # the core-side ingress reset synchronizer is stuck at 1, with the bench's message on the rise of ing_ready
 set -uo pipefail
 cd "$(dirname "$0")/.."
-work=${1:-build/vetchling/bench_selftest}
+export TOP=${TOP:-$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')}
+work=${1:-build/$TOP/bench_selftest}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 rm -rf "$work"
 mkdir -p "$work/rtl"
 
-# sources in the order of design.json, behind the kit's cell and SRAM models
+# sources in the order of the top's design description, behind the kit's cell and SRAM models
 models=("$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
 for macro in 1P_256x48_c2_bm_bist 2P_256x32_c2_bm_bist 1P_256x64_c2_bm_bist 1P_256x32_c2_bm_bist \
   1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do
   models+=("$kit/sg13g2_sram/verilog/RM_IHPSG13_$macro.v")
 done
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t bench < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-run=(+test=ingress_reset +seed=1 +period_ns=7.548)
+describe() {
+  python3 -c "import sys; sys.path.insert(0, 'scripts'); import gate_netlist; design = gate_netlist.design_description(); $1"
+}
+mapfile -t rtl < <(describe 'print(*design["files"], sep="\n")')
+bench_top=$(describe 'print(design["bench"]["top"])')
+mapfile -t bench < <(describe 'print(*design["bench"]["files"], sep="\n")')
+mapfile -t defines < <(describe 'sys.stdout.write("".join(f"+define+{name}={value}\n" for name, value in design["bench"].get("defines", {}).items()))')
+period=$(describe 'print(*(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"))')
+if [ ${#rtl[@]} -eq 0 ] || [ -z "$bench_top" ] || [ ${#bench[@]} -eq 0 ] || [ -z "$period" ]; then
+  echo "bench_selftest: FAIL no design description of $TOP"
+  exit 1
+fi
+run=("${defines[@]}" +test=ingress_reset +seed=1 +period_ns=$period)
 
 # the mutated copy: u_ingress_reset_core alone takes a synchronizer whose first stage holds 1 in and out of reset
 cp rtl/*.sv "$work/rtl/"
@@ -32,7 +43,7 @@ mutated=("${rtl[@]/#rtl\//$work/rtl/}")
 
 failures=0
 
-tools/gate_sim "$work/good" vetchling_tb "${models[@]}" "${rtl[@]}" "${bench[@]}" "${run[@]}" > "$work/good.log" 2>&1
+tools/gate_sim "$work/good" "$bench_top" "${models[@]}" "${rtl[@]}" "${bench[@]}" "${run[@]}" > "$work/good.log" 2>&1
 status=$?
 if [ $status -eq 0 ] && [ "$(grep -v '^\s*$' "$work/good.log" | tail -1)" = "BENCH PASS" ]; then
   echo "bench_selftest: the RTL passes test=ingress_reset,seed=1"
@@ -43,7 +54,7 @@ else
   failures=$((failures + 1))
 fi
 
-tools/gate_sim "$work/stuck" vetchling_tb "${models[@]}" "${mutated[@]}" "${bench[@]}" "${run[@]}" > "$work/stuck.log" 2>&1
+tools/gate_sim "$work/stuck" "$bench_top" "${models[@]}" "${mutated[@]}" "${bench[@]}" "${run[@]}" > "$work/stuck.log" 2>&1
 status=$?
 if [ $status -ne 0 ] && grep -q "ing_ready rose on ing_clk edge 10 after the reset release at .* expected edge 11" "$work/stuck.log"; then
   echo "bench_selftest: the stuck synchronizer fails as it should, with exit code $status"

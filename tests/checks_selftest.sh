@@ -3,9 +3,10 @@
 # fail, each with its own message, on broken copies of them
 set -uo pipefail
 cd "$(dirname "$0")/.."
-stitched=${1:-build/vetchling/dft/scan_stitch.v}
-synthesized=${2:-build/vetchling/synth.v}
-work=${3:-build/vetchling/dft/selftest}
+export TOP=${TOP:-$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')}
+stitched=${1:-build/$TOP/dft/scan_stitch.v}
+synthesized=${2:-build/$TOP/synth.v}
+work=${3:-build/$TOP/dft/selftest}
 mkdir -p "$work"
 failures=0
 
