@@ -5,6 +5,7 @@
 # folder, which holds final/$(TOP).odb; both revisions come from the base's stitched netlist.
 
 EQUIVALENCE_BUILD ?= $(BUILD)
+EQUIVALENCE_TOP_EDIT = -e "s/^\(verilog_design[12]_top:\) .*/\1 '$(TOP)'/"
 EQUIVALENCE_DATABASE = $(abspath $(EQUIVALENCE_BUILD))/final/$(TOP).odb
 EQUIVALENCE_STITCHED = $(EQUIVALENCE_DIR)/in/netlist.v
 EQUIVALENCE_FINAL_SCRIPT := tools/equivalence_final.tcl
@@ -17,6 +18,17 @@ EQUIVALENCE_FINAL_BAD_DIR = $(realpath $(EQUIVALENCE_BUILD))/equivalence_final_b
 EQUIVALENCE_FINAL_NEEDS = equivalence $(if $(filter $(BUILD),$(EQUIVALENCE_BUILD)),$(BUILD)/final.done)
 
 .PHONY: equivalence-final equivalence-final-bad
+
+# Both jobs name the top. The RTL proof in the Makefile reads the job that EQUIVALENCE_JOB names, so that name goes
+# to a copy with the top filled in, in the build folder.
+EQUIVALENCE_RTL_JOB := $(EQUIVALENCE_JOB)
+EQUIVALENCE_JOB := $(BUILD)/equivalence_job.yaml
+
+$(EQUIVALENCE_JOB): $(EQUIVALENCE_RTL_JOB)
+	@mkdir -p $(BUILD)
+	@sed $(EQUIVALENCE_TOP_EDIT) $< > $@
+
+equivalence: $(EQUIVALENCE_JOB)
 
 # Inputs in folder $(1): libraries, the stitched netlist that make equivalence proved, and the routed netlist without
 # scan_out and cells that have no function. eqcheck refuses paths through links and inputs in its working folder, so
@@ -31,7 +43,7 @@ define equivalence_final_inputs
 @EQUIVALENCE_DATABASE=$(EQUIVALENCE_DATABASE) EQUIVALENCE_NETLIST=$(1)/in/final.v $(LAYOUT_RUN) $(EQUIVALENCE_FINAL_SCRIPT) \
   > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; false; }
 @sed -e 's/^budget_wall_s: .*/budget_wall_s: $(EQUIVALENCE_FINAL_WALL_S)/' -e 's/^threads: .*/threads: $(THREADS)/' \
-  $(EQUIVALENCE_FINAL_JOB) > $(1)/job.yaml
+  $(EQUIVALENCE_TOP_EDIT) $(EQUIVALENCE_FINAL_JOB) > $(1)/job.yaml
 endef
 
 # Runs the job in folder $(1) and prints its verdict, with the time the checker took. Only exit 0 passes.

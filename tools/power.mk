@@ -2,9 +2,14 @@
 
 POWER_THREADS := 4
 POWER_RELEASE := release-1.1
-POWER_BUILD_COMMAND := make route eco handoff handoff-eco
-POWER_BENCH_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-POWER_BENCH := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+POWER_BUILD_COMMAND := $(if $(filter $(BASE_TOP),$(TOP)),make route eco handoff handoff-eco,make TOP=$(TOP) route handoff)
+# the bench, its files and its defines from the top's design description
+POWER_BENCH_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["top"])')
+POWER_BENCH := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["files"])')
+POWER_DEFINES := $(shell $(PYTHON_EXE) -c 'import json; print(*(f"-D {name}={value}" for name, value in \
+  json.load(open("$(DESIGN_DESCRIPTION)"))["bench"].get("defines", {}).items()))')
+# the base's revisions are base and eco, a derivative's own is named by its top
+POWER_REVISION := $(if $(filter $(BASE_TOP),$(TOP)),base,$(TOP))
 POWER_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
@@ -12,7 +17,7 @@ POWER_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_st
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # The workload in four states and zero delay, FUNCTIONAL for the SRAM models' view without timing checks.
-POWER_SIMULATION = $(SIMULATOR) sim -f sources.f --top $(POWER_BENCH_TOP) -D FUNCTIONAL -nospecify \
+POWER_SIMULATION = $(SIMULATOR) sim -f sources.f --top $(POWER_BENCH_TOP) -D FUNCTIONAL $(POWER_DEFINES) -nospecify \
   --timescale 1ns/1ps --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
   --activity activity.saif --activity-scope $(POWER_BENCH_TOP).dut +test=workload +seed=1 +period_ns=$(1)
 
@@ -28,7 +33,7 @@ power_report = scripts/power_report --netlist $(3) --saif $(1)/power/activity.sa
 define power_revision
 .PHONY: power-report$(1) power-record$(1) power-corners$(1)
 
-$(2)/power/activity.saif: $(4) $(POWER_BENCH) tools/power.mk
+$(2)/power/activity.saif: $(4) $(POWER_BENCH) $(DESIGN_DESCRIPTION) tools/power.mk
 	@echo "power-report$(1): workload on $(4) at $(3) ns"
 	@rm -rf $(2)/power/simulation $$@ && mkdir -p $(2)/power/simulation
 	@printf '%s\n' $(abspath $(POWER_MODELS) $(4) $(POWER_BENCH)) > $(2)/power/simulation/sources.f
@@ -67,8 +72,10 @@ power-record$(1): $(2)/power/power.tsv
 	  --made-by "make power-record$(1); $(2) at commit $$$$(git rev-parse --short HEAD), made by $(POWER_BUILD_COMMAND)"
 endef
 
-$(eval $(call power_revision,,$(BUILD),$(PERIOD),$(FINAL_NETLIST),base))
+$(eval $(call power_revision,,$(BUILD),$(PERIOD),$(FINAL_NETLIST),$(POWER_REVISION)))
+ifeq ($(TOP),$(BASE_TOP))
 $(eval $(call power_revision,-eco,$(ECO_BUILD),$(ECO_PERIOD),$(ECO_NETLIST),eco))
+endif
 
 # the report must fail on a missing activity file, in the power analysis and in the grouping, and on a truncated table
 POWER_BAD := $(BUILD)/power_bad
@@ -78,11 +85,11 @@ power-report-bad: $(BUILD)/power/power.tsv
 	@! $(call POWER_ANALYSIS,$(BUILD),$(PERIOD),$(POWER_BAD)/missing.saif,$(POWER_BAD)/missing.tsv,$(FINAL_NETLIST)) \
 	  > $(POWER_BAD)/missing_analysis.log 2>&1
 	@grep -q "power_report: no activity file $(POWER_BAD)/missing.saif" $(POWER_BAD)/missing_analysis.log
-	@! $(call power_report,$(BUILD),$(PERIOD),$(FINAL_NETLIST),base) --saif $(POWER_BAD)/missing.saif \
+	@! $(call power_report,$(BUILD),$(PERIOD),$(FINAL_NETLIST),$(POWER_REVISION)) --saif $(POWER_BAD)/missing.saif \
 	  --out $(POWER_BAD)/missing > $(POWER_BAD)/missing.log
 	@grep -q "power_report: FAIL no activity file $(POWER_BAD)/missing.saif" $(POWER_BAD)/missing.log
 	@head -c 2000000 $(BUILD)/power/power.tsv > $(POWER_BAD)/truncated.tsv
-	@! $(call power_report,$(BUILD),$(PERIOD),$(FINAL_NETLIST),base) --power $(POWER_BAD)/truncated.tsv \
+	@! $(call power_report,$(BUILD),$(PERIOD),$(FINAL_NETLIST),$(POWER_REVISION)) --power $(POWER_BAD)/truncated.tsv \
 	  --out $(POWER_BAD)/truncated > $(POWER_BAD)/truncated.log
 	@grep -q "power_report: FAIL .*truncated.tsv .*truncated" $(POWER_BAD)/truncated.log
 	@echo "power_report: fails as it should on a missing activity file and on a truncated power table"
