@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan went through two reviews against the requirements. Each finding below was worked as a concrete case, fixed in the specification, and given a test or run that covers it. Bench runs are named by their plusargs (see the verification document). Severity is high where the case gives wrong results or a hang, and medium where it costs margin or capacity.
+The plan, the releases and the 12-lane derivative were reviewed against the requirements. Each finding below was worked as a concrete case, fixed in the specification, and given a test or run that covers it. Bench runs are named by their plusargs (see the verification document). Severity is high where the case gives wrong results or a hang, and medium where it costs margin or capacity.
 
 First review
 ------------
@@ -193,3 +193,24 @@ Release 1.1's records were read against what the chip takes from the block. The 
      - high
      - The synthesized gates take ``scan_en`` alone (``flow/scan_insert.tcl``); the RTL's gates keep ``scan_en`` OR ``test_mode``. The enables of the synthesized gates come only from scan flip-flops and ports, so none is unknown in capture.
      - ``make equivalence`` with ``test_mode`` free; ``make equivalence-test-mode-bad``, which fails on a netlist whose synthesized gates take ``test_mode``; ``make gate-enables`` and its bad run
+
+Derivative review
+-----------------
+
+The plan of the 12-lane derivative was read against the requirements, the rest of the plan, this specification and the
+RTL. The case below changed the plan's floorplan before any layout was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The first draft put the five buffers of each antenna in one macro row. In a core about 3,150 um wide, the south row, which starts about 200 um from the west edge to leave the clock entry and the south pins free, ends at 3,182 um before halos, and the north row with the decision buffer needs 3,399 um. A core wide enough for that at 1.6:1 is about 7.3 mm2, which is 44% utilization.
+     - high
+     - The base's two rows for each antenna: outer rows of the input pair and the successive buffer at the edge (1,789 um, or 2,206 um with the decision buffer), inner rows of ``pic1`` and ``pic2`` over the regeneration sums. The width beyond the base's core goes between the input pair and the successive buffer.
+     - ``make check-floorplan`` on the derivative (each macro row with its halos inside the core, every pin edge facing a cell band), and ``make check-floorplan-bad``, which fails on a row moved 1,000 um east

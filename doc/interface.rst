@@ -185,3 +185,21 @@ block start and a SELECT in the same cycle        order free: the SELECT counts 
 ================================================= =====================================================
 
 The table, input buffers and decision buffer are shared between the parser, the stage scheduler and the egress packer inside the block. Their arbitration is not visible at the ports: a packet's effect and every egress beat depend only on the order of packets and on the values stated here.
+
+Derivative at 12 lanes
+----------------------
+
+The derivative ``vetchling_lanes12`` is the same block built with 12 lanes (specification, section Derivative at 12 lanes). Its ports, clocks, resets, packets, record slots and host-visible state are those of the sections above, bit for bit, and every block that runs gives the same SYMBOLS and RESIDUAL packets as in the base. A block runs the passes of its own grouping, fewer when its voice users form fewer groups, so its STATUS packet reports its own cycle count and its packets leave at their own time.
+
+========================================== ============================ ===========================
+Seen from outside                          ``vetchling``                ``vetchling_lanes12``
+========================================== ============================ ===========================
+cell name of the views                     ``vetchling``                ``vetchling_lanes12``
+ports, clocks and packets                  as in the sections above     the same
+users enabled in one block                 up to 23                     up to 23
+enabled fingers in one voice group         up to 8                      up to 12
+full load, to end within 8,192 cycles      3 high-rate, 18 voice users  3 high-rate, 20 voice users
+registers at synthesis, in 16 scan chains  14,798                       18,151
+========================================== ============================ ===========================
+
+Groups are filled with whole users in ascending order while their enabled fingers fit, so the same users form as many or fewer groups at 12 lanes, and a stage takes one pass more than its groups (specification, section Cycle budget). Twenty voice users of four fingers form 10 groups a stage at 8 lanes and 7 at 12, and a block of 3 high-rate and 20 voice users has 28 passes at 8 lanes and 22 at 12.

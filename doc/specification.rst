@@ -3,7 +3,7 @@ Vetchling-MUD specification
 
 Vetchling-MUD is the uplink interference canceller of one 5 MHz carrier in a small-cell NodeB receiver, and the receiver carries two of them. It takes blocks of 256 chips from two antennas at two samples per chip. In each block it cancels up to 3 high-rate users (SF 8) one after another, and then up to 20 voice users (SF 64, 128 or 256) in two partial parallel stages that share one summed regeneration. Every user has up to four fingers. The block returns every user's soft symbols and the final residual of every block. Channel weights, finger delays, code states and stage weights come from configuration packets, since channel estimation and finger search are done elsewhere.
 
-The block is one flat level, ``vetchling``, in IHP SG13G2. Its core clock is 132.48 MHz, 34.5 times the chip rate, so a block lasts 8,832 core cycles. A later stepping runs the same routed design at 138.24 MHz after timing ECO rounds. The ports, packet formats and host-visible state are in the interface document. This document gives the function, the schedule and the physical plan.
+The block is one flat level, ``vetchling``, in IHP SG13G2. Its core clock is 132.48 MHz, 34.5 times the chip rate, so a block lasts 8,832 core cycles. A later stepping runs the same routed design at 138.24 MHz after timing ECO rounds. A derivative, ``vetchling_lanes12``, holds the same block built with 12 lanes, so that one block carries the full voice load (section Derivative at 12 lanes). The ports, packet formats and host-visible state are in the interface document. This document gives the function, the schedule and the physical plan.
 
 Codes
 -----
@@ -108,41 +108,34 @@ Pass                                 Reads                          Writes
 high-rate user despread              its source                     decision buffer
 high-rate user subtract              its source, decisions          next successive buffer
 stage 1, group g despread            stage 1 source                 decision buffer
-same pass, group g-1 regenerated     decisions                      regeneration sums
-stage 1 update                       stage 1 source, sums           pic1
+same pass, group g-1 regenerated     decisions, sums                regeneration sums
+stage 1, last group regenerated      decisions, sums                regeneration sums
+same pass, stage 1 update            stage 1 source, new sums       pic1
 stage 2, group g despread            pic1                           decision buffer
-same pass, group g-1 regenerated     decisions                      regeneration sums
-stage 2 update                       stage 1 source, sums           pic2
+same pass, group g-1 regenerated     decisions, sums                regeneration sums
+stage 2, last group regenerated      decisions, sums                regeneration sums
+same pass, stage 2 update            stage 1 source, new sums       pic2
 egress readout                       pic2 of the previous block     none
 ingress                              none                           the other input buffer
 ==================================== ============================== =======================
 
-The first regeneration pass of each stage writes the tree's output without reading the sums, and an update with no regenerated group subtracts zero, so the sums never need clearing. A pass that reads a buffer that the previous pass wrote waits until those writes have drained. The stage 2 update waits at its start until egress has read the previous block's pic2.
+The last group of a stage is regenerated in the pass of the stage's update, which starts a cycle after the regeneration and subtracts the new sums as the read-add-write forms them. A stage with no voice user enabled has the update alone, which subtracts zero. The first regeneration pass of each stage writes the tree's output without reading the sums, so the sums never need clearing. A pass that reads a buffer that the previous pass wrote waits until those writes have drained. The pass of the stage 2 update waits at its start until egress has read the previous block's pic2.
 
 A high-rate user's subtract pass starts at most 12 cycles after the last residual read of its despread pass. Its first chips need only the estimates of the previous block's symbols, completed early in the despread pass, so the turnaround does not wait for the combiner to finish. An assertion in the stage scheduler checks the bound in every simulation.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-A pass takes 256 cycles and about 20 of fill and drain. At 12 lanes the full load is 3 high-rate users and 20 voice users of four fingers.
+A high-rate user takes two passes, its despread pass and its subtract pass. A stage of G voice groups takes G + 1 passes: the despread pass of each group, in which the group before it is regenerated, and the pass of the update, in which the last group is regenerated. Every pass streams 256 chips, and fill and drain, table loads, the combiner's flush and egress waits come on top. A full load, given for each lane count in the table, may take 8,192 cycles from a block's start to its last residual write, inside the 8,832 of a block.
 
-================= ========================================= ===============
-Phase             Passes at 12 lanes                         Cycles
-================= ========================================= ===============
-successive tier   6                                          1,656
-parallel stage 1  7 despread, 1 regeneration, 1 update       2,484
-parallel stage 2  the same                                   2,484
-total             24                                         6,624
-================= ========================================= ===============
+======== ============================= ================== ====================== ===============
+LANES    Users of four fingers a group Full load          Voice groups a stage   Passes
+======== ============================= ================== ====================== ===============
+8 to 11  2                             3 + 18 voice users 9                      6 + 2 x 10 = 26
+12 to 14 3                             3 + 20 voice users 7                      6 + 2 x 8 = 22
+======== ============================= ================== ====================== ===============
 
-A full load may take 8,192 cycles from a block's start to its last residual write, inside the 8,832 of a block. The rest covers table loads, pass gaps and egress waits.
-
-======== ============================ ================== =====================
-LANES    Users of four fingers a pass Full load          Passes
-======== ============================ ================== =====================
-8 to 11  2                            3 + 18 voice users 6 + 2 x (9 + 1 + 1)
-12 to 14 3                            3 + 20 voice users 6 + 2 x (7 + 1 + 1)
-======== ============================ ================== =====================
+At 8 to 11 lanes, 20 voice users need 10 groups a stage and 28 passes. A block of the full load, with its 26 passes, took up to 7,752 cycles at 8 lanes (verification document, section Runs), about 298 a pass, which leaves no room for two more passes within 8,192 cycles.
 
 Decision buffer
 ~~~~~~~~~~~~~~~
@@ -193,7 +186,7 @@ egress packer                clk        STATUS, SYMBOLS and RESIDUAL packets, sk
 (``egress_packer``)
 ============================ ========== ==========================================================================
 
-``LANES`` (range 8 to 14) sets both the correlator and the regenerator lane count. The block is built with 8, the default of the RTL. A lane pair holds about 3,300 logic cells, so the lanes move the area but make up only a third of it (section Size). SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_1p_256x48``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
+``LANES`` (range 8 to 14) sets both the correlator and the regenerator lane count. The block is built with 8, the default of the RTL, and the derivative of section Derivative at 12 lanes with 12. A lane pair holds about 3,300 logic cells, so the lanes move the area but make up only a third of it (section Size). SRAMs, clock gates, synchronizers and reset synchronizers stand behind the wrappers ``sram_1p_256x48``, ``sram_2p_256x32``, ``sram_1p_256x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_cell`` and ``reset_sync``.
 
 Memories
 --------
@@ -227,12 +220,12 @@ The RTL is pipelined for 7.233 ns, the period of the second revision, so that re
 Clocks and modes
 ----------------
 
-========== ================= ===================== ===========================================
-Clock      Frequency         Source                Notes
-========== ================= ===================== ===========================================
-``clk``    132.48 MHz        chip clock generator  enters at the south-west corner
-``ing_clk`` 61.44 MHz        front end             asynchronous to ``clk``, west edge
-========== ================= ===================== ===========================================
+=========== ================= ===================== ===========================================
+Clock       Frequency         Source                Notes
+=========== ================= ===================== ===========================================
+``clk``     132.48 MHz        chip clock generator  enters at the south-west corner
+``ing_clk`` 61.44 MHz         front end             asynchronous to ``clk``, west edge
+=========== ================= ===================== ===========================================
 
 Two modes are signed off. In ``func`` the clocks run at their own rates with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. Both resets are held inactive through shift, since the test procedure changes them only with the clocks stopped, so the shift mode times no path from a reset pin. Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the slow and fast corners for hold, with a setup uncertainty of 3% of the period and a hold uncertainty of 50 ps.
 
@@ -268,40 +261,81 @@ SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchron
 Size
 ----
 
-The block is planned at 81,000 cells. Synthesis of the RTL at ``LANES`` = 8 gives 85,170 cells: 80,947 logic cells, 4,189 buffers, 18 tie cells and the 16 SRAM macros. Logic cells include the 14,798 registers and the 74 clock gates. The table splits the synthesized netlist by unit, as ``make size-report`` wrote it at commit f2834ab (RTL unchanged since commit e8b2316). Synthesis flattens the design, so a cell that keeps its RTL name, as every register, clock gate and macro does, is counted in its unit by its instance path, and every other cell goes with the unit that reads most of its output. The rows add up to the synthesized totals exactly.
+The block is planned at 81,000 cells. Synthesis of the RTL of commit dd18ad3 at ``LANES`` = 8, the netlist of runs 33 and 37, gives 80,337 cells: 76,703 logic cells, 3,600 buffers, 18 tie cells and the 16 SRAM macros. Logic cells include the 14,798 registers and 439 clock gates, the RTL's 74 and the 365 that synthesis adds. Sign-off records the 80,321 standard cells, the macros aside, as the synthesized size, and its size check compares the 76,703 logic cells with the plan (run 37).
+
+The table splits that netlist by unit, as ``make size-report`` writes it. Synthesis flattens the design, so a cell that keeps its RTL name, as every register, every RTL clock gate and every macro does, is counted in its unit by its instance path. Every other cell, synthesis's clock gates included, goes with the unit that reads most of its output. The rows add up to the synthesized totals exactly.
 
 ============================ ========= =========== ======= ======
 Unit                         Registers Logic cells Buffers Cells
 ============================ ========= =========== ======= ======
-combiner                         2,443      21,372   1,224 22,596
-correlator lanes (8)             3,072      14,224     563 14,787
-regenerator lanes (8)            2,592      12,211     575 12,786
-regeneration tree                  512       6,219      24  6,243
+combiner                         2,443      18,725     936 19,661
+correlator lanes (8)             3,072      14,256     588 14,844
+regenerator lanes (8)            2,592      12,179     502 12,681
+regeneration tree                  512       6,238      19  6,257
 residual fan-out                   291         387       0    387
-residual update                    936       8,289      86  8,375
-stage scheduler                    715       3,519     170  3,689
-packet parser                      828       3,383     407  3,790
-ingress FIFO                       922       3,435     463  3,898
-egress packer                      846       4,026     469  4,495
-SRAM wrappers (16)               1,603       3,691     207  3,898
-reset and clock cells               38         191       1    192
+residual update                    936       8,229     110  8,339
+stage scheduler                    715       2,733      52  2,785
+packet parser                      828       3,355     389  3,744
+ingress FIFO                       922       3,380     467  3,847
+egress packer                      846       3,027     282  3,309
+SRAM wrappers (16)               1,603       3,993     254  4,247
+reset and clock cells               38         201       1    202
 tie cells                                                       18
 SRAM macros                                                     16
-total                           14,798      80,947   4,189 85,170
+total                           14,798      76,703   3,600 80,337
 ============================ ========= =========== ======= ======
 
-The regenerator lanes include the four control registers that each lane has at the top level. The reset and clock cells are the four reset synchronizers, the ingress FIFO's pointer and count synchronizers, and the 74 clock gates with the gates that form their test enables. Of the tie cells, 16 hold ``scan_out`` low until the chains are stitched, and two drive the macros' tied pins and the reset pins of registers without a reset. Apart from one buffer on ``scan_en``, the port buffers are added by the layout, not by synthesis. A second synthesis that keeps every module's border, run by the same target, gives 85,787 cells and the same registers in every unit. Its logic cells are within 1.4% of the table's for the combiner, lanes, tree, fan-out, update, FIFO and egress packer, and 2 to 16% lower for the parser, scheduler, SRAM wrappers and reset and clock cells, because 1,191 of its cells, half of them inverters at the module borders, stay at the top level.
+The regenerator lanes include the four control registers that each lane has at the top level. The reset and clock cells are the four reset synchronizers, the ingress FIFO's pointer and count synchronizers, and the RTL's 74 clock gates with the gates that form their test enables. Of the tie cells, 16 hold ``scan_out`` low until the chains are stitched, and two drive the macros' tied pins and the reset pins of registers without a reset. Apart from one buffer on ``scan_en``, the port buffers are added by the layout, not by synthesis. A second synthesis that keeps every module's border, which ``make size-report`` runs, gives 85,787 cells and the same registers in every unit. It gates no clocks, so its combiner, scheduler and egress packer keep their hold multiplexers and have 14 to 32% more logic cells than the table gives. Its lanes, tree, fan-out, update, parser and FIFO lie within 1.7% of the table, and its SRAM wrappers and reset and clock cells 19% below it, because 1,191 of its cells, half of them inverters at the module borders, stay at the top level.
 
-The count follows from the arithmetic of section Function. A correlator lane keeps two copies of the 22-bit despread sums of I and Q for both antennas, one integrating and one dumped (176 registers), besides its despread terms, its finger's weights, gain and user fields and a code generator (384 registers and 1,778 logic cells a lane). A regenerator lane holds the 16-bit x_I and x_Q of both antennas for the current and the next symbol, spreads them with 16-bit adders and holds its two 32-bit outputs (324 registers and 1,526 logic cells a lane). The combiner, a quarter of the logic cells, serves every lane with eight 16 x 8 multipliers, used in turn for y' w and q' wa, the 26-bit weighted sums, the product v g as two 26 x 8 products for each component, the stage weight products, and an 88-bit selector over the lanes' dump sums. It also keeps 768 bits of sums and queues in flip-flops: the 20-bit sums of each slot (320), the record sums (160) and a queue of eight 36-bit regeneration values (288). The regeneration tree adds the 16-bit I and Q values of eight lanes for two antennas and two phases in 56 adders, with 8 more for the read-add-write. The residual update forms the half-chip interpolation with eight 17 x 8 products and saturates eight 12-bit differences.
+The count follows from the arithmetic of section Function. A correlator lane keeps two copies of the 22-bit despread sums of I and Q for both antennas, one integrating and one dumped (176 registers), besides its despread terms, its finger's weights, gain and user fields and a code generator (384 registers and 1,782 logic cells a lane). A regenerator lane holds the 16-bit x_I and x_Q of both antennas for the current and the next symbol, spreads them with 16-bit adders and holds its two 32-bit outputs (324 registers and about 1,522 logic cells a lane). The combiner, a quarter of the logic cells, serves every lane with eight 16 x 8 multipliers, used in turn for y' w and q' wa, the 26-bit weighted sums, the product v g as two 26 x 8 products for each component, the stage weight products, and an 88-bit selector over the lanes' dump sums. It also keeps 768 bits of sums and queues in flip-flops: the 20-bit sums of each slot (320), the record sums (160) and a queue of eight 36-bit regeneration values (288). The regeneration tree adds the 16-bit I and Q values of eight lanes for two antennas and two phases in 56 adders, with 8 more for the read-add-write. The residual update forms the half-chip interpolation with eight 17 x 8 products and saturates eight 12-bit differences.
 
-Most registers of the edge units are storage: the ingress FIFO's 16 entries of 49 bits (784 registers), the packet parser's table write queue (512) and the egress packer's queue (512). The SRAM wrappers hold the port and capture registers of section Memories. The library has no flip-flop with an enable, so 4,869 registers that hold a value took a feedback multiplexer at release 1.0, most of them in the combiner, the edge units and the scheduler. The lanes, the tree and the update hold theirs mostly behind the RTL's clock gates. Since release 1.1 synthesis gates the clock of 2,662 of the others, four to eight registers behind each of its 365 gates (combiner 1,390, egress packer 784, scheduler 531 and the rest), which takes their multiplexers away and brings synthesis to 80,321 cells. The packet parser and the ingress FIFO keep their multiplexers: the parser's reset is the AND of two resets, which synthesis does not take as a reset, and the FIFO's words are read under the crossing bound.
+Most registers of the edge units are storage: the ingress FIFO's 16 entries of 49 bits (784 registers), the packet parser's table write queue (512) and the egress packer's queue (512). The SRAM wrappers hold the port and capture registers of section Memories. The library has no flip-flop with an enable, so 4,869 registers that hold a value took a feedback multiplexer at release 1.0, most of them in the combiner, the edge units and the scheduler. The lanes, the tree and the update hold theirs mostly behind the RTL's clock gates. Since release 1.1 synthesis gates the clock of 2,662 of the others, four to eight registers behind each of its 365 gates (combiner 1,390, egress packer 784, scheduler 531 and the rest), which takes their multiplexers away and brings the standard cells from 85,138 at release 1.0 to 80,321. The packet parser and the ingress FIFO keep their multiplexers: the parser's reset is the AND of two resets, which synthesis does not take as a reset, and the FIFO's words are read under the crossing bound.
 
-The first estimate of about 33,000 cells, 0.85 mm2 after scan with more than 5,000 registers, took ``LANES`` as the parameter that sets the area, so that the lane count could bring the block to it. It left out the widths above, the 2,576 bits of buffers and queues in flip-flops, the 1,603 registers at the macros, the feedback multiplexers and the pipeline of section Designed paths. The registers alone are nearly three times the estimate's. The combiner, tree and update hold 35,880 logic cells, more than the whole estimate, and all units outside the lanes 54,512, while the lanes hold 26,435. ``LANES`` was set to 8, the lowest count, and no function was cut or added to move the count.
+The first estimate of about 33,000 cells, 0.85 mm2 after scan with more than 5,000 registers, took ``LANES`` as the parameter that sets the area, so that the lane count could bring the block to it. It left out the widths above, the 2,576 bits of buffers and queues in flip-flops, the 1,603 registers at the macros, the feedback multiplexers and the pipeline of section Designed paths. The registers alone are nearly three times the estimate's. The combiner, tree and update hold 33,192 logic cells, more than the whole estimate, and all units outside the lanes 50,268, while the lanes hold 26,435. ``LANES`` was set to 8, the lowest count, and no function was cut or added to move the count.
+
+The derivative at 12 lanes (section Derivative at 12 lanes) is planned at 99,000 cells. Its first synthesis, of the RTL of commit 4746e74, gives 98,607 cells, and the first table sets its figures beside the base's. The second splits its netlist by unit in the same way (``make TOP=vetchling_lanes12 size-report``), with every instance path under ``u_vetchling``.
+
+=================================== ============== ===============
+Figure                              ``LANES`` = 8  ``LANES`` = 12
+=================================== ============== ===============
+cells                               80,337         98,607
+standard cells, macros aside        80,321         98,591
+logic cells                         76,703         94,446
+registers                           14,798         18,151
+clock gates, RTL and synthesis      74 and 365     110 and 392
+registers behind synthesis's gates  2,662          2,866
+buffers                             3,600          4,127
+tie cells                           18             18
+SRAM macros                         16             16
+planned cells                       81,000         99,000
+=================================== ============== ===============
+
+============================ ========= =========== ======= ======
+Unit at ``LANES`` = 12       Registers Logic cells Buffers Cells
+============================ ========= =========== ======= ======
+combiner                         2,727      20,439   1,013 21,452
+correlator lanes (12)            4,608      21,488     857 22,345
+regenerator lanes (12)           3,888      17,999     755 18,754
+regeneration tree                  640       9,147      25  9,172
+residual fan-out                   388         484       0    484
+residual update                    936       8,282     104  8,386
+stage scheduler                    727       2,749      48  2,797
+packet parser                      828       3,409     364  3,773
+ingress FIFO                       922       3,396     468  3,864
+egress packer                      846       3,105     271  3,376
+SRAM wrappers (16)               1,603       3,681     222  3,903
+reset and clock cells               38         267       0    267
+tie cells                                                       18
+SRAM macros                                                     16
+total                           18,151      94,446   4,127 98,607
+============================ ========= =========== ======= ======
+
+Of the 17,743 logic cells that the derivative adds, the four added lane pairs hold 13,052, the regeneration tree 2,909 and the combiner 1,714, and the other units 68 together. A lane pair holds about 3,300 logic cells at both counts. The synthesis that keeps the module borders gives 104,996 cells and 18,150 registers, one register fewer than the table in the stage scheduler (726 against 727), so the report's check of registers by unit fails there.
 
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of section Size take 1.611 mm2 once the scan flip-flops are swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab). That outline was fixed at RTL freeze for both revisions: the floorplan stage now takes the core of 2959.68 by 1848.42 um as given, prints the utilization that the netlist gives in it (52.0% for the netlist of commit dd18ad3) and stops if it would exceed 52.5%.
+The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of the netlist of commit f2834ab took 1.611 mm2 once the scan flip-flops were swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab). That outline was fixed at RTL freeze for both revisions: the floorplan stage now takes the core of 2959.68 by 1848.42 um as given, prints the utilization that the netlist gives in it (52.0% for the netlist of commit dd18ad3) and stops if it would exceed 52.5%.
 
 .. code-block:: none
 
@@ -346,4 +380,58 @@ The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's
 Second revision
 ---------------
 
-The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). The routed base has 103,632 of them, so at most 3,108 instances may be added, resized, moved or removed, a removed one counting as changed. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Release 1.2's routed base (run 33) has 97,926 of them, so at most 2,937 instances, 3% of 97,926 rounded down, may be added, resized, moved or removed, a removed one counting as changed. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+
+Derivative at 12 lanes
+----------------------
+
+The derivative ``vetchling_lanes12`` carries the full voice load, 3 high-rate users and 20 voice users of four fingers, in one block. Its top holds one instance of ``vetchling``, ``u_vetchling``, with ``LANES`` = 12 and passes every port straight through, and every instance path of the base gains the prefix ``u_vetchling.``. It runs at the base's 132.48 MHz with the same memories, macros and function. The function of section Function does not depend on how the voice users are grouped, because the regeneration sums wrap. Every block that runs therefore gives the same SYMBOLS and RESIDUAL packets as in the base. What differs is the number of cycles that a block takes, and with it the cycle count of its STATUS packet and the time at which its packets leave (interface, section Derivative at 12 lanes).
+
+Groups and passes
+~~~~~~~~~~~~~~~~~
+
+Groups are filled as in section Users and groups, up to 12 enabled fingers each. With all 23 users enabled and four fingers each, every stage has seven groups: users 3 to 5, 6 to 8 and so on in threes up to 18 to 20, and users 21 and 22. The table compares the full loads of the two lane counts.
+
+===================================== ======================= =======================
+Figure                                ``LANES`` = 8, 3 + 18   ``LANES`` = 12, 3 + 20
+===================================== ======================= =======================
+voice users of four fingers a group   2                       3
+voice groups a stage                  9                       7
+passes of the successive tier         6                       6
+passes of each parallel stage         10                      8
+passes of the block                   26                      22
+cycles of streaming, 256 a pass       6,656                   5,632
+===================================== ======================= =======================
+
+Fill and drain, table loads, the combiner's flush and egress waits come on top of the streamed cycles, and a full load must end within 8,192 cycles (section Cycle budget). The testbench's workload run measures the whole at the design's lane count (verification document, section Runs).
+
+The successive tier runs as in the base. A high-rate user's enabled fingers take correlator lanes 0 to 3, and the finger on lane f is regenerated on regenerator lanes f and f + 4, which take alternate symbols. Lanes 8 to 11 stay idle in that tier. In a voice group the users take the lanes in ascending order, each finger a correlator lane and the regenerator lane of the same number, and the combiner sums each user's fingers in the slot of its first lane.
+
+Units at 12 lanes
+~~~~~~~~~~~~~~~~~
+
+The units whose size follows ``LANES`` grow as the table gives. The ingress FIFO, packet parser, egress packer, residual update, SRAM wrappers and memories are the base's.
+
+======================================== ===================== =====================
+Unit                                     ``LANES`` = 8         ``LANES`` = 12
+======================================== ===================== =====================
+correlator and regenerator lane pairs    8                     12
+residual fan-out, lane registers         2, four lanes each    3, four lanes each
+regeneration tree, adds a sum            7 in three levels     11 in four levels
+regeneration tree, 16-bit adders         56, and 8 more for    88, and 8 more for
+                                         the read-add-write    the read-add-write
+regeneration tree, registers             512                   640
+combiner slots, 20-bit sums              8, 320 bits           12, 480 bits
+combiner queue of lane events            8 entries of 8 bits   12 entries of 12 bits
+combiner multipliers, 16 x 8             8                     8
+RTL clock gates                          74                    110
+======================================== ===================== =====================
+
+The tree is registered after every two adder levels at both counts, and its output comes as many cycles after the chip as in the base. Each lane pair has nine clock gates of its own, and the tree and the update one each. The combiner's eight multipliers serve all 12 lanes and take up to 1.5 times as many pieces in a voice pass as at 8 lanes.
+
+Memories at the full load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories and their maps are the base's (section Memories), and their use depends on the users enabled, not on the lane count. The decision buffer gives every user fixed words (section Decision buffer). With all 23 users enabled, as at 20 voice users, the map takes words 0 to 239, 240 of the 256, and words 240 to 255 are never used. With 3 high-rate and 18 voice users enabled it takes 228 words.
+
+The finger table's 256 words are its 32 record slots of eight words. At 20 voice users all 23 users are enabled. With a slot each, as after a core reset, they hold 23 slots (184 words) in use, and the nine spare slots (72 words) take the host's record changes. Loading a group reads eight words for each of its users, 24 for a group of three at 12 lanes against 16 for a group of two at 8 lanes. The first group of each stage is loaded while the pass before it runs, and every later group between two passes, once the combiner has drained.

@@ -118,7 +118,7 @@ Run                             What it covers
 
 In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 
-From 12 lanes three runs do more. At 8 lanes they run as before, so that the base's runs, and the bench, coverage, mutant and energy figures recorded with them, stay as they are. ``+test=lanes`` takes its full group from the last ``LANES``/4 users, 21 and 22 at 8 lanes and 20 to 22 at 12, so that the pieces at 63 chips reach lanes 8 to 11. From 12 lanes it then adds three blocks of users 12 to 14 of four fingers at SF 256, 64 and 128, one full group in which user 14, the highest enabled user, follows user 13, which still fits. ``+test=ingress_reset`` starts with both resets released together with ``test_mode`` at 1, 1 ns after an ``ing_clk`` edge, and then both again with ``test_mode`` at 0. That adds two rises of ``ing_ready`` to the run's count, nine in all. Before its last block the run stops the core clock with the FIFO empty and sends a TABLE packet to a spare slot, of which the port must take 16 beats (section Checks). The workload run needs no change: it already takes 20 voice users from 12 lanes up.
+From 12 lanes three runs do more. At 8 lanes they run as before, so that the base's runs, and the bench, coverage, mutant and energy figures recorded with them, stay as they are. ``+test=lanes`` takes its full group from the last ``LANES``/4 users, 21 and 22 at 8 lanes and 20 to 22 at 12, so that the pieces at 63 chips reach lanes 8 to 11. From 12 lanes it then adds three blocks of users 12 to 14 of four fingers at SF 256, 64 and 128, one full group in which user 14, the highest enabled user, follows user 13, which still fits. ``+test=ingress_reset`` starts with both resets released together with ``test_mode`` at 1, 1 ns after an ``ing_clk`` edge, and then both again with ``test_mode`` at 0. That adds two rises of ``ing_ready`` to the run's count, nine in all. Before its last block the run stops the core clock with the FIFO empty and sends a TABLE packet to a spare slot, of which the port must take 16 beats (section Checks). The clock is stopped 100 ``clk`` cycles after egress goes quiet, because the WEIGHTS beat of the scene before is taken at the port only after that scene lets the clock go, and a stop at once would leave it in the FIFO with room for 15 beats. The workload run needs no change: it already takes 20 voice users from 12 lanes up.
 
 Runs at 12 lanes
 ~~~~~~~~~~~~~~~~
