@@ -87,6 +87,12 @@ Run Commit     Stage reached                    WNS             TNS            H
 37  84c1d0d    ``make signoff``, clean clone,   +0.64 (+0.73)   0 (0)          +0.079       not read 0     2979.8 x 1871.1 um    `014-release-run.rst`_
                ``--release``: PASS, PASS;
                exit 0
+38  76643ce    derivative, first route with     +0.38 (+0.08)   0 (0)          +0.37 +0.11  not read 0     3145.0 x 1973.2 um    `015-derivative-lanes12.rst`_
+               routed SRAM lead trials
+               (flow's figures)
+39  f508596    whole sign-off of the derivative +0.45           0              +0.101       not read 0     3145.0 x 1973.2 um    `015-derivative-lanes12.rst`_
+               with ``--record``: PASS,
+               1,025.6 pJ per cycle
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -103,3 +109,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _012-release-run.rst: 012-release-run.rst
 .. _013-handoff-corrections.rst: 013-handoff-corrections.rst
 .. _014-release-run.rst: 014-release-run.rst
+.. _015-derivative-lanes12.rst: 015-derivative-lanes12.rst

@@ -30,3 +30,18 @@ vetchling_eco,setup_slack_ns,0.730145
 vetchling_eco,synth_cells,80321
 vetchling_eco,timed_endpoints,64613
 vetchling_eco,wire_length_um,6.55895e+06
+vetchling_lanes12,bench_block_cycles,6572
+vetchling_lanes12,cell_area_um2,2.15901e+06
+vetchling_lanes12,core_area_um2,6.09486e+06
+vetchling_lanes12,die_area_um2,6.20551e+06
+vetchling_lanes12,energy_per_cycle_pj,1025.61
+vetchling_lanes12,excepted_endpoints,344
+vetchling_lanes12,exceptions,19
+vetchling_lanes12,hold_slack_ns,0.100578
+vetchling_lanes12,max_delays_ns,7
+vetchling_lanes12,period_ns,7.548
+vetchling_lanes12,power_mw,135.879
+vetchling_lanes12,setup_slack_ns,0.454505
+vetchling_lanes12,synth_cells,98591
+vetchling_lanes12,timed_endpoints,79116
+vetchling_lanes12,wire_length_um,8.55444e+06

@@ -25,6 +25,25 @@ Release 1.1 (commit c247010) stays buildable: `git checkout c247010` and `make s
 
 The RTL is that of commit dd18ad3, unchanged since release 1.0, with `LANES` = 8: 80,321 cells at synthesis, 14,798 registers, a die of 2979.84 x 1871.10 um. A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
+## Derivative at 12 lanes
+
+`vetchling_lanes12` is the same RTL at `LANES` = 12 under a top of its own (`rtl/vetchling_lanes12.sv`, one `vetchling` as `u_vetchling`, every port passed through), for the full voice load of 3 high-rate and 20 voice users at 132.48 MHz. Its configuration is `signoff/vetchling_lanes12.toml` with the locked `signoff/vetchling_lanes12.limits.toml`, its design description `designs/vetchling_lanes12.json`, and `make TOP=vetchling_lanes12 ...` runs the base's flow on it into `build/vetchling_lanes12/`. Synthesis gives 98,607 cells and 18,151 registers against the planned 99,000. The die is 3144.96 x 1973.16 um (core 3124.80 x 1950.48 um, 52.0% at the floorplan, by the floorplan stage's own report); the derivative's outline goal is not yet in the locked limits. Its record is [runs/015-derivative-lanes12.rst](runs/015-derivative-lanes12.rst), and its routed layout is [doc/images/vetchling_lanes12_layout.png](doc/images/vetchling_lanes12_layout.png).
+
+On the working build, run 39 (`signoff run signoff/vetchling_lanes12.toml --record`, [runs/excerpts/run39-signoff.txt](runs/excerpts/run39-signoff.txt)) ended with **SIGNOFF PASS vetchling_lanes12: 29 passed; not applicable: frozen, rebuilt, levels, faults, record**:
+
+| Figure (sign-off, run 39) | `vetchling_lanes12` | `vetchling` (run 37) |
+|---|---|---|
+| Full load within a block (at most 8,192 cycles) | 6,572 cycles, 3 high-rate and 20 voice users | 7,752 cycles, 3 and 18 |
+| Cells at synthesis, registers | 98,607, 18,151 (planned 99,000) | 80,337, 14,798 |
+| Die, utilization at the floorplan | 3144.96 x 1973.16 um, 52.0% | 2979.84 x 1871.10 um, 51.4% |
+| Setup at 7.548 ns, hold | +0.455 ns, +0.101 ns | +0.640 ns, +0.079 ns |
+| Insertion (flow's clock report), skew by sign-off | 2.543 ns, 0.401 ns | 2.305 ns, 0.306 ns |
+| SRAM clock lead (design target 0.20 to 0.25 ns) | 0.197 to 0.243 ns, 2 of 20 pins outside | 0.194 to 0.260 ns, 4 outside |
+| Static IR drop, worst rail | 0.140% | 0.107% |
+| Power and energy per core cycle, typical | 135.88 mW, 1,025.6 pJ (recorded, no bound) | 117.51 mW, 887.0 pJ |
+
+Release 1.3, one clean-checkout `make signoff SIGNOFF_FLAGS=--release` that builds and signs off all three configurations, has not been run, and the derivative's hand-off views, integration check and power report by group are not made yet. Release 1.2 stays buildable from commit 84c1d0d with `make signoff SIGNOFF_FLAGS=--release` in a clean checkout. The base's synthesized netlist and both revisions' DEFs, rebuilt with the present scripts, are byte-identical to release 1.2's.
+
 ## Targets
 
 Figures are sign-off's, on its own extraction, from the release run (run 37) unless the row says otherwise; release 1.1's are from its release run (run 32).
@@ -58,6 +77,7 @@ Figures are sign-off's, on its own extraction, from the release run (run 37) unl
 
 ## What stays open
 
+- The derivative: release 1.3's single release run of the three configurations has not been made; the derivative's SRAM clock lead misses the design target at 2 of 20 pins (0.197 ns), and its size report's cross-check differs by one register of the stage scheduler between the flow's synthesis and the one that keeps module borders ([runs/015-derivative-lanes12.rst](runs/015-derivative-lanes12.rst)). Both stand in `signoff/pending` or the record.
 - The SRAM clock lead: 4 of the 20 SRAM clock pins lead the registers' mean by 0.194, 0.198, 0.198 and 0.260 ns, outside the design target of 0.20 to 0.25 ns; hold into the SRAMs is met (0.340 ns at the slow corner, 0.130 ns at the fast one). Leads move by up to 0.06 ns from the tree to the routed design, and three well-founded attempts (feeds tried with every size, feeding again after routing, twice the tries) left between two and seven pins outside; run 33's build, with the smallest excursion, is released. The row stands in `signoff/pending` ([runs/013-handoff-corrections.rst](runs/013-handoff-corrections.rst), SRAM clock lead).
 - The packet parser's 828 and the ingress FIFO's 952 registers stay ungated: the parser's reset is the AND of two resets, which synthesis does not take as a reset, and the FIFO's words are read under the crossing bound. Either would need an RTL change.
 - The kit's extra DRC rules and metal density are not run on the block, and it holds no metal fill ([doc/integration.rst](doc/integration.rst), Fill). Glitch power is left out, since the workload's activity comes from a simulation without cell delays.
@@ -71,7 +91,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, the gate-enable check, and their self-tests (191 s in a clean clone at commit 0326ce7, with an empty HOME). `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the base's routed database, DEF and GDS, `make eco` builds the second revision from it, `make handoff` and `make handoff-eco` write each revision's views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, the stand-alone SDC of each mode and the pin order), and `make signoff` does all of that from a clean checkout and then signs off both configurations and runs the project's own checks on both routed netlists. `SIGNOFF_FLAGS=--release` applies the release bars. `make views` and `make views-eco` copy the small views into `views/`. `make reference-pins` (`-eco`) chooses each revision's reference registers, `make mode-report` (`-eco`) times the routed netlist in OpenSTA, and `make integration-check` (`-eco`) times the handed views against that report. `make power-report` (`-eco`) gives the power of the routed database on the workload by group, unit and register enable, beside release 1.1's, and `make power-corners` (`-eco`) at the slow and fast corners. Each of the project's checks has a bad-input run of its own (a target ending in `-bad`, or a self-test for the scan and reset checks), and `make signoff` runs those of the routed netlists. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
+It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, the gate-enable check, and their self-tests (191 s in a clean clone at commit 0326ce7, with an empty HOME). It then runs the derivative's bench, coverage and mutants, its flow through global placement with the floorplan and scan checks, the stitched netlist's proof and the scan shift (`make ci-derivative`, 417 s on the working build at commit e30c900 with the stages already built). `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the base's routed database, DEF and GDS, `make eco` builds the second revision from it, `make handoff` and `make handoff-eco` write each revision's views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, the stand-alone SDC of each mode and the pin order), and `make signoff` does all of that from a clean checkout and then signs off both configurations and runs the project's own checks on both routed netlists. `SIGNOFF_FLAGS=--release` applies the release bars. `make views` and `make views-eco` copy the small views into `views/`. `make reference-pins` (`-eco`) chooses each revision's reference registers, `make mode-report` (`-eco`) times the routed netlist in OpenSTA, and `make integration-check` (`-eco`) times the handed views against that report. `make power-report` (`-eco`) gives the power of the routed database on the workload by group, unit and register enable, beside release 1.1's, and `make power-corners` (`-eco`) at the slow and fast corners. Each of the project's checks has a bad-input run of its own (a target ending in `-bad`, or a self-test for the scan and reset checks), and `make signoff` runs those of the routed netlists. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, OpenSTA, KLayout and Verilator. The synthesis, layout, simulation and equivalence tools, their versions and which runs each step are in [tools/README.rst](tools/README.rst).
 
