@@ -91,7 +91,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, the gate-enable check, and their self-tests (191 s in a clean clone at commit 0326ce7, with an empty HOME). It then runs the derivative's bench, coverage and mutants, its flow through global placement with the floorplan and scan checks, the stitched netlist's proof and the scan shift (`make ci-derivative`, 417 s on the working build at commit e30c900 with the stages already built). `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the base's routed database, DEF and GDS, `make eco` builds the second revision from it, `make handoff` and `make handoff-eco` write each revision's views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, the stand-alone SDC of each mode and the pin order), and `make signoff` does all of that from a clean checkout and then signs off both configurations and runs the project's own checks on both routed netlists. `SIGNOFF_FLAGS=--release` applies the release bars. `make views` and `make views-eco` copy the small views into `views/`. `make reference-pins` (`-eco`) chooses each revision's reference registers, `make mode-report` (`-eco`) times the routed netlist in OpenSTA, and `make integration-check` (`-eco`) times the handed views against that report. `make power-report` (`-eco`) gives the power of the routed database on the workload by group, unit and register enable, beside release 1.1's, and `make power-corners` (`-eco`) at the slow and fast corners. Each of the project's checks has a bad-input run of its own (a target ending in `-bad`, or a self-test for the scan and reset checks), and `make signoff` runs those of the routed netlists. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
+It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, the gate-enable check, and their self-tests (191 s in a clean clone at commit 0326ce7, with an empty HOME). It then runs the derivative's bench, coverage and mutants, its flow through global placement with the floorplan and scan checks, the stitched netlist's proof and the scan shift (`make ci-derivative`). The whole of `make ci` took 313 s in a clean clone of commit e6ad79a with an empty HOME. `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the base's routed database, DEF and GDS, `make eco` builds the second revision from it, `make handoff` and `make handoff-eco` write each revision's views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, the stand-alone SDC of each mode and the pin order), and `make signoff` does all of that from a clean checkout and then signs off both configurations and runs the project's own checks on both routed netlists. `SIGNOFF_FLAGS=--release` applies the release bars. `make views` and `make views-eco` copy the small views into `views/`. `make reference-pins` (`-eco`) chooses each revision's reference registers, `make mode-report` (`-eco`) times the routed netlist in OpenSTA, and `make integration-check` (`-eco`) times the handed views against that report. `make power-report` (`-eco`) gives the power of the routed database on the workload by group, unit and register enable, beside release 1.1's, and `make power-corners` (`-eco`) at the slow and fast corners. Each of the project's checks has a bad-input run of its own (a target ending in `-bad`, or a self-test for the scan and reset checks), and `make signoff` runs those of the routed netlists. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, OpenSTA, KLayout and Verilator. The synthesis, layout, simulation and equivalence tools, their versions and which runs each step are in [tools/README.rst](tools/README.rst).
 
