@@ -72,9 +72,6 @@ extra_rules = false
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, written by scripts/feed_points
 # from build/vetchling_lanes12/pdn.def: VDD and VSS pairs every 151.2 um, each feeding every other TopMetal1 strap of its net.
-
-# Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, written by scripts/feed_points
-# from build/vetchling_lanes12/pdn.def: VDD and VSS pairs every 151.2 um, each feeding every other TopMetal1 strap of its net.
 [power]
 sources.VDD = [
   ["TopMetal1", 61.48, 75.60], ["TopMetal1", 212.68, 75.60], ["TopMetal1", 363.88, 75.60], ["TopMetal1", 515.08, 75.60], ["TopMetal1", 666.28, 75.60], ["TopMetal1", 817.48, 75.60], ["TopMetal1", 968.68, 75.60], ["TopMetal1", 1119.88, 75.60], ["TopMetal1", 1271.08, 75.60], ["TopMetal1", 1422.28, 75.60], ["TopMetal1", 1573.48, 75.60], ["TopMetal1", 1724.68, 75.60], ["TopMetal1", 1875.88, 75.60], ["TopMetal1", 2027.08, 75.60], ["TopMetal1", 2178.28, 75.60], ["TopMetal1", 2329.48, 75.60], ["TopMetal1", 2480.68, 75.60], ["TopMetal1", 2631.88, 75.60], ["TopMetal1", 2783.08, 75.60], ["TopMetal1", 2934.28, 75.60], ["TopMetal1", 3085.48, 75.60],
@@ -105,3 +102,23 @@ sources.VSS = [
   ["TopMetal1", 23.68, 1663.20], ["TopMetal1", 174.88, 1663.20], ["TopMetal1", 326.08, 1663.20], ["TopMetal1", 477.28, 1663.20], ["TopMetal1", 628.48, 1663.20], ["TopMetal1", 779.68, 1663.20], ["TopMetal1", 930.88, 1663.20], ["TopMetal1", 1082.08, 1663.20], ["TopMetal1", 1233.28, 1663.20], ["TopMetal1", 1384.48, 1663.20], ["TopMetal1", 1535.68, 1663.20], ["TopMetal1", 1686.88, 1663.20], ["TopMetal1", 1838.08, 1663.20], ["TopMetal1", 1989.28, 1663.20], ["TopMetal1", 2140.48, 1663.20], ["TopMetal1", 2291.68, 1663.20], ["TopMetal1", 2442.88, 1663.20], ["TopMetal1", 2594.08, 1663.20], ["TopMetal1", 2745.28, 1663.20], ["TopMetal1", 2896.48, 1663.20], ["TopMetal1", 3047.68, 1663.20],
   ["TopMetal1", 23.68, 1814.40], ["TopMetal1", 174.88, 1814.40], ["TopMetal1", 326.08, 1814.40], ["TopMetal1", 477.28, 1814.40], ["TopMetal1", 628.48, 1814.40], ["TopMetal1", 779.68, 1814.40], ["TopMetal1", 930.88, 1814.40], ["TopMetal1", 1082.08, 1814.40], ["TopMetal1", 1233.28, 1814.40], ["TopMetal1", 1384.48, 1814.40], ["TopMetal1", 1535.68, 1814.40], ["TopMetal1", 1686.88, 1814.40], ["TopMetal1", 1838.08, 1814.40], ["TopMetal1", 1989.28, 1814.40], ["TopMetal1", 2140.48, 1814.40], ["TopMetal1", 2291.68, 1814.40], ["TopMetal1", 2442.88, 1814.40], ["TopMetal1", 2594.08, 1814.40], ["TopMetal1", 2745.28, 1814.40], ["TopMetal1", 2896.48, 1814.40], ["TopMetal1", 3047.68, 1814.40],
 ]
+
+[[rebuilt]]
+committed = "views/vetchling_lanes12/*.lef"
+built = "build/vetchling_lanes12/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/vetchling_lanes12/*.lib"
+built = "build/vetchling_lanes12/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/vetchling_lanes12/vetchling_lanes12_func.sdc"
+built = "build/vetchling_lanes12/handoff/vetchling_lanes12_func.sdc"
+
+[[rebuilt]]
+committed = "views/vetchling_lanes12/vetchling_lanes12_shift.sdc"
+built = "build/vetchling_lanes12/handoff/vetchling_lanes12_shift.sdc"
+
+[[rebuilt]]
+committed = "views/vetchling_lanes12/vetchling_lanes12_pins.txt"
+built = "build/vetchling_lanes12/handoff/vetchling_lanes12_pins.txt"
