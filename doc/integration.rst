@@ -8,7 +8,8 @@ on the base's routed database. This document gives what the chip needs to place,
 release 1.2. Its synthesis gates the clock of 2,662 registers, as release 1.1's did, and the gates that synthesis adds
 now take ``scan_en`` alone on their test enable; every port budget counts from one reference register a revision. The
 outline, pins, SRAM places and supply grid are those of release 1.0. Each figure names the run, or the make target
-and commit, that measured it.
+and commit, that measured it. The derivative ``vetchling_lanes12``, built at 12 lanes for the full voice load, is a block of its own;
+section Derivative at 12 lanes gives what differs for it.
 
 Outline and pins
 ----------------
@@ -306,3 +307,113 @@ the shift period at every scan port. Both resets are held inactive through shift
 releases them only with the clocks stopped. In capture (``test_mode`` at 1, ``scan_en`` at 0) the RTL's own clock gates stay open and
 the gates that synthesis added follow their enables, whose sources are all scan flip-flops and ports, so the
 netlist captures what the RTL does; the equivalence chain proves this with ``test_mode`` free (release 1.2).
+
+Derivative at 12 lanes
+----------------------
+
+``vetchling_lanes12`` is a block of its own for a chip that carries the full voice load (specification, section
+Derivative at 12 lanes). It is one revision at 132.48 MHz, with the base's ports, modes, constraints, port budgets and
+test. What differs for the chip is given here. The figures are of the working build of commit e6ad79a, whose layout
+run 39 signed off, unless a row names another run. ``make TOP=vetchling_lanes12 handoff``, ``mode-report`` and
+``integration-check`` made them at commit dccfdd2 (run 40).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 3144.96 x 1973.16 um, long side east-west. Every pin keeps the base's direction, edge, layer and order
+(``views/vetchling_lanes12/vetchling_lanes12_pins.txt`` equals the base's pin file in those columns). Places are the
+base's, spread in proportion along each edge of the larger die:
+
+=============== ========= ======================================================================
+Edge            Layer     Pins
+=============== ========= ======================================================================
+west            Metal3    ``ing_clk``, ``ing_valid``, ``ing_last``, ``ing_data``, ``ing_ready``,
+                          413.7 to 723.7 um from the south edge
+east            Metal3    ``egr_valid``, ``egr_last``, ``egr_data``, ``egr_ready``, 548.5 to
+                          800.9 um from the south edge
+south           Metal4    ``clk`` at 14.88 um from the west edge, then the scan, test and reset
+                          pins in the base's order up to 199.7 um
+=============== ========= ======================================================================
+
+Signals use Metal1 to Metal5 only, and TopMetal2 is free for the chip, as for the base.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The reference registers, chosen by the base's rule on the derivative's routed database, are
+``u_vetchling.u_residual_update.current[0][9]$_DFF_P_/CLK`` for ``clk`` and
+``u_vetchling.u_ingress_fifo.memory[5][29]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes. Arrivals in ns from the
+clock pin in the functional mode, from ``make TOP=vetchling_lanes12 mode-report``:
+
+======= ====== ======= ======= ========= =========
+Clock   Corner Mean    Latest  Reference Reference
+                               early     late
+======= ====== ======= ======= ========= =========
+clk     slow   2.1299  2.5424  2.0240    2.2371
+clk     typ    1.3657  1.6677  1.2977    1.4343
+clk     fast   0.9395  1.1723  0.8924    0.9863
+ing_clk slow   0.7678  0.8335  0.7297    0.8065
+ing_clk typ    0.4918  0.5335  0.4673    0.5165
+ing_clk fast   0.3395  0.3672  0.3224    0.3564
+======= ====== ======= ======= ========= =========
+
+The ``clk`` registers' mean lies 0.104, 0.076 and 0.064 ns later than the base's at the slow, typical and fast
+corners, so a chip that holds both blocks balances each to its own mean.
+
+Power feed
+~~~~~~~~~~
+
+The supply straps have the base's layer, width and pitch over the larger die. With the chip's TopMetal2 straps in
+VDD and VSS pairs every 151.2 um, as for the base, they give 273 VDD and 252 VSS feed points, which the sign-off
+configuration lists:
+
+====== =============================================== ===============================================
+Net    Rows (y, um)                                    Columns (x, um)
+====== =============================================== ===============================================
+VDD    13, from 75.60 to 1890.00 every 151.2           21, from 61.48 to 3085.48 every 151.2
+VSS    12, from 151.20 to 1814.40 every 151.2          21, from 23.68 to 3047.68 every 151.2
+====== =============================================== ===============================================
+
+Sign-off read a worst static drop of 0.140% on them (run 39). Power on the workload at 3 high-rate and 20 voice
+users, with glitch power left out as for the base:
+
+=========================== ================= =====================================================
+Corner                      Power             Source
+=========================== ================= =====================================================
+typical, 1.20 V, 25 C       135.88 mW         sign-off's power check (run 39), 1,025.6 pJ per core cycle
+slow, 1.08 V, 125 C         112.81 mW         ``make TOP=vetchling_lanes12 power-corners``
+fast, 1.32 V, -40 C         167.56 mW         ``make TOP=vetchling_lanes12 power-corners``
+=========================== ================= =====================================================
+
+Of the 136.12 mW that ``make TOP=vetchling_lanes12 power-report`` gives at the typical corner, register clock pins
+draw 40.0 mW, register data 21.4 mW, clock buffers 28.8 mW, clock gates 5.7 mW, the SRAMs 22.2 mW and the rest of the
+logic 18.1 mW. The report has no earlier release's column for the derivative and says so.
+
+Views
+~~~~~
+
+``make TOP=vetchling_lanes12 handoff`` writes the same views as the base's, named after the cell
+``vetchling_lanes12``, into ``build/vetchling_lanes12/handoff/``, each Liberty model in a session of its own with only
+its corner loaded. ``make TOP=vetchling_lanes12 views`` copies the LEF, the three Liberty models, the two SDCs and the
+pin order into ``views/vetchling_lanes12/``, where sign-off's rebuilt check holds them equal to the built ones.
+
+``make TOP=vetchling_lanes12 integration-check`` found all 12 figures equal to the flow's report to the 0.1 ps that
+both print, with the same reference pins, and its bad run failed on all three bad inputs (run 40). Worst slack in ns:
+
+===== ====== ====== ======= ======= =========
+Mode  Corner Slack  Flow    Handed  Sign-off
+                            SPEF    (run 39)
+===== ====== ====== ======= ======= =========
+func  slow   setup  0.3865  0.3865  0.4545
+func  slow   hold   0.3723  0.3723  0.3557
+func  typ    setup  2.6074  2.6074  2.6182
+func  typ    hold   0.2137  0.2137  0.2105
+func  fast   setup  3.0177  3.0177  3.0192
+func  fast   hold   0.1054  0.1054  0.1006
+shift slow   setup  4.2436  4.2436  4.2573
+shift slow   hold   0.3620  0.3620  0.3695
+shift typ    setup  5.3842  5.3842  5.3918
+shift typ    hold   0.2158  0.2158  0.2175
+shift fast   setup  6.0078  6.0078  6.0120
+shift fast   hold   0.1062  0.1062  0.1064
+===== ====== ====== ======= ======= =========

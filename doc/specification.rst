@@ -435,3 +435,66 @@ Memories at the full load
 The memories and their maps are the base's (section Memories), and their use depends on the users enabled, not on the lane count. The decision buffer gives every user fixed words (section Decision buffer). With all 23 users enabled, as at 20 voice users, the map takes words 0 to 239, 240 of the 256, and words 240 to 255 are never used. With 3 high-rate and 18 voice users enabled it takes 228 words.
 
 The finger table's 256 words are its 32 record slots of eight words. At 20 voice users all 23 users are enabled. With a slot each, as after a core reset, they hold 23 slots (184 words) in use, and the nine spare slots (72 words) take the host's record changes. Loading a group reads eight words for each of its users, 24 for a group of three at 12 lanes against 16 for a group of two at 8 lanes. The first group of each stage is loaded while the pass before it runs, and every later group between two passes, once the combiner has drained.
+
+Floorplan at 12 lanes
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the base's plan (section Floorplan) on a larger outline. The core is 3124.80 x 1950.48 um (1.60:1)
+inside a die of 3144.96 x 1973.16 um. It was sized for 52% utilization from the derivative's own netlist after the scan
+swap: 1.933 mm2 of cells and the same 1.236 mm2 of macros over 6.095 mm2 of core. The floorplan stage takes that core
+as given, prints the utilization that the netlist gives in it, and stops outside 51.5 to 52.5% (52.0% at commit
+76643ce, run 38).
+
+The macro rows are the base's two rows for each antenna, as the design review's case L1 requires. The outer rows
+hold the input pair and the successive buffer along the north and south edges. The north row ends with the decision
+buffer toward the east, and the south row starts 200 um from the west edge. The inner rows hold ``pic1`` and ``pic2``
+over the regeneration sums, and the finger table stands at the west. The core is 165 um wider than the base's, and the
+extra width stands between each antenna's input pair and its successive buffer, where that antenna's broadcast
+starts. It is 102 um taller, and the extra height goes to the two lane bands. Every SRAM pin edge faces a band of
+cells at least 108 um deep. ``make TOP=vetchling_lanes12 check-floorplan`` tests each of the seven macro rows, with
+its halos, inside the core, and every pin edge facing a cell band. Its bad run moves one row 1,000 um east and must
+fail.
+
+Pins keep the base's edges, layers and order (integration notes, section Derivative at 12 lanes). Their places
+are the base's, spread in proportion along each edge of the larger die, with ``clk`` still at the south-west corner.
+
+Clock tree at 12 lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the base's scripts (section Clock tree), which find the derivative's objects under its
+``u_vetchling.`` prefix. The trunk of six ``sg13g2_buf_16`` runs from the south-west corner up the west edge and east
+to a tap at (1470.7, 827.8) um, beside the regeneration sums, and four branch buffers stand at the centroids of the
+tap's quarters. Copying the clock gates to groups of at most eight local registers gives 2,056 gate instances
+(1,554 of them copies). The tree builder adds 3,148 buffers on ``clk`` and 148 on ``ing_clk``, for 17,299 sinks on
+``clk`` (the 20 SRAM clock pins among them) and 872 on ``ing_clk``.
+
+A trial tree on the first placement gave 2.665 ns of insertion and 0.536 ns of skew before the floorplan was accepted
+(run 38). On the routed derivative, ``make TOP=vetchling_lanes12 clock-report`` gives these figures at the slow corner
+(build of commit e6ad79a, with which run 39 signed off):
+
+========================================= ======================= ======================
+Figure (slow corner)                      ``vetchling_lanes12``   limit or target
+========================================= ======================= ======================
+``clk`` insertion, latest sink            2.543 ns                at most 3.0 ns
+``clk`` skew over every sink              0.534 ns                at most 0.6 ns
+``clk`` spread of the registers           0.404 ns
+SRAM clock lead over the registers' mean  0.197 to 0.243 ns       0.20 to 0.25 ns
+``ing_clk`` insertion, skew               0.834 ns, 0.064 ns
+clock gates one buffer level above their  1,869 of 2,056
+registers
+SRAM hold, slow and fast                  +0.370 ns, +0.110 ns
+========================================= ======================= ======================
+
+Sign-off reads 2.114 ns of clock latency and 0.401 ns of skew on its own extraction (run 39). The SRAM leads were
+judged on the routed extraction: after detailed routing, the repair tries each size of an SRAM's clock buffer where it
+stands and then feeds it from other free-running tree buffers, routing and extracting each round. Two pins,
+``u_residual_a0_pic1`` and ``u_residual_a1_sic``, stay at 0.197 ns, 3 ps under the target.
+
+Power grid at 12 lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's (section Power grid), laid over the larger core with the same layers, widths and pitches:
+Metal1 rails, Metal5 straps across the SRAMs' supply pins, and upright TopMetal1 straps that are the block's supply
+pins. The chip's TopMetal2 straps, in VDD and VSS pairs every 151.2 um as for the base, cross them at 273 VDD and
+252 VSS feed points (``scripts/feed_points`` on the derivative's placed DEF). Sign-off read a worst static drop of
+0.140% of the supply on these points (run 39), against the limit of 3% per rail.

@@ -87,9 +87,35 @@ energy per core cycle           1,025.6 pJ             887.0 pJ
 block cycles of the full load   6,572 (3 + 20 users)   7,752 (3 + 18 users)
 =============================== ====================== ======================
 
-Not run on the derivative yet: its hand-off views, the mode report and integration check, ``make clock-report``
-and the power report by group. The scan shift and four-state reset checks with their self-tests and the proof of the
-routed netlist against the stitched one passed on the first routed netlist, before the routed lead trials moved
-seven SRAM clock buffers; the gate-enable check, the RTL proof with ``test_mode`` free and their bad runs passed on
-the stitched netlist (``make TOP=vetchling_lanes12 ...``). They have not been repeated on the present routed
-netlist.
+Hand-off and checks on the routed derivative
+---------------------------------------------
+
+Run 40, on the same working build at commit dccfdd2 (40 min), made the hand-off views with
+``make TOP=vetchling_lanes12 handoff views`` and then ran ``make TOP=vetchling_lanes12 signoff-derivative``, which
+ended with exit 0:
+
+- ``signoff run signoff/vetchling_lanes12.toml``: SIGNOFF PASS vetchling_lanes12, 31 passed (rebuilt 7 of 7 now
+  that the views are committed); frozen, levels and faults not applicable. Every figure equals run 39's.
+- On the present routed netlist, after the routed lead trials: the gate-enable check (+0.96 ns at 7.548 ns, +0.65 ns
+  at 7.233 ns over 2,056 gates in the flow's report) and its bad run; scan shift of 16 chains (1,216 shift cycles),
+  the four-state reset check and their self-tests; the clock report (insertion 2.543 ns, skew 0.534 ns, SRAM lead
+  0.197 to 0.243 ns, SRAM hold +0.370 and +0.110 ns) and its bad run with a skew limit of 0.1 ns; the integration
+  check, all 12 figures equal to the flow's report with the same reference pins, and its three bad inputs; the proof
+  of the routed netlist against the stitched one (EQUIVALENT, exit 0) and its bad run with one gate changed from
+  NAND2 to NOR2, which the checker names; the bad run of the RTL proof with 392 synthesized clock gates put on
+  ``test_mode``, which is NOT-EQUIVALENT as it should be.
+
+``make TOP=vetchling_lanes12 power-report`` gave 136.12 mW at the typical corner (sign-off: 135.88 mW), and
+``power-corners`` 112.81 mW at the slow and 167.56 mW at the fast corner.
+
+Size report
+-----------
+
+``make TOP=vetchling_lanes12 size-report`` still fails its cross-check by one register:
+``u_stage_scheduler.finger_on[0]`` is kept by the flow's synthesis and removed by the synthesis that keeps module
+borders. By reading of ``rtl/stage_scheduler.sv``: ``finger_on`` is indexed by ``finger``, which is
+``word_index[2:1]``, and it is read only at an odd word index other than 1, where ``finger`` is 1 to 3, so
+``finger_on[0]`` is written and never read. The flow's netlist carries this one dead flip-flop at both lane counts,
+and at 8 lanes the border-keeping synthesis keeps it too. Removing it from the RTL would change the released 8-lane
+netlist, so the RTL stays, the cross-check stays failing on the derivative, and the miss stays listed here and in
+the README.

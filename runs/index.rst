@@ -93,6 +93,9 @@ Run Commit     Stage reached                    WNS             TNS            H
 39  f508596    whole sign-off of the derivative +0.45           0              +0.101       not read 0     3145.0 x 1973.2 um    `015-derivative-lanes12.rst`_
                with ``--record``: PASS,
                1,025.6 pJ per cycle
+40  dccfdd2    derivative's hand-off views,     +0.45           0              +0.101       not read 0     3145.0 x 1973.2 um    `015-derivative-lanes12.rst`_
+               ``make signoff-derivative``:
+               PASS, every check, exit 0
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
