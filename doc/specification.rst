@@ -335,7 +335,7 @@ Of the 17,743 logic cells that the derivative adds, the four added lane pairs ho
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of the netlist of commit f2834ab took 1.611 mm2 once the scan flip-flops were swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab). That outline was fixed at RTL freeze for both revisions: the floorplan stage now takes the core of 2959.68 by 1848.42 um as given, prints the utilization that the netlist gives in it (52.0% for the netlist of commit dd18ad3) and stops if it would exceed 52.5%.
+The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of the netlist of commit f2834ab took 1.611 mm2 once the scan flip-flops were swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab). That outline was fixed at RTL freeze for both revisions: the floorplan stage now takes the core of 2959.68 by 1848.42 um as given, prints the utilization that the netlist gives in it (52.0% for the netlist of commit dd18ad3, 51.4% for the present one with synthesis's clock gates, run 41) and stops if it would exceed 52.5%.
 
 .. code-block:: none
 

@@ -96,6 +96,9 @@ Run Commit     Stage reached                    WNS             TNS            H
 40  dccfdd2    derivative's hand-off views,     +0.45           0              +0.101       not read 0     3145.0 x 1973.2 um    `015-derivative-lanes12.rst`_
                ``make signoff-derivative``:
                PASS, every check, exit 0
+41  dccfdd2    ``make signoff``, clean clone,   +0.64 (+0.73)   0 (0)          +0.079       not read 0     2979.8 x 1871.1 um    `016-release-run.rst`_
+               ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
+               PASS; exit 0 (release 1.3)       +0.45           0              +0.101                      3145.0 x 1973.2 um
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -113,3 +116,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _013-handoff-corrections.rst: 013-handoff-corrections.rst
 .. _014-release-run.rst: 014-release-run.rst
 .. _015-derivative-lanes12.rst: 015-derivative-lanes12.rst
+.. _016-release-run.rst: 016-release-run.rst
