@@ -98,3 +98,45 @@ equivalence-test-mode-bad: equivalence
 	@grep -q "diagnosis: suspect: clockgate\$$_[0-9]* (sg13g2_slgcp_1)" $(EQUIVALENCE_TEST_MODE_DIR)/run.log \
 	  || { echo "equivalence-test-mode-bad: the proof failed, but names no gate of synthesis"; false; }
 	@echo "equivalence-test-mode-bad: fails as it should with the gates of synthesis on test_mode, at $$(grep -o 'suspect: clockgate[^ ]*' $(EQUIVALENCE_TEST_MODE_DIR)/run.log | head -1 | cut -d' ' -f2)"
+
+ifneq ($(ECO_CONFIG),)
+# The second revision's routed netlist against the first revision's, register by register: the rounds resize and
+# buffer cells and keep every register, so each pairs with its namesake. Same job as equivalence-final, with the
+# first revision's routed netlist in place of the stitched one; the bad run changes one NAND2 of the second's.
+EQUIVALENCE_REVISIONS_DIR = $(realpath $(ECO_BUILD))/equivalence_revisions
+EQUIVALENCE_REVISIONS_BAD_DIR = $(realpath $(ECO_BUILD))/equivalence_revisions_bad
+
+.PHONY: equivalence-revisions equivalence-revisions-bad
+
+define equivalence_revisions_inputs
+@test -f $(BUILD)/final/$(TOP).odb || { echo "equivalence-revisions: $(BUILD)/final/$(TOP).odb is missing"; false; }
+@test -f $(ECO_BUILD)/final/$(TOP).odb || { echo "equivalence-revisions: $(ECO_BUILD)/final/$(TOP).odb is missing"; false; }
+@rm -rf $(1) && mkdir -p $(1)/in
+@cp $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(1)/in/sg13g2_stdcell.lib
+@$(foreach macro,$(MACROS),cp $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib $(1)/in/$(macro).lib;)
+@EQUIVALENCE_DATABASE=$(abspath $(BUILD))/final/$(TOP).odb EQUIVALENCE_NETLIST=$(1)/in/stitched.v $(LAYOUT_RUN) $(EQUIVALENCE_FINAL_SCRIPT) \
+  > $(1)/first.log 2>&1 || { tail -20 $(1)/first.log; false; }
+@EQUIVALENCE_DATABASE=$(abspath $(ECO_BUILD))/final/$(TOP).odb EQUIVALENCE_NETLIST=$(1)/in/final.v $(LAYOUT_RUN) $(EQUIVALENCE_FINAL_SCRIPT) \
+  > $(1)/second.log 2>&1 || { tail -20 $(1)/second.log; false; }
+@sed -e 's/^budget_wall_s: .*/budget_wall_s: $(EQUIVALENCE_FINAL_WALL_S)/' -e 's/^threads: .*/threads: $(THREADS)/' \
+  $(EQUIVALENCE_TOP_EDIT) $(EQUIVALENCE_FINAL_JOB) > $(1)/job.yaml
+endef
+
+equivalence-revisions: $(ECO_BUILD)/final.done
+	$(call equivalence_revisions_inputs,$(EQUIVALENCE_REVISIONS_DIR))
+	$(call equivalence_final_run,$(EQUIVALENCE_REVISIONS_DIR),equivalence-revisions)
+	@test "$$(cat $(EQUIVALENCE_REVISIONS_DIR)/status)" = 0
+
+equivalence-revisions-bad: $(ECO_BUILD)/final.done
+	$(call equivalence_revisions_inputs,$(EQUIVALENCE_REVISIONS_BAD_DIR))
+	@cd $(EQUIVALENCE_REVISIONS_BAD_DIR)/in && awk '!changed && $$1 == "sg13g2_nand2_1" { sub(/sg13g2_nand2_1/, "sg13g2_nor2_1"); \
+	  changed = $$2 } { print } END { print changed > "../changed_gate" }' final.v > final_bad.v && mv final_bad.v final.v
+	@test -s $(EQUIVALENCE_REVISIONS_BAD_DIR)/changed_gate || { echo "equivalence-revisions-bad: no NAND2 to change"; false; }
+	$(call equivalence_final_run,$(EQUIVALENCE_REVISIONS_BAD_DIR),equivalence-revisions-bad)
+	@test "$$(cat $(EQUIVALENCE_REVISIONS_BAD_DIR)/status)" != 0 || { echo "equivalence-revisions-bad: the proof passed on the changed netlist"; false; }
+	@gate=$$(cat $(EQUIVALENCE_REVISIONS_BAD_DIR)/changed_gate); \
+	  grep -q "Verdict: NOT.EQUIVALENT" $(EQUIVALENCE_REVISIONS_BAD_DIR)/run.log \
+	  || grep -q "diagnosis: suspect: $$gate (sg13g2_nor2_1)" $(EQUIVALENCE_REVISIONS_BAD_DIR)/run.log \
+	  || { echo "equivalence-revisions-bad: the proof failed, but not on gate $$gate"; false; }
+	@echo "equivalence-revisions-bad: fails as it should with gate $$(cat $(EQUIVALENCE_REVISIONS_BAD_DIR)/changed_gate) changed from NAND2 to NOR2, which the checker names"
+endif

@@ -2,14 +2,15 @@
 
 POWER_THREADS := 4
 POWER_RELEASE := release-1.1
-POWER_BUILD_COMMAND := $(if $(filter $(BASE_TOP),$(TOP)),make route eco handoff handoff-eco,make TOP=$(TOP) route handoff)
+POWER_BUILD_COMMAND := $(if $(filter $(BASE_TOP),$(TOP)),make route eco handoff handoff-eco,make TOP=$(TOP) route handoff$(if $(ECO_CONFIG), eco handoff-eco))
 # the bench, its files and its defines from the top's design description
 POWER_BENCH_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["top"])')
 POWER_BENCH := $(shell $(PYTHON_EXE) -c 'import json; print(*json.load(open("$(DESIGN_DESCRIPTION)"))["bench"]["files"])')
 POWER_DEFINES := $(shell $(PYTHON_EXE) -c 'import json; print(*(f"-D {name}={value}" for name, value in \
   json.load(open("$(DESIGN_DESCRIPTION)"))["bench"].get("defines", {}).items()))')
-# the base's revisions are base and eco, a derivative's own is named by its top
+# the base's revisions are base and eco, a derivative's are named by its top, and its second by the top and _eco
 POWER_REVISION := $(if $(filter $(BASE_TOP),$(TOP)),base,$(TOP))
+POWER_ECO_REVISION := $(if $(filter $(BASE_TOP),$(TOP)),eco,$(TOP)_eco)
 POWER_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
@@ -73,8 +74,8 @@ power-record$(1): $(2)/power/power.tsv
 endef
 
 $(eval $(call power_revision,,$(BUILD),$(PERIOD),$(FINAL_NETLIST),$(POWER_REVISION)))
-ifeq ($(TOP),$(BASE_TOP))
-$(eval $(call power_revision,-eco,$(ECO_BUILD),$(ECO_PERIOD),$(ECO_NETLIST),eco))
+ifneq ($(ECO_CONFIG),)
+$(eval $(call power_revision,-eco,$(ECO_BUILD),$(ECO_PERIOD),$(ECO_NETLIST),$(POWER_ECO_REVISION)))
 endif
 
 # the report must fail on a missing activity file, in the power analysis and in the grouping, and on a truncated table
