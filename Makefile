@@ -203,14 +203,16 @@ clock-report-bad: $(BUILD)/final.done
 	@echo "clock_report: fails as it should with a skew limit of 0.1 ns"
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
-# Both revisions: the base, then the second built from it by the ECO stages, and then the derivative at 12 lanes.
+# Both revisions: the base, then the second built from it by the ECO stages, and then the derivative at 12 lanes with
+# its own two revisions.
 # SIGNOFF_FLAGS = --release for a release.
-# Each revision's routed netlist is then proved equal to the RTL, and the proof is seen to fail on one changed gate.
+# Each revision's routed netlist is then proved equal to the RTL, each second revision's also to its first, and each
+# proof is seen to fail on one changed gate.
 SIGNOFF_FLAGS ?=
 BASE_CHECKS := gate-enables gate-enables-bad scan-shift-final reset-xcheck-final checks-selftest-final clock-report \
   clock-report-bad integration-check integration-check-bad
 ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad check-frozen-grid \
-  check-frozen-grid-bad integration-check-eco integration-check-bad-eco
+  check-frozen-grid-bad eco-gate-enables eco-gate-enables-bad integration-check-eco integration-check-bad-eco
 
 signoff: route handoff eco handoff-eco
 	@status=0; \
@@ -219,15 +221,20 @@ signoff: route handoff eco handoff-eco
 	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad equivalence-test-mode-bad || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad EQUIVALENCE_BUILD=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory -k equivalence-revisions equivalence-revisions-bad || status=1; \
 	$(MAKE) --no-print-directory TOP=$(DERIVATIVE) signoff-derivative || status=1; \
 	exit $$status
 
-# a derivative has one revision, signed off and checked as the base is
-signoff-derivative: route handoff
+# A derivative is signed off and checked as the base is, and so is its second revision where it has one. That
+# revision's routed netlist is proved equal to the RTL through the stitched netlist, and to the first revision's.
+signoff-derivative: route handoff $(if $(ECO_CONFIG),eco handoff-eco)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) --no-print-directory -k $(BASE_CHECKS) || status=1; \
+	$(if $(ECO_CONFIG),signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1;) \
+	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(if $(ECO_CONFIG),$(ECO_CHECKS)) || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad equivalence-test-mode-bad || status=1; \
+	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad EQUIVALENCE_BUILD=$(ECO_BUILD) || status=1;) \
+	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory -k equivalence-revisions equivalence-revisions-bad || status=1;) \
 	exit $$status
 
 clean:

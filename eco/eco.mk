@@ -1,12 +1,16 @@
-# Second revision at 138.24 MHz: timing ECO rounds on the base's routed database, each a stage of its own, then fill
-# and checks. Included by Makefile after its own variables.
+# Second revision at 138.24 MHz: timing ECO rounds on a top's routed database, each a stage of its own, then fill
+# and checks. A top has a second revision when signoff/$(TOP)_eco.toml configures one (ECO_CONFIG, scripts/checks.mk).
+# Included by Makefile after its own variables.
 
-ifeq ($(TOP),$(BASE_TOP))
+ifneq ($(ECO_CONFIG),)
 ECO_BUILD := build/$(TOP)_eco
 ECO_PERIOD := 7.233
-# Round N is eco/round_N.tcl on the round before it, or on the base for the first;
-# each is listed here and gets its stage below.
-ECO_ROUNDS := round_1
+# Round N of the base is eco/round_N.tcl, a derivative's eco/$(TOP)/round_N.tcl, on the round before it or on the
+# top's routed database for the first; each is listed here and gets its stage below.
+ECO_SCRIPTS := $(if $(filter $(BASE_TOP),$(TOP)),eco,eco/$(TOP))
+ECO_ROUNDS_$(BASE_TOP) := round_1
+ECO_ROUNDS_vetchling_lanes12 := round_1
+ECO_ROUNDS := $(ECO_ROUNDS_$(TOP))
 ECO_LAST := $(if $(ECO_ROUNDS),$(lastword $(ECO_ROUNDS)),../$(TOP)/final/$(TOP))
 ECO_LAST_DONE := $(if $(ECO_ROUNDS),$(ECO_BUILD)/$(ECO_LAST).done,$(BUILD)/final.done)
 ECO_ENV = BUILD_DIR=$(abspath $(ECO_BUILD)) PERIOD=$(ECO_PERIOD)
@@ -25,10 +29,10 @@ eco_previous_path = $(if $(call eco_before,$(1)),$(ECO_BUILD)/$(call eco_before,
 define eco_round
 $(ECO_BUILD)/$(1).hash: FORCE | $(3)
 	@mkdir -p $(ECO_BUILD)
-	@scripts/stamp $$@ eco/$(1).tcl $(ECO_COMMON) $(4).odb $(4).spef $(ECO_WORDS)
+	@scripts/stamp $$@ $(ECO_SCRIPTS)/$(1).tcl $(ECO_COMMON) $(4).odb $(4).spef $(ECO_WORDS)
 $(ECO_BUILD)/$(1).done: $(ECO_BUILD)/$(1).hash
 	@echo "eco: $(1)"
-	@$(ECO_ENV) ECO_START=$(2) $(LAYOUT_RUN) eco/$(1).tcl > $(ECO_BUILD)/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/$(1).log; false; }
+	@$(ECO_ENV) ECO_START=$(2) $(LAYOUT_RUN) $(ECO_SCRIPTS)/$(1).tcl > $(ECO_BUILD)/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/$(1).log; false; }
 	@for mode in func shift; do \
 	  $(ECO_ENV) ECO_REPORT=$(1) MODE=$$$$mode $(LAYOUT_RUN) eco/report.tcl > $(ECO_BUILD)/$(1)_$$$$mode.log 2>&1 \
 	    || { tail -30 $(ECO_BUILD)/$(1)_$$$$mode.log; exit 1; }; \
@@ -93,7 +97,7 @@ check-frozen-grid: $(ECO_BUILD)/final.done
 check-frozen-grid-bad: $(ECO_BUILD)/final.done
 	@sed -e '/u_residual_a0_sic.u_macro RM_IHPSG13/s/FIXED ( \([0-9]*\) /FIXED ( 1\1 /' $(ECO_BUILD)/final/$(TOP).def > $(ECO_BUILD)/bad_macro.def
 	@! scripts/check_frozen_grid $(ECO_BASE_DEF) $(ECO_BUILD)/bad_macro.def > $(ECO_BUILD)/bad_macro.log
-	@grep -q "FAIL macro u_residual_a0_sic.u_macro" $(ECO_BUILD)/bad_macro.log
+	@grep -q "FAIL macro $(INSTANCE_PATTERN)u_residual_a0_sic\.u_macro" $(ECO_BUILD)/bad_macro.log
 	@sed -e '0,/NEW Metal5 2000 + SHAPE STRIPE ( \([0-9]*\) /s//NEW Metal5 2000 + SHAPE STRIPE ( 1\1 /' $(ECO_BUILD)/final/$(TOP).def > $(ECO_BUILD)/bad_grid.def
 	@! scripts/check_frozen_grid $(ECO_BASE_DEF) $(ECO_BUILD)/bad_grid.def > $(ECO_BUILD)/bad_grid.log
 	@grep -q "FAIL .* supply nets' wiring differ" $(ECO_BUILD)/bad_grid.log
@@ -127,17 +131,29 @@ eco-clock-report-bad: $(ECO_BUILD)/final.done
 	@grep -q "clock_report: 1 figures over their limits" $(ECO_BUILD)/final/clock_report_bad.log
 	@echo "clock_report: fails as it should on the second revision with a skew limit of 0.1 ns"
 
-.PHONY: eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad
+# where the clock gates' enables come from in the routed netlist, and the check's bad run on it
+eco-gate-enables: $(ECO_NETLIST)
+	@ENABLE_NETLIST=$(ECO_NETLIST) $(GATE_ENABLES) > $(ECO_BUILD)/dft/gate_enables.log 2>&1 || { tail -5 $(ECO_BUILD)/dft/gate_enables.log; false; }
+	@grep "^gate_enable_sources:" $(ECO_BUILD)/dft/gate_enables.log
+
+eco-gate-enables-bad: $(ECO_NETLIST)
+	@! ENABLE_BREAK=1 ENABLE_NETLIST=$(ECO_NETLIST) $(GATE_ENABLES) > $(ECO_BUILD)/dft/gate_enables_bad.log 2>&1
+	@grep -q "FAIL 1 gates have an enable that the tester does not set" $(ECO_BUILD)/dft/gate_enables_bad.log \
+	  || { tail -5 $(ECO_BUILD)/dft/gate_enables_bad.log; false; }
+	@echo "gate_enable_sources: fails as it should on the second revision with $$(grep -o 'clockgate[^ ]* enable moved onto SRAM output' $(ECO_BUILD)/dft/gate_enables_bad.log)"
+
+.PHONY: eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad eco-gate-enables eco-gate-enables-bad
 
 else
 
-# the second revision is the base's alone
+# a top without signoff/$(TOP)_eco.toml has no second revision
 ECO_TARGETS := eco eco-rounds eco-start-report eco-picture check-frozen-grid check-frozen-grid-bad eco-scan-shift \
-  eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad handoff-eco views-eco reference-pins-eco \
+  eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad eco-gate-enables eco-gate-enables-bad \
+  equivalence-revisions equivalence-revisions-bad handoff-eco views-eco reference-pins-eco \
   mode-report-eco integration-check-eco integration-check-bad-eco power-report-eco power-corners-eco power-record-eco
 
 .PHONY: $(ECO_TARGETS)
 
 $(ECO_TARGETS):
-	@echo "$@: the second revision is built from $(BASE_TOP) alone, not from $(TOP)"; false
+	@echo "$@: $(TOP) has no second revision (no signoff/$(TOP)_eco.toml)"; false
 endif

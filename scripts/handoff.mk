@@ -132,6 +132,6 @@ integration-check-bad$(1): $(2)/handoff.done $(2)/mode_report.done
 endef
 
 $(eval $(call handoff_revision,,$(BUILD),7.548,views/$(TOP),$(BUILD)/gds.done))
-ifeq ($(TOP),$(BASE_TOP))
+ifneq ($(ECO_CONFIG),)
 $(eval $(call handoff_revision,-eco,$(BUILD)_eco,7.233,views/$(TOP)_eco,$(BUILD)_eco/gds.done))
 endif
