@@ -45,3 +45,19 @@ vetchling_lanes12,setup_slack_ns,0.454505
 vetchling_lanes12,synth_cells,98591
 vetchling_lanes12,timed_endpoints,79116
 vetchling_lanes12,wire_length_um,8.55444e+06
+vetchling_lanes12_eco,bench_block_cycles,6572
+vetchling_lanes12_eco,cell_area_um2,2.15916e+06
+vetchling_lanes12_eco,core_area_um2,6.09486e+06
+vetchling_lanes12_eco,die_area_um2,6.20551e+06
+vetchling_lanes12_eco,eco_changed_cells,50
+vetchling_lanes12_eco,energy_per_cycle_pj,1022.36
+vetchling_lanes12_eco,excepted_endpoints,344
+vetchling_lanes12_eco,exceptions,19
+vetchling_lanes12_eco,hold_slack_ns,0.098545
+vetchling_lanes12_eco,max_delays_ns,7
+vetchling_lanes12_eco,period_ns,7.233
+vetchling_lanes12_eco,power_mw,141.347
+vetchling_lanes12_eco,setup_slack_ns,0.524917
+vetchling_lanes12_eco,synth_cells,98591
+vetchling_lanes12_eco,timed_endpoints,79116
+vetchling_lanes12_eco,wire_length_um,8.55126e+06
