@@ -63,7 +63,24 @@ $(ECO_BUILD)/start.done: $(ECO_BUILD)/start.hash
 	done
 	@touch $@
 
-eco-start-report: $(ECO_BUILD)/start.done
+# The same database in sign-off's timer at the new period, each mode at each corner in a session of its own, with the
+# first revision's handed netlist, its extraction at each corner and its reference registers.
+$(ECO_BUILD)/start_corners.hash: FORCE | $(BUILD)/handoff.done
+	@mkdir -p $(ECO_BUILD)
+	@scripts/stamp $@ scripts/mode_report.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(BUILD)/handoff/$(TOP).v \
+	  $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef $(BUILD)/final/reference_pins.tcl $(ECO_WORDS)
+$(ECO_BUILD)/start_corners.done: $(ECO_BUILD)/start_corners.hash
+	@rm -rf $(ECO_BUILD)/start_corners && mkdir -p $(ECO_BUILD)/start_corners
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),{ REPORT_MODE=$(mode) REPORT_CORNER=$(corner) PERIOD=$(ECO_PERIOD) \
+	  REPORT_NETLIST=$(BUILD)/handoff/$(TOP).v REPORT_SPEF=$(BUILD)/final/$(call corner_spef,$(corner)) REPORT_LIBERTY="$(call kit_liberty,$(corner))" \
+	  REPORT_SDC=constraints/vetchling_$(mode).sdc REFERENCE_PINS=$(abspath $(BUILD))/final/reference_pins.tcl \
+	  sta -no_splash -exit scripts/mode_report.tcl > $(ECO_BUILD)/start_corners/$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/start_corners/$(mode)_$(corner).log; false; }; } &&)) true
+	@grep -h "^mode_report: [a-z]* [a-z]* setup" $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/start_corners/$(mode)_$(corner).log)) \
+	  | sed 's/^mode_report:/eco_start: at $(ECO_PERIOD) ns,/' | tee $(ECO_BUILD)/start_corners/figures.txt
+	@touch $@
+
+eco-start-report: $(ECO_BUILD)/start.done $(ECO_BUILD)/start_corners.done
 
 $(ECO_BUILD)/final.hash: FORCE | $(ECO_LAST_DONE)
 	@mkdir -p $(ECO_BUILD)
@@ -87,7 +104,7 @@ eco-picture: $(ECO_BUILD)/final.done
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
 	@echo "picture: $(ECO_BUILD)/final/layout.png"
 
-eco: $(ECO_BUILD)/start.done $(ECO_BUILD)/gds.done eco-picture check-frozen-grid
+eco: $(ECO_BUILD)/start.done $(ECO_BUILD)/start_corners.done $(ECO_BUILD)/gds.done eco-picture check-frozen-grid
 
 # the macros' places and the supply wiring, which sign-off's frozen check does not compare
 check-frozen-grid: $(ECO_BUILD)/final.done
