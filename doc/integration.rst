@@ -9,7 +9,8 @@ release 1.2. Its synthesis gates the clock of 2,662 registers, as release 1.1's 
 now take ``scan_en`` alone on their test enable; every port budget counts from one reference register a revision. The
 outline, pins, SRAM places and supply grid are those of release 1.0. Each figure names the run, or the make target
 and commit, that measured it. The derivative ``vetchling_lanes12``, built at 12 lanes for the full voice load, is a block of its own;
-section Derivative at 12 lanes gives what differs for it.
+section Derivative at 12 lanes gives what differs for it, and section Derivative's second revision does the same for its
+revision at 138.24 MHz.
 
 Outline and pins
 ----------------
@@ -416,4 +417,113 @@ shift typ    setup  5.3842  5.3842  5.3918
 shift typ    hold   0.2158  0.2158  0.2175
 shift fast   setup  6.0078  6.0078  6.0120
 shift fast   hold   0.1062  0.1062  0.1064
+===== ====== ====== ======= ======= =========
+
+Derivative's second revision
+----------------------------
+
+``vetchling_lanes12_eco`` is one revision of the derivative at 138.24 MHz, made by one ECO round on the derivative's
+routed database (specification, section Second revision of the derivative). It has the derivative's ports, modes,
+constraints and test, and what differs from the derivative is given here. The figures are of the working build of
+commit e5f35be, whose layout run 42 signed off.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+As for the base's second revision, only the functional SDC's period-dependent numbers change with the period. The
+shift SDC and the ``ing_clk`` budgets are the derivative's, and the reference pins and every measured figure come from
+the second revision's own layout.
+
+=================================== ====================================== ==================================
+Item                                Derivative                             Second revision
+=================================== ====================================== ==================================
+build folder                        ``build/vetchling_lanes12``            ``build/vetchling_lanes12_eco``
+committed views                     ``views/vetchling_lanes12``            ``views/vetchling_lanes12_eco``
+make targets                        ``make TOP=vetchling_lanes12``         ``make TOP=vetchling_lanes12``
+                                    ``handoff``,                           ``handoff-eco``,
+                                    ``integration-check``                  ``integration-check-eco``
+``clk`` period                      7.548 ns                               7.233 ns
+``clk`` setup uncertainty           0.227 ns                               0.217 ns
+``egr_valid``, ``egr_last``,        3.774 ns                               3.6165 ns
+``egr_data`` output delay, max
+``egr_ready`` input delay, max      3.3966 ns                              3.25485 ns
+reference pins                      as in section Derivative at 12 lanes   chosen again on its own database
+cells changed from the derivative   none                                   50: 40 resized, 10 moved
+                                                                           (round 1)
+outline, pins, macros, grid, clock  as built                               the derivative's (sign-off's
+tree                                                                       frozen check and ``make
+                                                                           TOP=vetchling_lanes12
+                                                                           check-frozen-grid``)
+=================================== ====================================== ==================================
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The reference registers, chosen by the same rule again on the second revision's routed database, are
+``u_vetchling.g_lane[4].u_regenerator_lane.x_next[30]$_DFF_P_/CLK`` for ``clk`` and
+``u_vetchling.u_ingress_fifo.memory[5][29]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes. Arrivals in ns from the
+clock pin in the functional mode, from ``make TOP=vetchling_lanes12 mode-report-eco``:
+
+======= ====== ======= ======= ========= =========
+Clock   Corner Mean    Latest  Reference Reference
+                               early     late
+======= ====== ======= ======= ========= =========
+clk     slow   2.1254  2.5287  2.0197    2.2323
+clk     typ    1.3632  1.6583  1.2956    1.4319
+clk     fast   0.9379  1.1656  0.8908    0.9846
+ing_clk slow   0.7678  0.8335  0.7297    0.8065
+ing_clk typ    0.4918  0.5335  0.4673    0.5165
+ing_clk fast   0.3395  0.3672  0.3224    0.3564
+======= ====== ======= ======= ========= =========
+
+The ``clk`` registers' mean lies 4.5, 2.5 and 1.6 ps earlier than the derivative's at the slow, typical and fast
+corners, and the ``ing_clk`` figures equal the derivative's.
+
+Power
+~~~~~
+
+The supply straps and feed points are the derivative's, 273 VDD and 252 VSS, which the second revision's sign-off
+configuration lists again. Sign-off read a worst static drop of 0.145% on them (run 42). Power on the workload at
+7.233 ns, with glitch power left out as for the base:
+
+=========================== ================= =====================================================
+Corner                      Power             Source
+=========================== ================= =====================================================
+typical, 1.20 V, 25 C       141.35 mW         sign-off's power check (run 42), 1,022.4 pJ per core cycle
+slow, 1.08 V, 125 C         117.35 mW         ``make TOP=vetchling_lanes12 power-corners-eco``
+fast, 1.32 V, -40 C         174.31 mW         ``make TOP=vetchling_lanes12 power-corners-eco``
+=========================== ================= =====================================================
+
+Of the 141.61 mW that ``make TOP=vetchling_lanes12 power-report-eco`` gives at the typical corner, register clock
+pins draw 41.6 mW, register data 22.2 mW, clock buffers 30.0 mW, clock gates 5.9 mW, the SRAMs 23.1 mW and the rest
+of the logic 18.8 mW.
+
+Views
+~~~~~
+
+``make TOP=vetchling_lanes12 handoff-eco`` writes the same views as the derivative's, named after the cell
+``vetchling_lanes12``, into ``build/vetchling_lanes12_eco/handoff/``, each Liberty model in a session of its own with
+only its corner loaded. ``make TOP=vetchling_lanes12 views-eco`` copies the LEF, the three Liberty models, the two
+SDCs and the pin order into ``views/vetchling_lanes12_eco/``, where sign-off's rebuilt check holds them equal to the
+built ones. Its pin file equals the derivative's except for the generator line.
+
+``make TOP=vetchling_lanes12 integration-check-eco`` found all 12 figures equal to the flow's report to the 0.1 ps
+that both print, with the same reference pins, and its bad run failed on all three bad inputs. Worst slack in ns:
+
+===== ====== ====== ======= ======= =========
+Mode  Corner Slack  Flow    Handed  Sign-off
+                            SPEF    (run 42)
+===== ====== ====== ======= ======= =========
+func  slow   setup  0.5101  0.5101  0.5249
+func  slow   hold   0.3725  0.3725  0.3559
+func  typ    setup  2.4433  2.4433  2.4541
+func  typ    hold   0.2121  0.2121  0.2079
+func  fast   setup  2.8710  2.8710  2.8725
+func  fast   hold   0.1042  0.1042  0.0985
+shift slow   setup  4.2436  4.2436  4.2573
+shift slow   hold   0.3613  0.3613  0.3676
+shift typ    setup  5.3842  5.3842  5.3918
+shift typ    hold   0.2153  0.2153  0.2161
+shift fast   setup  6.0078  6.0078  6.0120
+shift fast   hold   0.1130  0.1130  0.1138
 ===== ====== ====== ======= ======= =========

@@ -498,3 +498,29 @@ Metal1 rails, Metal5 straps across the SRAMs' supply pins, and upright TopMetal1
 pins. The chip's TopMetal2 straps, in VDD and VSS pairs every 151.2 um as for the base, cross them at 273 VDD and
 252 VSS feed points (``scripts/feed_points`` on the derivative's placed DEF). Sign-off read a worst static drop of
 0.140% of the supply on these points (run 39), against the limit of 3% per rail.
+
+Second revision of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's second revision, ``vetchling_lanes12_eco``, runs the derivative at 138.24 MHz (7.233 ns) after ECO
+rounds on its routed database of release 1.3 (commit dccfdd2), as section Second revision does for the base. The cap
+counts the derivative's placed instances without filler, the 16 SRAMs included, from its routed DEF as sign-off counts
+them. There are 119,405 of them, so at most 3,582 instances, 3% rounded down, may be added, resized, moved or removed
+over all rounds. The outline, the 156 pins and their order, the 16 macros and their places, the grid and the clock
+tree above its last level stay frozen. A round that moves registers across logic restores register matching for
+equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest,
+Problem A2, section 2).
+
+Timed at 7.233 ns, the derivative's routed database had +0.08 ns of setup slack in the flow's report, against +0.38 ns
+at its own period. One round resized 40 cells, and legalization shifted 10 of them, which count as moved too. That
+makes 50 changed cells, with none added or removed, and no clock buffer changed. The table gives sign-off's figures.
+
+======================================== ========================= =========================
+Figure                                   ``vetchling_lanes12``     ``vetchling_lanes12_eco``
+                                         (run 39)                  (run 42)
+======================================== ========================= =========================
+``clk`` period                           7.548 ns                  7.233 ns
+cells changed from the derivative        none                      50 of 3,582
+setup slack, slow corner, func mode      +0.455 ns                 +0.525 ns
+hold slack, fast corner, func mode       +0.101 ns                 +0.099 ns
+======================================== ========================= =========================
