@@ -99,6 +99,9 @@ Run Commit     Stage reached                    WNS             TNS            H
 41  dccfdd2    ``make signoff``, clean clone,   +0.64 (+0.73)   0 (0)          +0.079       not read 0     2979.8 x 1871.1 um    `016-release-run.rst`_
                ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
                PASS; exit 0 (release 1.3)       +0.45           0              +0.101                      3145.0 x 1973.2 um
+42  e5f35be    derivative's second revision:    +0.525          0              +0.099       not read 0     3145.0 x 1973.2 um    `017-derivative-eco-rounds.rst`_
+               round 1, checks, sign-off        at 7.233 ns
+               ``--record``: PASS
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -117,3 +120,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _014-release-run.rst: 014-release-run.rst
 .. _015-derivative-lanes12.rst: 015-derivative-lanes12.rst
 .. _016-release-run.rst: 016-release-run.rst
+.. _017-derivative-eco-rounds.rst: 017-derivative-eco-rounds.rst
