@@ -206,7 +206,7 @@ The despread value y' = sat_16(y >> s) cannot reach its limits. The two chips of
 Equivalence
 -----------
 
-Three proofs join the RTL to each routed revision. The project's two hold ``scan_en`` at 0 and leave ``test_mode`` free, so
+Three proofs join the RTL to each routed revision, and a fourth joins each second revision to its first. The project's two hold ``scan_en`` at 0 and leave ``test_mode`` free, so
 they cover capture and the resets' test bypass as well as functional operation; sign-off's hold both at 0:
 
 - ``make equivalence`` proves the stitched netlist equal to the RTL, with registers free to pair as the proof needs
@@ -217,7 +217,12 @@ they cover capture and the resets' test bypass as well as functional operation; 
   cells. Both revisions are proved against the base's stitched netlist (``EQUIVALENCE_BUILD=build/vetchling_eco``
   selects the second). Together the two proofs join the RTL to each routed netlist. ``make equivalence-final-bad``
   changes one NAND2 of the routed netlist into a NOR2 and passes only when the proof fails and the checker names
-  that gate as the place where the netlists part. ``make signoff`` runs both on both revisions.
+  that gate as the place where the netlists part. ``make signoff`` runs both on both revisions. The derivative's
+  revisions are proved the same way against the derivative's own stitched netlist at ``LANES`` = 12.
+- ``make equivalence-revisions`` proves a second revision's routed netlist equal to its first revision's routed
+  netlist with the same job, every register paired with its namesake, since the ECO rounds keep every register.
+  Its bad run changes one NAND2 of the second revision's netlist and passes only on a failed proof that names it.
+  ``make signoff`` runs both for the base's and the derivative's second revisions.
 - Sign-off's equiv check proves the final netlist equal to the synthesized one, and its rtl check pairs the
   final netlist's registers with the RTL's by name.
 
