@@ -6,6 +6,9 @@ THREADS := 8
 PERIOD ?= 7.548
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# A top whose second revision sign-off configures gets the ECO stages (eco/eco.mk), its views and its power report.
+# It is set ahead of every rule, since rules' prerequisites read it as they are defined.
+ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

@@ -1,5 +1,5 @@
 # Second revision at 138.24 MHz: timing ECO rounds on a top's routed database, each a stage of its own, then fill
-# and checks. A top has a second revision when signoff/$(TOP)_eco.toml configures one (ECO_CONFIG, scripts/checks.mk).
+# and checks. A top has a second revision when signoff/$(TOP)_eco.toml configures one (ECO_CONFIG, Makefile).
 # Included by Makefile after its own variables.
 
 ifneq ($(ECO_CONFIG),)
@@ -63,19 +63,22 @@ $(ECO_BUILD)/start.done: $(ECO_BUILD)/start.hash
 	done
 	@touch $@
 
-# The same database in sign-off's timer at the new period, each mode at each corner in a session of its own, with the
-# first revision's handed netlist, its extraction at each corner and its reference registers.
+# The same database in sign-off's timer at the new period, each mode at each corner in a session of its own (the six
+# side by side), with the first revision's handed netlist, its extraction at each corner and its reference registers.
 $(ECO_BUILD)/start_corners.hash: FORCE | $(BUILD)/handoff.done
 	@mkdir -p $(ECO_BUILD)
 	@scripts/stamp $@ scripts/mode_report.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(BUILD)/handoff/$(TOP).v \
 	  $(BUILD)/final/$(TOP).spef $(BUILD)/final/$(TOP)_slow.spef $(BUILD)/final/$(TOP)_fast.spef $(BUILD)/final/reference_pins.tcl $(ECO_WORDS)
 $(ECO_BUILD)/start_corners.done: $(ECO_BUILD)/start_corners.hash
 	@rm -rf $(ECO_BUILD)/start_corners && mkdir -p $(ECO_BUILD)/start_corners
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),{ REPORT_MODE=$(mode) REPORT_CORNER=$(corner) PERIOD=$(ECO_PERIOD) \
+	@failed=0; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),REPORT_MODE=$(mode) REPORT_CORNER=$(corner) PERIOD=$(ECO_PERIOD) \
 	  REPORT_NETLIST=$(BUILD)/handoff/$(TOP).v REPORT_SPEF=$(BUILD)/final/$(call corner_spef,$(corner)) REPORT_LIBERTY="$(call kit_liberty,$(corner))" \
 	  REPORT_SDC=constraints/vetchling_$(mode).sdc REFERENCE_PINS=$(abspath $(BUILD))/final/reference_pins.tcl \
-	  sta -no_splash -exit scripts/mode_report.tcl > $(ECO_BUILD)/start_corners/$(mode)_$(corner).log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/start_corners/$(mode)_$(corner).log; false; }; } &&)) true
+	  sta -no_splash -exit scripts/mode_report.tcl > $(ECO_BUILD)/start_corners/$(mode)_$(corner).log 2>&1 & \
+	  pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed = 0 || { tail -5 $(ECO_BUILD)/start_corners/*.log; false; }
 	@grep -h "^mode_report: [a-z]* [a-z]* setup" $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/start_corners/$(mode)_$(corner).log)) \
 	  | sed 's/^mode_report:/eco_start: at $(ECO_PERIOD) ns,/' | tee $(ECO_BUILD)/start_corners/figures.txt
 	@touch $@

@@ -6,8 +6,6 @@ BASE_TOP := $(shell $(PYTHON_EXE) -c 'import json; print(json.load(open("design.
 DESIGN_DESCRIPTION := $(if $(filter $(BASE_TOP),$(TOP)),design.json,designs/$(TOP).json)
 INSTANCE_PREFIX := $(subst ",,$(shell sed -n 's/^set instance_prefix //p' flow/$(TOP).tcl 2>/dev/null))
 INSTANCE_PATTERN := $(subst .,\.,$(INSTANCE_PREFIX))
-# a top whose second revision sign-off configures gets the ECO stages (eco/eco.mk), its views and its power report
-ECO_CONFIG := $(wildcard signoff/$(TOP)_eco.toml)
 
 DFT_DIR := $(BUILD)/dft
 DFT_NETLIST := $(DFT_DIR)/scan_stitch.v
