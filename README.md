@@ -16,38 +16,38 @@ Releases 1.0 to 1.3, the runs that signed them off and how to rebuild each are i
 
 ## Targets
 
-Figures are sign-off's, on its own extraction, from release 1.3's run (run 41) unless the row says otherwise; the base's and second revision's equal release 1.2's (run 37), and release 1.1's are from its release run (run 32). The derivative's targets are the base's, with its own planned size, outline and full load; its energy per cycle is recorded without a bound.
+Figures are sign-off's, on its own extraction, from release 1.3's run (run 41) unless the row says otherwise; the base's and second revision's equal release 1.2's (run 37), and release 1.1's are from its release run (run 32). The derivative's second revision's are from its sign-off and project checks on the working build (run 42, [runs/017-derivative-eco-rounds.rst](runs/017-derivative-eco-rounds.rst)). The derivative's targets are the base's, with its own planned size, outline and full load; its energy per cycle is recorded without a bound.
 
 | Target | Specification | Base (7.548 ns) | Second revision (7.233 ns) | Derivative, 12 lanes (7.548 ns) | Derivative's second revision (7.233 ns) | Run | State |
 |---|---|---|---|---|---|---|---|
-| Energy per core cycle on the workload, typical corner | at most 920 pJ | 887.0 pJ (117.51 mW); release 1.1: 889.2 pJ (117.81 mW) | 884.3 pJ (122.26 mW); release 1.1: 886.6 pJ (122.57 mW) | 1,025.6 pJ (135.88 mW), recorded without a bound at 12 lanes | pending | 41, 32 | met |
-| Full load within a block | at most 8,192 cycles | 7,752 cycles (3 high-rate and 18 voice users) | same RTL | 6,572 cycles (3 high-rate and 20 voice users) | pending | 41 | met |
-| Bench, coverage | every run passes, 90% of lines and branches | 16 of 16 pass, lines 98.4%, branches 97.1% | same | every run passes at 12 lanes, lines 98.4%, branches 97.3% | pending | 41 | met |
-| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 100% | same | 86.7% and 75.0% | pending | 41 | met |
-| Cells | planned 81,000 (corrected at RTL freeze from a first estimate of about 33,000, which left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros; specification, section Size) | 80,321 at synthesis; size check passes | same netlist, 35 instances changed | planned 99,000: 98,591 at synthesis without the SRAMs; size check passes (the project's size report misses its cross-check by one dead register, below) | pending | 41 | met |
-| Die area | at most 5,576,000 um2 | 5,575,579 um2 (2979.84 x 1871.10 um) | same outline | 6,205,509 um2 (3144.96 x 1973.16 um), goal at most 6,206,000 um2 | pending | 41 | met |
-| SRAM macros | 16 | 16, in release 1.0's places | 16, in the base's places | 16, in the base's rows | pending | 41 | met |
-| Core clock, setup | 7.548 ns, then 7.233 ns | +0.640 ns | +0.730 ns | +0.455 ns at 7.548 ns | pending | 41 | met |
-| Hold, slow and fast corners, both modes | no negative slack | +0.079 ns worst | +0.079 ns worst | +0.101 ns worst | pending | 41 | met |
-| Clock gate enables at 7.233 ns | closed in the base, since the rounds leave the gates | +0.94 ns worst over 1,555 gates (flow's report) | +0.94 ns | +0.65 ns worst over 2,056 gates (flow's report) | pending | 33, 34, 40 | met |
-| ECO changes | at most 3% of the base's 97,926 placed instances without filler: 2,937 | none | 35 (29 resized, 6 moved), one round | not applicable (one revision) | pending | 41 | met |
-| Frozen for the ECO | outline, pins, pin order, macros, grid, clock tree | none | frozen check, macros and grid equal (project's check) | not applicable | pending | 41 | met |
-| Core insertion delay | at most 3.0 ns | 2.305 ns (project's clock report) | 2.305 ns | 2.543 ns (project's clock report) | pending | 41 | met |
-| Core skew, every sink | at most 0.6 ns | 0.428 ns (project's clock report), 0.306 ns by sign-off | 0.428 ns, 0.306 ns by sign-off | 0.534 ns (project's clock report), 0.401 ns by sign-off | pending | 41 | met |
-| SRAM clock lead | design target 0.20 to 0.25 ns | 0.194 to 0.260 ns, 4 of 20 pins outside | same tree | 0.197 to 0.243 ns, 2 of 20 pins outside | pending | 41 | target missed at 4 pins (base), 2 (derivative), open |
-| Static IR drop | 3% per rail | 0.107% worst rail | 0.112% worst rail | 0.140% worst rail | pending | 41 | met |
-| Outline, pins | release 1.0's | 2979.8 x 1871.1 um, all 156 pins in release 1.0's places | same | own outline; every pin on the base's edge, layer and order, spread in proportion | pending | 41 | met |
-| Signal layers | Metal1 to Metal5 | routing check passes | routing check passes | routing check passes | pending | 41 | met |
-| DRC, LVS, antennas | clean | clean | clean | clean | pending | 41 | met |
-| Scan | full scan, 16 chains, one clock domain each | 16 chains shift on the routed netlist | same | 16 chains shift on the routed netlist | pending | 41 | met |
-| Controls known after reset | no unknown control output | four-state simulation passes on the routed netlist | same | four-state simulation passes on the routed netlist | pending | 41 | met |
-| Equivalence with the RTL | routed netlist proved | proved through the stitched netlist with `scan_en` at 0 and `test_mode` free | same proofs on its own netlist | same proofs on its own netlist | pending | 41 | met |
-| Hand-off views | the chip's STA reads the flow's timing | integration check within 5 ps at every mode and corner (0.0 ps) | same | integration check within 5 ps at every mode and corner (0.0 ps) | pending | 41 | met |
-| Subtract turnaround | at most 12 cycles | assertion holds in every bench run | same RTL | assertion holds in every bench run at 12 lanes | pending | 41 | met |
+| Energy per core cycle on the workload, typical corner | at most 920 pJ | 887.0 pJ (117.51 mW); release 1.1: 889.2 pJ (117.81 mW) | 884.3 pJ (122.26 mW); release 1.1: 886.6 pJ (122.57 mW) | 1,025.6 pJ (135.88 mW), recorded without a bound at 12 lanes | 1,022.4 pJ (141.35 mW), recorded without a bound at 12 lanes | 41, 32, 42 | met |
+| Full load within a block | at most 8,192 cycles | 7,752 cycles (3 high-rate and 18 voice users) | same RTL | 6,572 cycles (3 high-rate and 20 voice users) | same RTL | 41, 42 | met |
+| Bench, coverage | every run passes, 90% of lines and branches | 16 of 16 pass, lines 98.4%, branches 97.1% | same | every run passes at 12 lanes, lines 98.4%, branches 97.3% | same | 41, 42 | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93.3% and 100% | same | 86.7% and 75.0% | same | 41, 42 | met |
+| Cells | planned 81,000 (corrected at RTL freeze from a first estimate of about 33,000, which left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros; specification, section Size) | 80,321 at synthesis; size check passes | same netlist, 35 instances changed | planned 99,000: 98,591 at synthesis without the SRAMs; size check passes (the project's size report misses its cross-check by one dead register, below) | same netlist, 50 instances changed | 41, 42 | met |
+| Die area | at most 5,576,000 um2 | 5,575,579 um2 (2979.84 x 1871.10 um) | same outline | 6,205,509 um2 (3144.96 x 1973.16 um), goal at most 6,206,000 um2 | same outline | 41, 42 | met |
+| SRAM macros | 16 | 16, in release 1.0's places | 16, in the base's places | 16, in the base's rows | 16, in the derivative's places | 41, 42 | met |
+| Core clock, setup | 7.548 ns, then 7.233 ns | +0.640 ns | +0.730 ns | +0.455 ns at 7.548 ns | +0.525 ns at 7.233 ns | 41, 42 | met |
+| Hold, slow and fast corners, both modes | no negative slack | +0.079 ns worst | +0.079 ns worst | +0.101 ns worst | +0.099 ns worst | 41, 42 | met |
+| Clock gate enables at 7.233 ns | closed in the base, since the rounds leave the gates | +0.94 ns worst over 1,555 gates (flow's report) | +0.94 ns | +0.65 ns worst over 2,056 gates (flow's report) | +0.65 ns worst over 2,056 gates (flow's report) | 33, 34, 40, 42 | met |
+| ECO changes | at most 3% of the base's 97,926 placed instances without filler: 2,937 | none | 35 (29 resized, 6 moved), one round | not applicable (first revision) | 50 (40 resized, 10 moved), one round, of 3,582 (3% of the derivative's 119,405) | 41, 42 | met |
+| Frozen for the ECO | outline, pins, pin order, macros, grid, clock tree | none | frozen check, macros and grid equal (project's check) | not applicable | frozen check, macros and grid equal (project's check) | 41, 42 | met |
+| Core insertion delay | at most 3.0 ns | 2.305 ns (project's clock report) | 2.305 ns | 2.543 ns (project's clock report) | 2.529 ns (project's clock report) | 41, 42 | met |
+| Core skew, every sink | at most 0.6 ns | 0.428 ns (project's clock report), 0.306 ns by sign-off | 0.428 ns, 0.306 ns by sign-off | 0.534 ns (project's clock report), 0.401 ns by sign-off | 0.527 ns (project's clock report), 0.389 ns by sign-off | 41, 42 | met |
+| SRAM clock lead | design target 0.20 to 0.25 ns | 0.194 to 0.260 ns, 4 of 20 pins outside | same tree | 0.197 to 0.243 ns, 2 of 20 pins outside | 0.196 to 0.244 ns, 2 of 20 pins outside; the tree's last level untouched | 41, 42 | target missed at 4 pins (base), 2 (derivative and its second revision), open |
+| Static IR drop | 3% per rail | 0.107% worst rail | 0.112% worst rail | 0.140% worst rail | 0.145% worst rail | 41, 42 | met |
+| Outline, pins | release 1.0's | 2979.8 x 1871.1 um, all 156 pins in release 1.0's places | same | own outline; every pin on the base's edge, layer and order, spread in proportion | the derivative's | 41, 42 | met |
+| Signal layers | Metal1 to Metal5 | routing check passes | routing check passes | routing check passes | routing check passes | 41, 42 | met |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | 41, 42 | met |
+| Scan | full scan, 16 chains, one clock domain each | 16 chains shift on the routed netlist | same | 16 chains shift on the routed netlist | 16 chains shift on the routed netlist | 41, 42 | met |
+| Controls known after reset | no unknown control output | four-state simulation passes on the routed netlist | same | four-state simulation passes on the routed netlist | four-state simulation passes on the routed netlist | 41, 42 | met |
+| Equivalence with the RTL | routed netlist proved | proved through the stitched netlist with `scan_en` at 0 and `test_mode` free | same proofs on its own netlist | same proofs on its own netlist | same proofs on its own netlist, and proved equal to the derivative's routed netlist | 41, 42 | met |
+| Hand-off views | the chip's STA reads the flow's timing | integration check within 5 ps at every mode and corner (0.0 ps) | same | integration check within 5 ps at every mode and corner (0.0 ps) | integration check within 5 ps at every mode and corner (0.0 ps) | 41, 42 | met |
+| Subtract turnaround | at most 12 cycles | assertion holds in every bench run | same RTL | assertion holds in every bench run at 12 lanes | same RTL | 41, 42 | met |
 
 ## What stays open
 
-- The derivative's SRAM clock lead misses the design target at 2 of 20 pins (0.197 ns, listed in `signoff/pending`).
+- The derivative's SRAM clock lead misses the design target at 2 of 20 pins (0.197 ns), and so does its second revision's on the same tree (0.196 and 0.198 ns), both listed in `signoff/pending`.
 - The derivative's size report (`make TOP=vetchling_lanes12 size-report`, not part of `make signoff`) fails its cross-check by one register: `finger_on[0]` of the stage scheduler is written and never read, the flow's synthesis keeps it at both lane counts, and the synthesis that keeps module borders drops it at 12 lanes. Removing it would change the released 8-lane netlist, so it stays ([runs/015-derivative-lanes12.rst](runs/015-derivative-lanes12.rst), Size report).
 - The derivative meets its mutant bars at exactly 26 of 30 and 15 of 20. Its nine survivors are argued, one by one, in [doc/verification.rst](doc/verification.rst) (Survivors at 12 lanes); two of them, a held regeneration read that costs cycles and lane 9's `last_symbol` left unloaded, which shows only from some starting values, could be seen by a run that predicts cycle counts or starts from other states; those runs are not written, so both stay listed.
 - The SRAM clock lead: 4 of the 20 SRAM clock pins lead the registers' mean by 0.194, 0.198, 0.198 and 0.260 ns, outside the design target of 0.20 to 0.25 ns; hold into the SRAMs is met (0.340 ns at the slow corner, 0.130 ns at the fast one). Leads move by up to 0.06 ns from the tree to the routed design, and three well-founded attempts (feeds tried with every size, feeding again after routing, twice the tries) left between two and seven pins outside; run 33's build, with the smallest excursion, is released. The row stands in `signoff/pending` ([runs/013-handoff-corrections.rst](runs/013-handoff-corrections.rst), SRAM clock lead).
