@@ -62,13 +62,13 @@ inputs (``u_residual_a0_sic`` ``A_REN``, +0.11 ns) and scan-data pins of the reg
 Rounds
 ------
 
-============ ============= ========= ============ ============ ===== ======= ===== ======= ======= ============ ===
-Database     func WNS, TNS shift WNS hold, fast   hold, fast   added resized moved removed total   total of cap DRC
-             (slow, ns)    (ns)      func (ns)    shift (ns)
-============ ============= ========= ============ ============ ===== ======= ===== ======= ======= ============ ===
-derivative   +0.08, 0      +4.24     +0.11        +0.11        none  none    none  none    none    0 of 3,582   0
-round 1      +0.51, 0      +4.24     +0.10        +0.11        0     40      10    0       50      50 of 3,582  0
-============ ============= ========= ============ ============ ===== ======= ===== ======= ======= ============ ===
+============ ============= ============== ============ ============ ===== ======= ===== ======= ======= ============ ===
+Database     func WNS, TNS shift WNS, TNS hold, fast   hold, fast   added resized moved removed total   total of cap DRC
+             (slow, ns)    (slow, ns)     func (ns)    shift (ns)
+============ ============= ============== ============ ============ ===== ======= ===== ======= ======= ============ ===
+derivative   +0.08, 0      +4.24, 0       +0.11        +0.11        none  none    none  none    none    0 of 3,582   0
+round 1      +0.51, 0      +4.24, 0       +0.10        +0.11        0     40      10    0       50      50 of 3,582  0
+============ ============= ============== ============ ============ ===== ======= ===== ======= ======= ============ ===
 
 Figures are the layout tool's, from the rounds' reports on their own extraction. The counts are those of
 ``scripts/eco_changes`` against the derivative's routed DEF, which count as sign-off does (a resized cell that

@@ -73,6 +73,6 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 - [doc/interface.rst](doc/interface.rst): ports, resets, packets, record slots and what happens where requests meet
 - [doc/verification.rst](doc/verification.rst): the testbench, its runs, the equivalence chain and what each covers
 - [doc/design_review.rst](doc/design_review.rst): the review findings and their fixes
-- [doc/integration.rst](doc/integration.rst): pins, clocks, power feed and timing views of both revisions for the chip
+- [doc/integration.rst](doc/integration.rst): pins, clocks, power feed and timing views of every configuration for the chip
 - [doc/release-notes.rst](doc/release-notes.rst): each release's commit, sign-off run, verdicts, changes and how to rebuild it
 - [runs/index.rst](runs/index.rst): the table of runs and their records
