@@ -11,9 +11,41 @@ are sign-off's, on its own extraction, unless a row names another report.
 Release 1.4
 -----------
 
-Release 1.4 adds the derivative's second revision, vetchling_lanes12_eco, at 138.24 MHz.
+Release 1.4 is commit b8c9e3e, signed off by run 44. It adds the derivative's second revision,
+``vetchling_lanes12_eco``, at 138.24 MHz.
 
-.. release 1.4 figures go here
+Sign-off
+~~~~~~~~
+
+In run 44 (record `Release 1.4: four configurations from a clean clone <../runs/018-release-run.rst>`__) a clean
+clone, placed beside the project's locked limits with ``build/`` an empty cache folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` once, without a stop (11,292 s on 8 threads). ``make signoff`` ended with exit 0:
+
+- ``SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
+
+Every project check passed on the four routed netlists and failed on its bad inputs as it should. An earlier attempt
+at commit 0c1a3a4 (run 43) was stopped after it had signed off the derivative's second revision before building it;
+the record says why.
+
+Changes
+~~~~~~~
+
+The synthesized netlists of the base and the derivative and the routed DEFs of the base, its second revision and the
+derivative are byte for byte release 1.3's (MD5). The derivative's second revision is one ECO round of sizing on the
+derivative's routed database of release 1.3 (`record <../runs/017-derivative-eco-rounds.rst>`__): 50 of the 3,582
+instances that the cap allows were changed, setup at 7.233 ns went from +0.08 ns to +0.51 ns in the flow's report,
+and sign-off reads +0.525 ns of setup, +0.099 ns of hold, 0.145% of static drop and 1,022.4 pJ per core cycle. Its
+hand-off views are in ``views/vetchling_lanes12_eco/``. The derivative's outline goal (at most 6,206,000 um2) is now
+among its locked limits. A second revision's routed netlist is also proved equal to its first's
+(``make equivalence-revisions``), for the base as for the derivative.
+
+Rebuilding
+~~~~~~~~~~
+
+``git checkout b8c9e3e`` in a clean clone beside the locked limits, then ``make signoff SIGNOFF_FLAGS=--release``.
 
 Release 1.3
 -----------

@@ -102,6 +102,14 @@ Run Commit     Stage reached                    WNS             TNS            H
 42  e5f35be    derivative's second revision:    +0.525          0              +0.099       not read 0     3145.0 x 1973.2 um    `017-derivative-eco-rounds.rst`_
                round 1, checks, sign-off        at 7.233 ns
                ``--record``: PASS
+43  0c1a3a4    ``make signoff``, clean clone,   +0.64 (+0.73)   0 (0)          +0.079       not read 0     2979.8 x 1871.1 um    `018-release-run.rst`_
+               ``--release``: stopped; the
+               derivative's second revision
+               signed off unbuilt (FAIL)
+44  b8c9e3e    ``make signoff``, clean clone,   +0.64 (+0.73)   0 (0)          +0.079       not read 0     2979.8 x 1871.1 um    `018-release-run.rst`_
+               ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
+               PASS, PASS; exit 0 (release      +0.455 (+0.525) 0 (0)          +0.101                      3145.0 x 1973.2 um
+               1.4)
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -121,3 +129,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _015-derivative-lanes12.rst: 015-derivative-lanes12.rst
 .. _016-release-run.rst: 016-release-run.rst
 .. _017-derivative-eco-rounds.rst: 017-derivative-eco-rounds.rst
+.. _018-release-run.rst: 018-release-run.rst

@@ -10,9 +10,16 @@ The picture shows the base revision's routed design of release 1.2 (run 33 in [r
 
 ## Release 1.4
 
-Release 1.4 is being built; its commit, verdicts and exit follow here.
+Release 1.4 is commit b8c9e3e. In run 44 ([runs/018-release-run.rst](runs/018-release-run.rst)) a clean clone, placed beside the project's locked limits with `build/` an empty cache folder, ran `make signoff SIGNOFF_FLAGS=--release` once, without a stop (11,292 s on 8 threads). It built the base, its second revision, the derivative and the derivative's second revision, signed off all four with the release bars and ran the project's checks on the four routed netlists. `make signoff` ended with **exit 0**:
 
-Releases 1.0 to 1.3, the runs that signed them off and how to rebuild each are in [doc/release-notes.rst](doc/release-notes.rst).
+- base, `signoff/vetchling.toml`: **SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults**
+- second revision, `signoff/vetchling_eco.toml`: **SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults**
+- derivative, `signoff/vetchling_lanes12.toml`: **SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults**
+- derivative's second revision, `signoff/vetchling_lanes12_eco.toml`: **SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults**
+
+Every project check passed on the four routed netlists and failed on its bad inputs as it should ([runs/excerpts/run44-project-checks.txt](runs/excerpts/run44-project-checks.txt)). The synthesized netlists and the routed DEFs of the three configurations of release 1.3 are byte for byte release 1.3's. Release 1.4 adds the derivative's second revision at 7.233 ns: one ECO round of sizing on the derivative's routed database (50 of 3,582 instances changed, [runs/017-derivative-eco-rounds.rst](runs/017-derivative-eco-rounds.rst)), with its hand-off views in `views/vetchling_lanes12_eco/`. The commits after b8c9e3e change documents and records only. Its layout picture is [doc/images/vetchling_lanes12_eco_layout.png](doc/images/vetchling_lanes12_eco_layout.png).
+
+Releases 1.0 to 1.3, the runs that signed them off and how to rebuild each are in [doc/release-notes.rst](doc/release-notes.rst). Release 1.3 stays buildable from commit dccfdd2 as the notes say; under the present lock its lock check fails, since its copy of the derivative's limits lacks the outline goal.
 
 ## Targets
 
@@ -63,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, the gate-enable check, and their self-tests. It then runs the derivative's bench, coverage and mutants, its flow through global placement with the floorplan and scan checks, the stitched netlist's proof and the scan shift (`make ci-derivative`). The whole of `.ci/run` took 316 s in a clean clone of commit df22f94 with an empty HOME. `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the base's routed database, DEF and GDS, `make eco` builds the second revision from it, `make handoff` and `make handoff-eco` write each revision's views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, the stand-alone SDC of each mode and the pin order), and `make signoff` does all of that from a clean checkout, signs off both configurations and runs the project's own checks on both routed netlists. It then builds, signs off and checks the derivative (`make TOP=vetchling_lanes12 signoff-derivative`), builds the derivative's second revision (`make TOP=vetchling_lanes12 eco handoff-eco`) and signs it off with `signoff/vetchling_lanes12_eco.toml`. `make TOP=vetchling_lanes12 <target>` runs any of the base's single-revision targets on the derivative, and `make TOP=vetchling_lanes12 eco`, `handoff-eco`, `power-report-eco` and `power-corners-eco` work on the derivative as on the base. `SIGNOFF_FLAGS=--release` applies the release bars. `make views` and `make views-eco` copy the small views into `views/`. `make reference-pins` (`-eco`) chooses each revision's reference registers, `make mode-report` (`-eco`) times the routed netlist in OpenSTA, and `make integration-check` (`-eco`) times the handed views against that report. `make power-report` (`-eco`) gives the power of the routed database on the workload by group, unit and register enable, beside release 1.1's, and `make power-corners` (`-eco`) at the slow and fast corners. Each of the project's checks has a bad-input run of its own (a target ending in `-bad`, or a self-test for the scan and reset checks), and `make signoff` runs those of the routed netlists. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
+It runs sign-off's lock, design, bench, coverage and mutation checks, the flow through global placement with scan stitched, the floorplan and scan check, equivalence of the stitched netlist with the RTL, sign-off's early checks on the placed DEF, the scan shift and reset checks, the gate-enable check, and their self-tests. It then runs the derivative's bench, coverage and mutants, its flow through global placement with the floorplan and scan checks, the stitched netlist's proof and the scan shift (`make ci-derivative`). The whole of `.ci/run` took 369 s in a clean clone of commit b8c9e3e with an empty HOME, beside the release run. `make flow` continues to the trial clock tree and times both modes behind it, `make route` builds the base's routed database, DEF and GDS, `make eco` builds the second revision from it, `make handoff` and `make handoff-eco` write each revision's views for the chip (GDS, LEF, Liberty for each corner, netlist, SPEF, the stand-alone SDC of each mode and the pin order), and `make signoff` does all of that from a clean checkout, signs off both configurations and runs the project's own checks on both routed netlists. It then builds, signs off and checks the derivative (`make TOP=vetchling_lanes12 signoff-derivative`), builds the derivative's second revision (`make TOP=vetchling_lanes12 eco handoff-eco`) and signs it off with `signoff/vetchling_lanes12_eco.toml`. `make TOP=vetchling_lanes12 <target>` runs any of the base's single-revision targets on the derivative, and `make TOP=vetchling_lanes12 eco`, `handoff-eco`, `power-report-eco` and `power-corners-eco` work on the derivative as on the base. `SIGNOFF_FLAGS=--release` applies the release bars. `make views` and `make views-eco` copy the small views into `views/`. `make reference-pins` (`-eco`) chooses each revision's reference registers, `make mode-report` (`-eco`) times the routed netlist in OpenSTA, and `make integration-check` (`-eco`) times the handed views against that report. `make power-report` (`-eco`) gives the power of the routed database on the workload by group, unit and register enable, beside release 1.1's, and `make power-corners` (`-eco`) at the slow and fast corners. Each of the project's checks has a bad-input run of its own (a target ending in `-bad`, or a self-test for the scan and reset checks), and `make signoff` runs those of the routed netlists. Each stage is redone only when the content of its inputs changes, so `build/` may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off, and OpenROAD, OpenSTA, KLayout and Verilator. The synthesis, layout, simulation and equivalence tools, their versions and which runs each step are in [tools/README.rst](tools/README.rst).
 
