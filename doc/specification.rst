@@ -137,6 +137,25 @@ LANES    Users of four fingers a group Full load          Voice groups a stage  
 
 At 8 to 11 lanes, 20 voice users need 10 groups a stage and 28 passes. A block of the full load, with its 26 passes, took up to 7,752 cycles at 8 lanes (verification document, section Runs), about 298 a pass, which leaves no room for two more passes within 8,192 cycles.
 
+The cycle count of the STATUS packet is 1 in the block's first cycle and ends with the last residual write of the stage 2 update. Its parts follow from the schedule:
+
+================================================ ======================================================================
+Part                                             Cycles
+================================================ ======================================================================
+high-rate users, H of them                       14 for the first table load, then 524 a user: despread pass 256,
+                                                 subtract pass 267 and 1 to change over, the next record loading
+                                                 during the subtract pass
+census and first group's load, no high-rate user 8 + 16 U_1 for the U_1 users of the first group, 3 with no user
+stage without voice users                        one update pass of 268, of which the stage 2 update counts 264
+stage of G voice groups                          1 to start, G despread passes of 264 and a last pass of 268 (stage 2
+                                                 counts 264)
+before the pass of each later group g            the combiner's drain, then 8 U_g + 3 for the group's records
+before the last pass of a stage                  the wait for the regenerator lanes' first decisions of the last group
+stage 2 update                                   also waits until egress has read the previous block's final residual
+================================================ ======================================================================
+
+With A = 14 + 524 H when high-rate users are enabled, and A = 8 + 16 U_1 otherwise, a block without voice users takes exactly A + 534 cycles (537 with no user enabled), unless egress still holds the previous block's final residual. A block of G voice groups, with U_g users in group g, takes at least A + 536 + 528 G + 2 (8 U_2 + 3 + ... + 8 U_G + 3) cycles. The drains and the decision waits depend on spreading factors, delays and the lanes whose pieces end near chip 255, so no closed form is given for them, and the full load is bounded by the 8,192 cycles above.
+
 Decision buffer
 ~~~~~~~~~~~~~~~
 

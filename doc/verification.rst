@@ -26,6 +26,8 @@ File                         Contents
 
 One bench serves both lane counts. It takes the lane count and the design's top from the defines ``BENCH_LANES`` and ``BENCH_TOP``, which the bench of each design description names and sign-off passes to Verilator as ``-D``: 8 and ``vetchling`` in ``design.json``, 12 and ``vetchling_lanes12`` in ``designs/vetchling_lanes12.json``. Without them, as in the power simulation, it builds 8 lanes and ``vetchling``, and the runs print the same lines as with the base's defines. The lane count must equal the design's, because the workload run loads the design with the full load of that lane count (3 high-rate and 20 voice users of four fingers from 12 lanes up, 3 and 18 below). The core clock period comes from ``+period_ns`` and the ingress clock runs at 16.276 ns. Stimulus comes from seeds alone, so no file under ``tests/cases`` is needed. A run prints ``BENCH PASS`` as its last line only when every check passed. It prints ``BENCH FAIL`` and raises ``$error`` otherwise, and a watchdog ends any run at 3 ms of simulated time.
 
+Every STATUS packet of a block that ran is also checked against the schedule of the specification's section Cycle budget. The model forms the block's voice groups by the grouping rule at the bench's lane count, which gives H, G and every U_g, and from them A. A block without voice users must report exactly A + 534 cycles, which is 537 with no user enabled. That figure holds only if egress had read the previous block's final residual before the stage 2 update could start, A + 270 cycles after the block's start. The bench takes this as shown when the last beat of the previous RESIDUAL packet was taken at the port at least 8 cycles before that point, counted from the earliest start that it allows the block (section Checks), and otherwise checks the block against the same figure from below. A block of G voice groups must report at least A + 536 + 528 G + 2 (8 U_2 + 3 + ... + 8 U_G + 3) cycles. The combiner's drains and the waits for the regenerator lanes' first decisions have no closed form, so a voice block is bounded from below only. A count that misses its figure raises ``$error`` with the block number, the expected figure and the reported count, and fails the run. Every run prints a line ``STATUS cycle checks`` with the number of blocks checked exactly and against the lower bound and the smallest margin over the bound, ahead of the count of STATUS packets. ``+cycle_check_offset=N`` adds N cycles to every expected figure. The bench selftest (``tests/bench_selftest.sh``) runs ``+test=saturation +seed=1`` with an offset of 0, which must pass with blocks of both kinds checked, and with an offset of 1000, which must fail with both messages.
+
 Stimulus
 --------
 
@@ -170,6 +172,32 @@ mutants caught, control logic   20 of 20 (bar 14), one proved            15 of 2
 
 The base's figures are those recorded before the derivative was added, and its runs print the same lines as before: the logs of a bench check made before the change (``build/signoff/base.before``) and of ``build/signoff/base.bench`` differ only in the line number of ``$finish`` in ``tb/vetchling_tb.sv``, with the same FIGURE line, STATUS counts and cycle counts of both clocks in all twelve runs. A compile of the bench without defines gives the same lines too. The derivative's survivors are in section Known mutation survivors.
 
+Cycle counts against the schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The STATUS cycle check (section Testbench) was run outside sign-off in Verilator 5.046 on the RTL of commit 0f69518 at 7.548 ns. Every run passed at both lane counts, and at 12 lanes again with every register starting at all ones (``+verilator+rand+reset+1``), with the same counts. No block without voice users ran while the previous RESIDUAL packet could still hold its stage 2 update, so every such block was checked exactly. The check adds its line to each run's log, and the other lines stay as they were.
+
+=============================== ========================== ==========================
+Run                             8 lanes: exact, bounded,   12 lanes: exact, bounded,
+                                smallest margin            smallest margin
+=============================== ========================== ==========================
+``+test=traffic +seed=1``       0, 8, 261                  0, 8, 223
+``+test=traffic +seed=2``       0, 8, 198                  0, 8, 190
+``+test=workload +seed=1``      0, 4, 564                  0, 4, 437
+``+test=edges +seed=1``         8, 7, 48                   8, 7, 48
+``+test=stalls +seed=1``        0, 11, 83                  0, 11, 83
+``+test=stalls +seed=2``        0, 11, 65                  0, 11, 65
+``+test=config +seed=1``        0, 8, 180                  0, 8, 150
+``+test=overflow +seed=1``      0, 5, 259                  0, 6, 211
+``+test=core_reset +seed=1``    1, 9, 154                  1, 9, 137
+``+test=ingress_reset +seed=1`` 0, 9, 154                  0, 9, 137
+``+test=saturation +seed=1``    2, 5, 38                   2, 5, 38
+``+test=lanes +seed=1``         0, 7, 83                   0, 10, 122
+all twelve                      11, 92, 38                 11, 96, 38
+=============================== ========================== ==========================
+
+The exact checks are of one high-rate user (1,072 cycles) in ``+test=edges``, two (1,596) in ``+test=saturation`` and none (537) in ``+test=core_reset``. The smallest margin over the lower bound, 38 cycles, is that of a block of one voice group with no high-rate user.
+
 Readings of the specification
 -----------------------------
 
@@ -257,6 +285,11 @@ the function unchanged. Without any ``[[retimed]]`` entry the rtl check pairs ev
 its 48,309 compare points on the base and 887 of 48,372 on the second revision, in the regeneration tree's and residual update's adders and in the combiner's multipliers, stay
 undecided and rest on 20,000 random cycles; the two proofs above cover them.
 
+Random power-up states
+----------------------
+
+Sign-off's gate-level runs start every register from three random states and from all ones, and pass. A probe outside sign-off ran the workload on the 12-lane netlist from 40 random states, and on the RTL from 150, with the bench's own variables held at fixed values. Seeds 9 and 38 of the netlist and 5 of the 150 RTL starts never ended block 0. In each of them the core reset synchronizer's second stage started at 0, so ``core_reset_n`` was low from time 0 and the simulator saw no falling edge of the reset. A correlator lane's ``dump_event`` flag had started at 1 behind its closed clock gate, kept that value through the reset, and held the combiner busy, so the scheduler waited for the drain for ever. In silicon the asynchronous reset is level-sensitive and clears the flag while ``rst_n`` is low, as the interface document's section Resets requires. With ``rst_n`` held high for three clock edges at power-up, so that the reset falls once, both netlist seeds passed. The runs are a limit of edge-driven simulation of an asynchronous reset from a random start, and no run of the bench depends on them.
+
 Known mutation survivors
 ------------------------
 
@@ -315,7 +348,7 @@ A cycle-by-cycle comparison of the scheduler's and combiner's controls in the tr
 Survivors at 12 lanes
 ~~~~~~~~~~~~~~~~~~~~~
 
-The draw at 12 lanes (``build/signoff/lanes12.bench``) is another draw, over the instances of ``vetchling_lanes12``. With the base's runs alone it caught 23 of 30 in the whole draw and 15 of 20 in control logic. The three scenes that the runs add from 12 lanes (section Runs) catch three more: the census's lookup after user 13 with user 14 left out, caught by users 12 to 14 in ``+test=lanes``; the test-mode bypass of the core side's ingress reset synchronizer, caught by the release in test mode; and a bit of the FIFO's claimed entries stuck at 1, caught by the FIFO capacity check. The nine that are left change no output from any state that the block reaches from reset in functional operation, or change only the cycles that a block takes, which the bench bounds but does not predict.
+The draw at 12 lanes (``build/signoff/lanes12.bench``) is another draw, over the instances of ``vetchling_lanes12``. With the base's runs alone it caught 23 of 30 in the whole draw and 15 of 20 in control logic. The three scenes that the runs add from 12 lanes (section Runs) catch three more: the census's lookup after user 13 with user 14 left out, caught by users 12 to 14 in ``+test=lanes``; the test-mode bypass of the core side's ingress reset synchronizer, caught by the release in test mode; and a bit of the FIFO's claimed entries stuck at 1, caught by the FIFO capacity check. The nine that are left change no output from any state that the sign-off's runs reach, which start every register without a reset at all ones. The last two are argued below the table at more length.
 
 =================================================== ===================================================================
 Mutant                                              Why no run sees it
@@ -338,11 +371,15 @@ bit 4 of the product into ``d3_low`` stuck at 1     ``d3_low`` is added to a val
 10's ``pending_symbol`` (control)                   64, 128 and 256 at every delay; SF 8 runs on lanes 0 to 3 only
 lane 11's term of ``lane_enable_mux`` inverted      ``c1_enable`` matters only in a high-rate flush, which selects
 (control)                                           lane 0
-``pending_symbol[7] == x0_symbol`` stuck at 1       holds a regeneration read while lane 7 has a piece pending; it
-(control)                                           costs cycles, not values
-lane 9's ``last_symbol`` never loaded (control)     only a stale value below the last symbol of a user on lane 9 ends
-                                                    its requests early; the wrap at the symbol count bounds them
-                                                    otherwise, so the mutant shows only from some starting values
+``pending_symbol[7] == x0_symbol`` stuck at 1       lane 7's piece has always left the pending register before a read
+(control)                                           of its own slot comes up, so no read is held and neither cycles
+                                                    nor values change
+lane 9's ``last_symbol`` never loaded (control)     the register keeps its start value of 31, at or above the last
+                                                    symbol of every voice user, which ends no request early
 =================================================== ===================================================================
+
+The held regeneration read was thought to cost cycles. The STATUS cycle check (section Cycle counts against the schedule) bounds a voice block only from below, so it could not see extra cycles in any case, and none occur. Each block's cycle count was compared with and without the mutant, on sign-off's mutated netlist, in all twelve runs at 12 lanes, in 60 further runs of six tests at seeds 1 to 10 and in seven scenes that make lane 7's last piece wait (SF 64 users with finger 0 at 0 chips and fingers 1 to 3 at 63 chips, and users of one, two and four fingers, so that lane 7 starts a user). Every count was the same. The reason is the order of events after a voice pass. Every lane sets its pending flag with the last chip, and the combiner takes the waiting pieces one a cycle from lane 0 up. The regeneration reads start three cycles later, also from lane 0 up, with one or two reads for every lane below the slot that holds lane 7. That slot is at least 4, since lanes 0 to 3 and the lanes of a user come before it, so lane 7 has cleared before its slot's first read. In the high-rate tier lane 7 is never loaded. The argument takes the one-piece-a-cycle order of the combiner from traces, including the worst pile-up that the runs make (12 lanes at 63 chips in ``+test=lanes``), and not from a proof.
+
+Lane 9's ``last_symbol`` has no reset, and the mutant removes its only write, so it keeps its start value through every reset, SELECT, mask change, table write or move of lane 9 to another user. A loaded value is the symbol that holds chip 255, which for a voice user is always the last symbol of the block (3, 1 and 0 at SF 64, 128 and 256), so the comparison never ends a request early. Lane 9 never serves a high-rate user, and a lane of a pair does not read the register. Sign-off's runs start the register at 31, and from that value the lane behaves cycle for cycle as the unmutated design. A start value of 0 to 2 under an SF 64 user, or of 0 under an SF 128 user, would stop lane 9's requests early and change the SYMBOLS and RESIDUAL packets and the cycle count, as simulations of the mutated netlist from random starts showed. No functional sequence and no input of the bench can set that value, since it is reached only at power-up or through a scan shift, and neither is in the bench's reach in the RTL.
 
 The bars are met at 26 of 30 (at least 26) and 15 of 20 (at least 14). None of the four in the whole draw can be caught by a run, so the draw leaves no margin at 12 lanes.

@@ -1,6 +1,7 @@
 #!/bin/bash
 # bench_selftest.sh [WORK]: the ingress reset run passes on the RTL and fails on a copy in which the first stage of
-# the core-side ingress reset synchronizer is stuck at 1, with the bench's message on the rise of ing_ready
+# the core-side ingress reset synchronizer is stuck at 1, with the bench's message on the rise of ing_ready, and the
+# saturation run passes the STATUS cycle check and fails it with the expected cycle counts shifted up
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TOP=${TOP:-$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')}
@@ -28,6 +29,7 @@ if [ ${#rtl[@]} -eq 0 ] || [ -z "$bench_top" ] || [ ${#bench[@]} -eq 0 ] || [ -z
   exit 1
 fi
 run=("${defines[@]}" +test=ingress_reset +seed=1 +period_ns=$period)
+schedule_run=("${defines[@]}" +test=saturation +seed=1 +period_ns=$period)
 
 # the mutated copy: u_ingress_reset_core alone takes a synchronizer whose first stage holds 1 in and out of reset
 cp rtl/*.sv "$work/rtl/"
@@ -65,8 +67,37 @@ else
   failures=$((failures + 1))
 fi
 
+# the STATUS cycle check, which must be seen to check blocks both exactly and against the lower bound
+tools/gate_sim "$work/schedule" "$bench_top" "${models[@]}" "${rtl[@]}" "${bench[@]}" "${schedule_run[@]}" \
+  +cycle_check_offset=0 > "$work/schedule.log" 2>&1
+status=$?
+if [ $status -eq 0 ] && [ "$(grep -v '^\s*$' "$work/schedule.log" | tail -1)" = "BENCH PASS" ] \
+  && grep -q "^STATUS cycle checks: [1-9][0-9]* exact, [1-9][0-9]* against the lower bound" "$work/schedule.log"; then
+  echo "bench_selftest: the RTL passes the STATUS cycle check in test=saturation,seed=1"
+  grep "STATUS cycle checks" "$work/schedule.log" | sed 's/^/  /'
+else
+  echo "bench_selftest: FAIL the RTL ended test=saturation,seed=1 with exit code $status, or checked no cycle count"
+  tail -8 "$work/schedule.log" | sed 's/^/  /'
+  failures=$((failures + 1))
+fi
+
+# 1000 cycles is above the margin of every voice block of this run, so both kinds of check must fail
+tools/gate_sim "$work/shifted" "$bench_top" "${models[@]}" "${rtl[@]}" "${bench[@]}" "${schedule_run[@]}" \
+  +cycle_check_offset=1000 > "$work/shifted.log" 2>&1
+status=$?
+if [ $status -ne 0 ] \
+  && grep -q "STATUS of block [0-9]* reports [0-9]* cycles, the schedule gives exactly [0-9]*" "$work/shifted.log" \
+  && grep -q "STATUS of block [0-9]* reports [0-9]* cycles, the schedule gives at least [0-9]*" "$work/shifted.log"; then
+  echo "bench_selftest: the shifted cycle counts fail as they should, with exit code $status"
+  grep "STATUS of block" "$work/shifted.log" | head -3 | sed 's/^/  /'
+else
+  echo "bench_selftest: FAIL the shifted cycle counts ended with exit code $status, without both expected messages"
+  tail -8 "$work/shifted.log" | sed 's/^/  /'
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
-  echo "bench_selftest: FAIL $failures of 2 cases"
+  echo "bench_selftest: FAIL $failures of 4 cases"
   exit 1
 fi
 echo "bench_selftest: PASS"
