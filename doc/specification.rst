@@ -371,7 +371,7 @@ The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% ut
           |     | a1.in0 | a1.in1 | a1.sic |                                   |  outer row, pins face north
     south +-^-- clk at the south-west corner, rst_n, ing_rst_n, scan ----------+
 
-Every macro has all its signal pins on its lower edge in Metal2 and blocks Metal1 to Metal4. Antenna 0's buffers lie along the north edge and antenna 1's along the south edge, in processing order from west to east, so each antenna's broadcast bus runs along its own half and the lanes sit between them. The input pair is nearest the ingress pins on the west, and pic2 and the decision buffer are nearest the egress pins on the east. The regeneration sums sit at the centre beside the trees and the residual update. The south rows start about 200 um from the west edge, leaving the south-west corner to the clock entry and the reset and scan pins. Every pin edge faces a cell band of about 120 um or the lane band, never another macro's back, and macros are mirrored for that. Halos keep cells off the macro edges. The rows and bands take about 1,030 um of the core height, which leaves about 820 um for the two lane bands around the regeneration sums.
+Every macro has all its signal pins on its lower edge in Metal2 and blocks Metal1 to Metal4. Antenna 0's buffers lie along the north edge and antenna 1's along the south edge, in processing order from west to east, so each antenna's broadcast bus runs along its own half and the lanes sit between them. The input pair is nearest the ingress pins on the west, and pic2 and the decision buffer are nearest the egress pins on the east. The regeneration sums sit at the centre beside the trees and the residual update, in two pairs back to back. The north macro of each pair stands on the next row line, 2.665 um above its partner, because the kit's SRAM holds Metal2 0.03 um inside its edge and NWell on it, and abutted macros break the Metal2 spacing and the NWell separation of the kit's rules. The south rows start about 200 um from the west edge, leaving the south-west corner to the clock entry and the reset and scan pins. Every pin edge faces a cell band of about 120 um or the lane band, never another macro's back, and macros are mirrored for that. Halos keep cells off the macro edges. The rows and bands take about 1,030 um of the core height, which leaves about 820 um for the two lane bands around the regeneration sums.
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 

@@ -69,11 +69,9 @@ proc macro_size {wrapper} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-proc put_macro {wrapper x y orientation {on_rows 1}} {
+proc put_macro {wrapper x y orientation} {
   set x [expr {0.48 * floor($x / 0.48 + 1e-6)}]
-  if {$on_rows} {
-    set y [expr {$::core_y0 + 3.78 * floor(($y - $::core_y0) / 3.78 + 1e-6)}]
-  }
+  set y [expr {$::core_y0 + 3.78 * floor(($y - $::core_y0) / 3.78 + 1e-6)}]
   place_macro -macro_name [[find_macro $wrapper] getName] -location [list $x $y] -orientation $orientation -exact
   lappend ::placed_macros $wrapper
 }
@@ -98,7 +96,9 @@ foreach buffer {in0 in1 sic} {
   set x [expr {$x + $residual_width + ($buffer eq "in1" ? $input_pair_gap : $macro_gap)}]
 }
 
-# regeneration sums back to back at the middle, antenna 0 facing north, antenna 1 facing south
+# Regeneration sums back to back at the middle, antenna 0 facing north, antenna 1 facing south. The kit's SRAM holds
+# Metal2 0.03 um inside its edge and NWell on it, so abutted macros broke Metal2 spacing (M2.b). The north one sits
+# on the next row line instead, 2.665 um up, which also clears the 1.8 um between NWells of different nets.
 set finger_east [expr {$core_x0 + $table_width + $finger_table_space}]
 set regeneration_x [expr {max($finger_east, $core_x1 - $egress_band - 2 * $regeneration_width - $macro_gap)}]
 set middle_y [expr {$core_y0 + $core_height / 2}]
@@ -106,7 +106,7 @@ set regeneration_y [expr {$core_y0 + 3.78 * floor(($middle_y - $regeneration_hei
 set x $regeneration_x
 foreach phase {p0 p1} {
   put_macro u_regeneration_a1_$phase $x $regeneration_y R0
-  put_macro u_regeneration_a0_$phase $x [expr {$regeneration_y + $regeneration_height}] MX 0
+  put_macro u_regeneration_a0_$phase $x [expr {$regeneration_y + 3.78 * ceil($regeneration_height / 3.78)}] MX
   set x [expr {$x + $regeneration_width + $macro_gap}]
 }
 set regeneration_east [expr {$x - $macro_gap}]
