@@ -42,6 +42,10 @@ set macro_lead_parasitics extracted
 source flow/macro_lead.tcl
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 source flow/port_buffers.tcl
+
+# A net made here has no wires in the extraction, so a rebuffered one looks lighter than it routes: at 12 lanes an
+# inv_1 came to drive 321 fF against its limit of 300. Setup is repaired here by sizing and pin swaps alone.
+set setup_repair_options {-sequence {size swap}}
 source flow/shift_hold.tcl
 
 # legalize what is new or resized, around the rest held in place

@@ -126,6 +126,7 @@ set sram_hold_cell sg13g2_dlygate4sd3_1
 set sram_hold_pins {^[AB]_(DIN|ADDR)\[}
 set hold_margin 0.1
 set shift_hold_margin 0.05
+set setup_repair_options {}
 set clock_late_margin 0.2
 set clock_balance_rounds 3
 set clock_balance_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

@@ -17,5 +17,5 @@ foreach clock {clk ing_clk} {
 }
 read_sdc $func_sdc
 load_parasitics
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
