@@ -144,10 +144,12 @@ Fill
 
 The block holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free site of its rows, and no decap
 cells, since they break the kit's Metal1 spacing rule. It holds no metal or active fill: the GDS has only the cells',
-SRAMs' and routing's shapes. The chip must fill Activ, GatPoly and Metal1 to TopMetal2 over and inside the block, outside the
-SRAM macros, to meet the kit's density rules. Sign-off ran DRC and LVS on the block without the
-kit's extra rules, which its configuration leaves out for a design of over 10,000 cells, and without a density check,
-so neither density nor those rules were checked on the block.
+SRAMs' and routing's shapes. From release 1.5 on, every configuration's sign-off runs the kit's main and extra DRC
+rules on the block's GDS, with the SRAM macros' own layouts inside it, and passes both. The density rules are left to
+the chip: the kit's density deck includes the minimum density of TopMetal2, which the block does not use, and the
+block holds no fill for the others. The chip must fill Activ, GatPoly and
+Metal1 to TopMetal2 over and inside the block, outside the SRAM macros, to meet them. Sign-off did not run the density
+deck on the block.
 
 Timing views
 ------------

@@ -68,7 +68,7 @@ reason = "FIFO words, written in ing_clk and read in clk only once the synchroni
 # The extra rules run on one core and take longest on a die of this size. A release of over 10,000 cells leaves
 # them out as well.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Feed points where the chip's TopMetal2 straps cross the block's TopMetal1 straps, written by scripts/feed_points
 # from build/vetchling_lanes12/pdn.def: VDD and VSS pairs every 151.2 um, each feeding every other TopMetal1 strap of its net.
