@@ -30,7 +30,7 @@ LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/$(TOP).tcl) flow/open.tcl con
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
 .PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
-  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff signoff-derivative \
+  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff signoff-derivative signoff-top \
   ci-derivative clean FORCE \
   size-report size-report-bad equivalence-final equivalence-final-bad gate-enables gate-enables-bad
 .DELETE_ON_ERROR:
@@ -178,7 +178,6 @@ ci-flow: scan_stitch checks
 ci: bench ci-flow equivalence early scan-shift reset-xcheck checks-selftest bench-selftest gate-enables gate-enables-bad ci-derivative
 
 # the derivative's bench, and its flow through global placement with the floorplan, scan and equivalence checks
-DERIVATIVE := vetchling_lanes12
 ci-derivative:
 	@$(MAKE) --no-print-directory TOP=$(DERIVATIVE) bench ci-flow equivalence scan-shift
 
@@ -206,8 +205,12 @@ clock-report-bad: $(BUILD)/final.done
 	@echo "clock_report: fails as it should with a skew limit of 0.1 ns"
 
 # Every part runs even when an earlier one fails, and the target fails if any did.
-# Both revisions: the base, then the second built from it by the ECO stages, and then the derivative at 12 lanes with
-# its own two revisions.
+# The base and the derivative at 12 lanes are built, checked and signed off side by side, each into a log of its own
+# that is printed when both have ended. With the kit's extra DRC rules a sign-off takes over an hour, most of it in
+# one rule deck on one core, and its first twenty minutes are the heaviest. Two sign-offs at eight jobs each, beside
+# a layout session and a density run, ran out of the machine's 48 GB. Each sign-off has six jobs here, and the base
+# signs off before its checks while the derivative checks first, which keeps the heavy starts of the sign-offs apart
+# (runs/019-full-rule-deck.rst).
 # SIGNOFF_FLAGS = --release for a release.
 # Each revision's routed netlist is then proved equal to the RTL, each second revision's also to its first, and each
 # proof is seen to fail on one changed gate.
@@ -216,28 +219,38 @@ BASE_CHECKS := gate-enables gate-enables-bad scan-shift-final reset-xcheck-final
   clock-report-bad integration-check integration-check-bad
 ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad check-frozen-grid \
   check-frozen-grid-bad eco-gate-enables eco-gate-enables-bad integration-check-eco integration-check-bad-eco
+DERIVATIVE := vetchling_lanes12
 
-signoff: route handoff eco handoff-eco
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
-	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad equivalence-test-mode-bad || status=1; \
-	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad EQUIVALENCE_BUILD=$(ECO_BUILD) || status=1; \
-	$(MAKE) --no-print-directory -k equivalence-revisions equivalence-revisions-bad || status=1; \
-	$(MAKE) --no-print-directory TOP=$(DERIVATIVE) signoff-derivative || status=1; \
+SIGNOFF_JOBS := 6
+
+signoff:
+	@mkdir -p build/signoff; status=0; \
+	echo "signoff: $(TOP) and $(DERIVATIVE) side by side, logs in build/signoff/$(TOP).log and build/signoff/$(DERIVATIVE).log"; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_ORDER=first > build/signoff/$(TOP).log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory TOP=$(DERIVATIVE) signoff-top > build/signoff/$(DERIVATIVE).log 2>&1 & derivative=$$!; \
+	wait $$base || status=1; \
+	wait $$derivative || status=1; \
+	cat build/signoff/$(TOP).log build/signoff/$(DERIVATIVE).log; \
 	exit $$status
 
-# A derivative is signed off and checked as the base is, and so is its second revision where it has one. That
-# revision's routed netlist is proved equal to the RTL through the stitched netlist, and to the first revision's.
-signoff-derivative: route handoff $(if $(ECO_CONFIG),eco handoff-eco)
+signoff-derivative:
+	@$(MAKE) --no-print-directory TOP=$(DERIVATIVE) signoff-top
+
+# One top: each revision that it has is checked and signed off, and the second revision's routed netlist is proved
+# equal to the RTL through the stitched netlist, and to the first revision's. SIGNOFF_ORDER = first signs off ahead
+# of the checks.
+SIGNOFF_ORDER ?= last
+SIGNOFF_RUNS = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
+  $(if $(ECO_CONFIG),signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1;)
+
+signoff-top: route handoff $(if $(ECO_CONFIG),eco handoff-eco)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(if $(ECO_CONFIG),signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1;) \
+	$(if $(filter first,$(SIGNOFF_ORDER)),$(SIGNOFF_RUNS)) \
 	$(MAKE) --no-print-directory -k $(BASE_CHECKS) $(if $(ECO_CONFIG),$(ECO_CHECKS)) || status=1; \
 	$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad equivalence-test-mode-bad || status=1; \
 	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory -k equivalence-final equivalence-final-bad EQUIVALENCE_BUILD=$(ECO_BUILD) || status=1;) \
 	$(if $(ECO_CONFIG),$(MAKE) --no-print-directory -k equivalence-revisions equivalence-revisions-bad || status=1;) \
+	$(if $(filter first,$(SIGNOFF_ORDER)),,$(SIGNOFF_RUNS)) \
 	exit $$status
 
 clean:
