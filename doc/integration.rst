@@ -144,9 +144,11 @@ Fill
 
 The block holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free site of its rows, and no decap
 cells, since they break the kit's Metal1 spacing rule. It holds no metal or active fill: the GDS has only the cells',
-SRAMs' and routing's shapes. From release 1.5 on, every configuration's sign-off runs the kit's main and extra DRC
-rules on the block's GDS, with the SRAM macros' own layouts inside it, and passes both. The density rules are left to
-the chip: the kit's density deck includes the minimum density of TopMetal2, which the block does not use, and the
+SRAMs' and routing's shapes. Every configuration asks sign-off for the kit's main and extra DRC rules, and the release
+run passes the main rules on all four layouts. Sign-off leaves the extra rules out of a release of a block this size,
+so they were run on their own, with the SRAM macros' layouts in the GDS: they found no marker on the base and the
+derivative, and were not run on the two second revisions, whose ECO rounds resized and moved 74 and 68 cells. The
+density rules are left to the chip: the kit's density deck includes the minimum density of TopMetal2, which the block does not use, and the
 block holds no fill for the others. The chip must fill Activ, GatPoly and
 Metal1 to TopMetal2 over and inside the block, outside the SRAM macros, to meet them. Sign-off did not run the density
 deck on the block.

@@ -3,10 +3,65 @@ Release notes
 
 Vetchling-MUD is released as commits of this repository. Release 1.0 holds the block ``vetchling`` in two revisions,
 the base at 7.548 ns (132.48 MHz) and a second revision at 7.233 ns (138.24 MHz) made by timing ECO rounds on the
-base's routed database. Release 1.3 adds the derivative ``vetchling_lanes12``, the same RTL at 12 lanes. Every release
-from 1.1 on was signed off by one run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of its commit,
-placed beside the project's locked limits, and that run's record is listed in `Runs <../runs/index.rst>`__. Figures
-are sign-off's, on its own extraction, unless a row names another report.
+base's routed database. Release 1.3 adds the derivative ``vetchling_lanes12``, the same RTL at 12 lanes, and release
+1.4 its second revision. Every release from 1.1 on was signed off by one run of ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of its commit, placed beside the project's locked limits, and that run's
+record is listed in `Runs <../runs/index.rst>`__. Figures are sign-off's, on its own extraction, unless a row names
+another report.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 49f71a0, signed off by run 49. Every configuration asks for the kit's main and extra DRC rules,
+and the two pairs of regeneration SRAMs no longer abut, which those rules required.
+
+Sign-off
+~~~~~~~~
+
+In run 49 (record `Release 1.5: four configurations on the new floorplan <../runs/020-release-run.rst>`__) a clean
+clone, placed beside the project's locked limits with ``build/`` an empty cache folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` once, without a stop (7,925 s). ``make signoff`` ended with exit 0:
+
+- ``SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
+
+Every project check passed on the four routed netlists and failed on its bad inputs as it should. Sign-off ran the
+main DRC rules alone at release, with the note that a release of over 10,000 cells leaves the extra rules out,
+whatever the configuration asks. The extra rules ran in sign-off runs without ``--release`` on the same layouts of
+the base (run 46) and the derivative (run 50), and found nothing, and a run on the second revisions (run 51) was
+stopped for memory. The item stays open in ``signoff/pending`` with a reason that starts with 'tool:'.
+
+Changes
+~~~~~~~
+
+- Every configuration sets ``extra_rules = true``. On release 1.4's layouts the rules found 2,070 Metal2 spacing
+  markers and 8 NWell markers where the north and south regeneration SRAMs of each pair abutted (`record
+  <../runs/019-full-rule-deck.rst>`__). The north macro of each pair now stands 2.665 um higher, on the next row line,
+  and the main and extra rules find no marker on the base (run 46) or the derivative (run 50). The second revisions
+  were not checked with the extra rules.
+- The route-repair stage repairs setup by sizing and pin swaps alone, since a net that it buffered had no wires in
+  the extraction, and one of the derivative's then drove 321 fF against a limit of 300 fF.
+- The synthesized netlists are byte for byte release 1.4's. Every routed DEF changed: the base's setup at 7.548 ns
+  is +0.920 ns (+0.640 ns in release 1.4), and the ECO rounds changed 74 cells of the base's second revision and 68
+  of the derivative's. The ECO caps stand as counted on the layouts of releases 1.2 and 1.3 (2,937 and 3,582); 3% of
+  the present first revisions' placed instances without filler is 2,966 and 3,579.
+- The testbench checks every STATUS cycle count against the schedule that the specification now gives (section
+  Cycle budget): exactly for a block without voice users, from below for voice groups. The two mutation survivors at
+  12 lanes that a run was thought able to see are argued on every reachable state (verification document, Survivors
+  at 12 lanes). The mutant scores are unchanged: 28 of 30 and 20 of 20 for the base, 26 of 30 and 15 of 20 for the
+  derivative.
+- ``make signoff`` builds, checks and signs off the base and the derivative side by side, with six jobs a sign-off.
+  The README was shortened, and the make targets moved to ``doc/build.rst``.
+
+Release 1.4 at commit b8c9e3e still passes the present lock check: ``signoff lock`` in a clean clone of b8c9e3e
+beside the locked limits printed ``LOCK PASS`` (0 of 2 locked files missing or changed).
+
+Rebuilding
+~~~~~~~~~~
+
+``git checkout 49f71a0`` in a clean clone beside the locked limits, then ``make signoff SIGNOFF_FLAGS=--release``.
 
 Release 1.4
 -----------

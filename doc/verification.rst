@@ -378,7 +378,7 @@ lane 9's ``last_symbol`` never loaded (control)     the register keeps its start
                                                     symbol of every voice user, which ends no request early
 =================================================== ===================================================================
 
-The held regeneration read was thought to cost cycles. The STATUS cycle check (section Cycle counts against the schedule) bounds a voice block only from below, so it could not see extra cycles in any case, and none occur. Each block's cycle count was compared with and without the mutant, on sign-off's mutated netlist, in all twelve runs at 12 lanes, in 60 further runs of six tests at seeds 1 to 10 and in seven scenes that make lane 7's last piece wait (SF 64 users with finger 0 at 0 chips and fingers 1 to 3 at 63 chips, and users of one, two and four fingers, so that lane 7 starts a user). Every count was the same. The reason is the order of events after a voice pass. Every lane sets its pending flag with the last chip, and the combiner takes the waiting pieces one a cycle from lane 0 up. The regeneration reads start three cycles later, also from lane 0 up, with one or two reads for every lane below the slot that holds lane 7. That slot is at least 4, since lanes 0 to 3 and the lanes of a user come before it, so lane 7 has cleared before its slot's first read. In the high-rate tier lane 7 is never loaded. The argument takes the one-piece-a-cycle order of the combiner from traces, including the worst pile-up that the runs make (12 lanes at 63 chips in ``+test=lanes``), and not from a proof.
+The held regeneration read was thought to cost cycles. The STATUS cycle check (section Cycle counts against the schedule) bounds a voice block only from below, so it could not see extra cycles in any case, and none occur. Each block's cycle count was compared with and without the mutant, on sign-off's mutated netlist, in all twelve runs at 12 lanes and in seven scenes that make lane 7's last piece wait (SF 64 users with finger 0 at 0 chips and fingers 1 to 3 at 63 chips, and users of one, two and four fingers, so that lane 7 starts a user). Every count was the same. A copy of the RTL with the same fault and a counter of the reads that it held beyond the unmutated logic counted none in those runs and in 60 further runs of six tests at seeds 1 to 10. The reason is the order of events after a voice pass. Every lane sets its pending flag with the last chip, and the combiner takes the waiting pieces one a cycle from lane 0 up. The regeneration reads start three cycles later, also from lane 0 up, with one or two reads for every lane below the slot that holds lane 7. That slot is at least 4, since lanes 0 to 3 and the lanes of a user come before it, so lane 7 has cleared before its slot's first read. In the high-rate tier lane 7 is never loaded. The argument takes the one-piece-a-cycle order of the combiner from traces, including the worst pile-up that the runs make (12 lanes at 63 chips in ``+test=lanes``), and not from a proof.
 
 Lane 9's ``last_symbol`` has no reset, and the mutant removes its only write, so it keeps its start value through every reset, SELECT, mask change, table write or move of lane 9 to another user. A loaded value is the symbol that holds chip 255, which for a voice user is always the last symbol of the block (3, 1 and 0 at SF 64, 128 and 256), so the comparison never ends a request early. Lane 9 never serves a high-rate user, and a lane of a pair does not read the register. Sign-off's runs start the register at 31, and from that value the lane behaves cycle for cycle as the unmutated design. A start value of 0 to 2 under an SF 64 user, or of 0 under an SF 128 user, would stop lane 9's requests early and change the SYMBOLS and RESIDUAL packets and the cycle count, as simulations of the mutated netlist from random starts showed. No functional sequence and no input of the bench can set that value, since it is reached only at power-up or through a scan shift, and neither is in the bench's reach in the RTL.
 

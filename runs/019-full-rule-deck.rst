@@ -27,7 +27,9 @@ extra0, 3      not finished       not finished
 ============== ================== =================== ================================================
 
 The derivative's run was stopped once its main back-end deck had shown the same markers, to free memory for the
-rebuild, and the base's once the fix was known, with ``extra0`` and ``extra3`` still running.
+rebuild, and the base's once the fix was known, with ``extra0`` and ``extra3`` still running. Release 1.4's own
+sign-off (run 44, with ``extra_rules = false``) had passed DRC on these layouts. Why its main back-end deck found
+nothing where run 45's found the M2.b markers was not established.
 
 Every marker lay on the line y = 934.55 um of the base, from x = 1304 to 2729 um, where the two pairs of regeneration
 sums (``RM_IHPSG13_2P_256x32_c2_bm_bist``) stood back to back. The kit's macro holds Metal2 0.03 um inside its top
@@ -65,8 +67,12 @@ route-repair stage now repairs setup by sizing and pin swaps alone (``flow/route
 stages keep their buffering. The base's routed DEF is unchanged by this, and the derivative's changes.
 
 Run 48 recorded the figures of the other three configurations with ``--record --only`` on the timing, power, size,
-routing, frozen and goal checks. The derivative's electrical check then passed (19 of 19), and its mutation check
-with the bench's new cycle-count check caught 26 of 30 in the whole draw and 15 of 20 in control logic, as before.
+routing, frozen and goal checks, and on the bench, coverage and mutation checks for the derivative. The derivative's
+electrical check then passed (19 of 19), and its mutation check with the bench's new cycle-count check caught 26 of
+30 in the whole draw and 15 of 20 in control logic, with the same nine survivors as before. Its ``rebuilt`` check
+failed, since the derivative's views were copied from the new build only after that run had compared them; they were
+committed in b85a41c. A second pass with the goal check added recorded the second revisions' ECO change counts and
+energy, and the base's figures, which equal run 46's.
 
 Time and memory
 ---------------
@@ -81,8 +87,9 @@ with a layout session and a density run beside them, used 47.3 GB and lost one p
 
 ``make signoff`` therefore builds and checks the base and the derivative side by side, with six jobs for each
 sign-off, and the base signs off before its project checks while the derivative checks first, so that the heavy
-first twenty minutes of their sign-offs fall apart. The release run's wall time is in `Release 1.5
-<020-release-run.rst>`__.
+first twenty minutes of their sign-offs fall apart. At ``--release`` sign-off then left the extra rules out, as it
+does for a release of over 10,000 cells, so the release run took 7,925 s and the extra rules ran in sign-off runs of
+their own (`Release 1.5 <020-release-run.rst>`__).
 
 What was not run
 ----------------

@@ -110,6 +110,28 @@ Run Commit     Stage reached                    WNS             TNS            H
                ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
                PASS, PASS; exit 0 (release      +0.455 (+0.525) 0 (0)          +0.101                      3145.0 x 1973.2 um
                1.4)
+45  0f69518    DRC with the kit's extra rules   +0.64           0              +0.079       not read 0     2979.8 x 1871.1 um    `019-full-rule-deck.rst`_
+               on release 1.4's layouts:        derivative      derivative     derivative                  derivative
+               2,070 M2.b, 8 NW.b1 (FAIL)       +0.455          0              +0.101                      3145.0 x 1973.2 um
+46  ab3dfcc    regeneration SRAM pairs apart;   +0.920          0              +0.129       not read 0     2979.8 x 1871.1 um    `019-full-rule-deck.rst`_
+               sign-off with extra rules,
+               ``--record``: PASS
+47  ab3dfcc    derivative on the same           not read        not read       not read     not read 0     3145.0 x 1973.2 um    `019-full-rule-deck.rst`_
+               floorplan, ``--record``: out of
+               memory at 837 s, one pin over
+               its capacitance limit
+48  5bb72e4    route repair by sizing;          +0.433 (+0.429) 0 (0)          +0.080       not read 0     3145.0 x 1973.2 um    `019-full-rule-deck.rst`_
+               figures of the derivative and    base's (+0.702)
+               both second revisions recorded
+49  49f71a0    ``make signoff``, clean clone,   +0.920 (+0.702) 0 (0)          +0.129       not read 0     2979.8 x 1871.1 um    `020-release-run.rst`_
+               ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
+               PASS, PASS; exit 0 (release      +0.433 (+0.429) 0 (0)          +0.080                      3145.0 x 1973.2 um
+               1.5); main DRC rules only
+50  49f71a0    derivative, DRC with the extra   +0.433          0              +0.080       not read 0     3145.0 x 1973.2 um    `020-release-run.rst`_
+               rules (``--only drc``): PASS
+51  49f71a0    both second revisions, DRC with  +0.702          0              +0.129       not read 0     2979.8 x 1871.1 um    `020-release-run.rst`_
+               the extra rules: stopped for     derivative's    derivative's   derivative's                derivative
+               memory, not run                  +0.429          0              +0.080                      3145.0 x 1973.2 um
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -130,3 +152,5 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _016-release-run.rst: 016-release-run.rst
 .. _017-derivative-eco-rounds.rst: 017-derivative-eco-rounds.rst
 .. _018-release-run.rst: 018-release-run.rst
+.. _019-full-rule-deck.rst: 019-full-rule-deck.rst
+.. _020-release-run.rst: 020-release-run.rst
