@@ -845,8 +845,10 @@ module stage_scheduler #(
   logic [31:0] first_weights;
   logic [15:0] user_gain;
   logic [1:0]  user_spreading;
-  logic [3:0]  finger_lane [4];
-  logic        finger_on [4];
+  // Finger 0's weights come in word 1 and are routed by finger_target as word 0 is read, so only fingers 1 to 3,
+  // whose weights come in words 3, 5 and 7, keep their lane and enable.
+  logic [3:0]  finger_lane [1:3];
+  logic        finger_on [1:3];
   logic        word_valid;
   logic [2:0]  word_index;
   logic [4:0]  word_user;
@@ -908,9 +910,13 @@ module stage_scheduler #(
         finger_count   <= '0;
         largest_delay  <= '0;
       end else if (!word_index[0]) begin
-        finger_on[finger] <= finger_enabled;
+        if (finger != 2'd0) begin
+          finger_on[finger] <= finger_enabled;
+        end
         if (finger_enabled) begin
-          finger_lane[finger] <= finger_target;
+          if (finger != 2'd0) begin
+            finger_lane[finger] <= finger_target;
+          end
           finger_count        <= finger_count + 3'd1;
           if (finger_delay > largest_delay) begin
             largest_delay <= finger_delay;
