@@ -25,12 +25,12 @@ export RTL_SOURCES := $(sort $(filter-out $(TOP_FILES),$(wildcard $(CURDIR)/rtl/
 export SDC_FUNC := $(CURDIR)/constraints/vetchling_func.sdc
 
 PIN_PLACES := flow/pin_places.txt
-STAGES := synth floorplan scan_insert pdn place scan_stitch cts_trial cts grt drt route_repair final
+STAGES := synth floorplan scan_insert pdn place spares scan_stitch cts_trial cts grt drt route_repair final
 LAYOUT_COMMON := flow/settings.tcl $(wildcard flow/$(TOP).tcl) flow/open.tcl constraints/vetchling_func.sdc constraints/vetchling_shift.sdc $(LAYOUT_HOOKS_FILE)
 STAMP_WORDS := -- THREADS=$(THREADS) PERIOD=$(PERIOD)
 
 .PHONY: all ci ci-flow flow $(STAGES) gds checks cts-modes route-modes check-constraints check-floorplan check-floorplan-bad \
-  equivalence early bench picture route-picture clock-report route handoff clock-report-bad signoff signoff-derivative signoff-top \
+  equivalence early bench picture route-picture clock-report route handoff clock-report-bad spare-report spare-report-bad signoff signoff-derivative signoff-top \
   ci-derivative clean FORCE \
   size-report size-report-bad equivalence-final equivalence-final-bad gate-enables gate-enables-bad
 .DELETE_ON_ERROR:
@@ -66,7 +66,8 @@ $(eval $(call layout_stage,floorplan,synth,$(PIN_PLACES),synth.v))
 $(eval $(call layout_stage,scan_insert,floorplan,,floorplan.odb))
 $(eval $(call layout_stage,pdn,scan_insert,flow/supplies.tcl,scan_insert.odb))
 $(eval $(call layout_stage,place,pdn,flow/tree_procs.tcl,pdn.odb))
-$(eval $(call layout_stage,scan_stitch,place,flow/timing_report.tcl flow/report_procs.tcl,place.odb))
+$(eval $(call layout_stage,spares,place,flow/tree_procs.tcl flow/spare_procs.tcl,place.odb))
+$(eval $(call layout_stage,scan_stitch,spares,flow/timing_report.tcl flow/report_procs.tcl,spares.odb))
 $(eval $(call layout_stage,cts_trial,scan_stitch,$(CLOCK_TREE) $(REPORTS),scan_stitch.odb))
 $(eval $(call layout_stage,cts,scan_stitch,$(CLOCK_TREE) flow/reset_tree.tcl flow/port_buffers.tcl flow/shift_hold.tcl $(REPORTS),scan_stitch.odb))
 $(eval $(call layout_stage,grt,cts,flow/macro_lead.tcl flow/shift_hold.tcl $(REPORTS),cts.odb))
@@ -184,12 +185,14 @@ ci-derivative:
 picture: $(BUILD)/scan_stitch.done
 	PICTURE_DEF=$(BUILD)/scan_stitch.def PICTURE_PNG=$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	@echo "picture: $(BUILD)/placement.png"
+	@scripts/mark_spares --def $(BUILD)/scan_stitch.def --resolution 2 $(BUILD)/placement.png $(BUILD)/placement.png
+	@echo "picture: $(BUILD)/placement.png, spare islands in magenta"
 
 route-picture: $(BUILD)/final.done
 	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$(BUILD)/final/layout.png PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
-	@echo "picture: $(BUILD)/final/layout.png"
+	@scripts/mark_spares --def $(BUILD)/final/$(TOP).def --resolution 3 $(BUILD)/final/layout.png $(BUILD)/final/layout.png
+	@echo "picture: $(BUILD)/final/layout.png, spare islands in magenta"
 
 route: gds route-picture
 
@@ -204,6 +207,16 @@ clock-report-bad: $(BUILD)/final.done
 	@grep -q "clock_report: 1 figures over their limits" $(BUILD)/final/clock_report_bad.log
 	@echo "clock_report: fails as it should with a skew limit of 0.1 ns"
 
+# the routed layout's spare islands against the plan; the report must fail when the reach is tighter than the islands
+spare-report: $(BUILD)/final.done
+	$(LAYOUT_RUN) flow/spare_report.tcl > $(BUILD)/final/spare_report.log 2>&1 || { grep "^spare" $(BUILD)/final/spare_report.log | tail -30; false; }
+	@grep -h "^spares: .*registers\|^spare_report:" $(BUILD)/final/spare_report.log
+
+spare-report-bad: $(BUILD)/final.done
+	@! SPARE_REACH_TEST="20 20" $(LAYOUT_RUN) flow/spare_report.tcl > $(BUILD)/final/spare_report_bad.log 2>&1
+	@grep -q "^spares: beyond:" $(BUILD)/final/spare_report_bad.log
+	@echo "spare_report: fails as it should with a reach of 20 um"
+
 # Every part runs even when an earlier one fails, and the target fails if any did.
 # The base and the derivative at 12 lanes are built, checked and signed off side by side, each into a log of its own
 # that is printed when both have ended. With the kit's extra DRC rules a sign-off takes over an hour, most of it in
@@ -215,9 +228,9 @@ clock-report-bad: $(BUILD)/final.done
 # Each revision's routed netlist is then proved equal to the RTL, each second revision's also to its first, and each
 # proof is seen to fail on one changed gate.
 SIGNOFF_FLAGS ?=
-BASE_CHECKS := gate-enables gate-enables-bad scan-shift-final reset-xcheck-final checks-selftest-final clock-report \
+BASE_CHECKS := spare-report spare-report-bad gate-enables gate-enables-bad scan-shift-final reset-xcheck-final checks-selftest-final clock-report \
   clock-report-bad integration-check integration-check-bad
-ECO_CHECKS := eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad check-frozen-grid \
+ECO_CHECKS := eco-spare-report eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad check-frozen-grid \
   check-frozen-grid-bad eco-gate-enables eco-gate-enables-bad integration-check-eco integration-check-bad-eco
 DERIVATIVE := vetchling_lanes12
 

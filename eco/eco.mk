@@ -105,7 +105,8 @@ $(ECO_BUILD)/gds.done: $(ECO_BUILD)/gds.hash
 eco-picture: $(ECO_BUILD)/final.done
 	PICTURE_DEF=$(ECO_BUILD)/final/$(TOP).def PICTURE_PNG=$(ECO_BUILD)/final/layout.png PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/final/picture.log 2>&1
-	@echo "picture: $(ECO_BUILD)/final/layout.png"
+	@scripts/mark_spares --def $(ECO_BUILD)/final/$(TOP).def --resolution 3 $(ECO_BUILD)/final/layout.png $(ECO_BUILD)/final/layout.png
+	@echo "picture: $(ECO_BUILD)/final/layout.png, spare islands in magenta"
 
 eco: $(ECO_BUILD)/start.done $(ECO_BUILD)/start_corners.done $(ECO_BUILD)/gds.done eco-picture check-frozen-grid
 
@@ -145,6 +146,11 @@ eco-clock-report: $(ECO_BUILD)/final.done
 	$(ECO_ENV) $(LAYOUT_RUN) flow/route_report.tcl > $(ECO_BUILD)/final/clock_report.log 2>&1 || { tail -30 $(ECO_BUILD)/final/clock_report.log; false; }
 	@grep -h "^clock_report:\|^timing_report:" $(ECO_BUILD)/final/clock_report.log
 
+# the second revision keeps the first's spare islands
+eco-spare-report: $(ECO_BUILD)/final.done
+	$(ECO_ENV) $(LAYOUT_RUN) flow/spare_report.tcl > $(ECO_BUILD)/final/spare_report.log 2>&1 || { grep "^spare" $(ECO_BUILD)/final/spare_report.log | tail -30; false; }
+	@grep -h "^spares: .*registers\|^spare_report:" $(ECO_BUILD)/final/spare_report.log
+
 # the clock report must fail on a skew limit that the tree misses
 eco-clock-report-bad: $(ECO_BUILD)/final.done
 	@! SKEW_LIMIT_TEST=0.1 $(ECO_ENV) $(LAYOUT_RUN) flow/route_report.tcl > $(ECO_BUILD)/final/clock_report_bad.log 2>&1
@@ -162,12 +168,12 @@ eco-gate-enables-bad: $(ECO_NETLIST)
 	  || { tail -5 $(ECO_BUILD)/dft/gate_enables_bad.log; false; }
 	@echo "gate_enable_sources: fails as it should on the second revision with $$(grep -o 'clockgate[^ ]* enable moved onto SRAM output' $(ECO_BUILD)/dft/gate_enables_bad.log)"
 
-.PHONY: eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad eco-gate-enables eco-gate-enables-bad
+.PHONY: eco-spare-report eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad eco-gate-enables eco-gate-enables-bad
 
 else
 
 # a top without signoff/$(TOP)_eco.toml has no second revision
-ECO_TARGETS := eco eco-rounds eco-start-report eco-picture check-frozen-grid check-frozen-grid-bad eco-scan-shift \
+ECO_TARGETS := eco eco-rounds eco-start-report eco-picture check-frozen-grid check-frozen-grid-bad eco-spare-report eco-scan-shift \
   eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad eco-gate-enables eco-gate-enables-bad \
   equivalence-revisions equivalence-revisions-bad handoff-eco views-eco reference-pins-eco \
   mode-report-eco integration-check-eco integration-check-bad-eco power-report-eco power-corners-eco power-record-eco

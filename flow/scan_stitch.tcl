@@ -1,4 +1,4 @@
-set previous_stage place
+set previous_stage spares
 source flow/open.tcl
 
 set block [ord::get_db_block]

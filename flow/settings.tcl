@@ -100,6 +100,34 @@ set synchronizer_first_stage {*first_stage*}
 set placement_density 0.62
 set tie_group_size 8
 
+# Spare cells (specification, section Spare cells): islands of kind, cell and count, named spare_<island>_<kind>_<n>,
+# each with a tie cell for every max_clock_fanout of its inputs. Reach is the straight distance from a register's
+# centre to the centroid of its nearest island; islands are set so much nearer on the placement estimates.
+set spare_island {
+  inv sg13g2_inv_2 2
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  aoi21 sg13g2_a21oi_1 1
+  oai21 sg13g2_o21ai_1 1
+  xor2 sg13g2_xor2_1 1
+  mux2 sg13g2_mux2_1 1
+  buf sg13g2_buf_2 1
+  dff sg13g2_sdfrbpq_1 2
+}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_islands 64
+set spare_control_reach 150.0
+set spare_reach 300.0
+set spare_allowance 30.0
+# an island's centre stays so far (x, y) off the core's edge and every macro's halo: half its two rows and more
+set spare_clearance {20.0 8.0}
+set spare_reset_unit u_stage_scheduler.
+set spare_control_units {u_stage_scheduler u_packet_parser u_egress_packer u_combiner}
+# the combiner's control: its signals of at most 12 registers, not its products, sums, queues and data words
+set spare_control_narrow {u_combiner}
+set spare_control_width 12
+
 # clock tree
 set trunk_buffer sg13g2_buf_16
 set trunk_spacing 500.0

@@ -14,3 +14,6 @@ set south_pin_span [expr {$south_pin_span * $pin_scale_x}]
 
 # clock tree
 set macro_lead_routed_rounds 8
+
+# spare cells: about 1% of the derivative's larger instance count
+set spare_islands 80
