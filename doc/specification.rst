@@ -270,7 +270,7 @@ Budgets count from the mean clock arrival at the block's registers. Every port i
 Test
 ----
 
-Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement into 16 chains, each in one clock domain and none ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` of two kinds, which ``test_mode`` treats differently:
+Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement and the spare islands (section Spare cells) into 16 chains, each in one clock domain and none ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` of two kinds, which ``test_mode`` treats differently:
 
 - The RTL's own 74 gates (``clock_gate``) take ``scan_en`` OR ``test_mode`` on their test enable. With ``test_mode`` at 1 they stay open in capture as in shift, as the RTL says.
 - The 365 gates that synthesis adds in place of a register's hold multiplexer take ``scan_en`` alone. Shift opens them. In capture (``test_mode`` at 1, ``scan_en`` at 0) each follows its enable, so the register loads or holds as the RTL's multiplexer makes it, and the enable's logic is tested. Every such enable comes from scan flip-flops and ports only (``make gate-enables``): no SRAM output, latch or register outside the chains reaches one, so none is unknown in capture.
@@ -375,6 +375,44 @@ Every macro has all its signal pins on its lower edge in Metal2 and blocks Metal
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
+Spare cells
+-----------
+
+Both tops carry spare cells, so that a functional fix after the base layers are fixed is a change of metal and via masks only. A fix in this RTL most often needs an inverter, a two-input gate, an AND-OR or OR-AND term, a parity bit, a select or a register, so each island holds, from the kit's standard cells:
+
+====================== ===== ============================================================================
+Cell                   Count Connection
+====================== ===== ============================================================================
+``sg13g2_inv_2``       2     input tied low, output open
+``sg13g2_nand2_1``     2     inputs tied low, output open
+``sg13g2_nor2_1``      2     inputs tied low, output open
+``sg13g2_a21oi_1``     1     inputs tied low, output open
+``sg13g2_o21ai_1``     1     inputs tied low, output open
+``sg13g2_xor2_1``      1     inputs tied low, output open
+``sg13g2_mux2_1``      1     inputs and select tied low, output open
+``sg13g2_buf_2``       1     input tied low, output open
+``sg13g2_sdfrbpq_1``   2     ``CLK`` on ``clk`` (a free-running branch), ``RESET_B`` on the core reset,
+                             ``D`` tied low, ``SCE`` on ``scan_en``, ``SCD`` and ``Q`` on a scan chain
+``sg13g2_tielo``       3     each drives at most eight of the island's inputs above
+====================== ===== ============================================================================
+
+Cells are named ``spare_<island>_<kind>_<n>`` (``spare_12_nand2_1``, ``spare_12_tie_0``). Every logic input is tied to a tie cell of its own island, so a fix lifts a tie without crossing the die, and the logic cells and ties are ``dont_touch``. The flip-flops are the scan twins that scan insertion uses and are added before scan stitching, the reset tree and the clock tree, free of ``dont_touch``: the tree builder gives each a clock leaf, the reset tree cuts its groups of eight with them counted, and stitching puts them on the chains by location like every other register. A fix then rewires only a spare flip-flop's ``D`` and ``Q``, and a register that it adds already has scan, a clock leaf and a reset leaf. A spare flip-flop with a tied clock would fail the project's scan check, stop the clock report at a register with no clock arrival and leave unclocked register pins in sign-off's timing checks.
+
+The islands are placed by a stage of their own (``flow/spares.tcl``) after the first global placement, by querying where the registers stand once legalized. Control registers are those of the stage scheduler, the packet parser and the egress packer, and the combiner's signals of at most 12 registers (flags, counters, pointers, lane and slot fields, not its products, sums, queues and data words). Islands are first set until every control register lies within 120 um of one, then every register within 270 um, west to east, each at the centroid of the registers beyond reach around the westmost of them; those left to the plan go where control registers lie furthest from one. The 30 um kept in hand covers legalization. Distance is the straight line from a register's centre to the centroid of the island's cells; the plan's reach is 150 um for control registers and 300 um for the others. Islands keep 20 um in x and 8 um in y off the core edge and every macro's halo.
+
+============================================= =================== ===================
+Figure (routed first revision)                ``vetchling``       ``vetchling_lanes12``
+============================================= =================== ===================
+islands                                       64                  80
+spare cells (of which flip-flops)             1,024 (128)         1,280 (160)
+share of placed instances without fill        1.03%               1.05%
+control registers, largest distance           116.9 um            110.9 um
+other registers, largest distance             263.7 um            265.8 um
+mean distance, control and other registers    54.1 and 119.7 um   52.9 and 115.2 um
+============================================= =================== ===================
+
+The figures are those of ``make spare-report`` on the routed layouts of commit 9c7d202; the report fails on a layout whose islands, ties, ``dont_touch`` or flip-flop pins differ from this plan, or whose registers lie beyond reach, and is seen to fail with a reach of 20 um (``make spare-report-bad``). With the spares, ``clk`` has 14,049 registers on the base in chains 0 to 14 of 936 to 937 flip-flops, and 17,434 on the derivative in chains of 1,162 to 1,163; chain 15 keeps the 872 registers of ``ing_clk``. The core reset tree has 1,310 loads on the base and 1,427 on the derivative, four levels each. The spares' clock power was not taken from the power report on these layouts; the base's energy per core cycle at sign-off is 897.5 pJ with them, under the 920 pJ goal (run 52).
+
 Clock tree
 ----------
 
@@ -399,7 +437,7 @@ The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's
 Second revision
 ---------------
 
-The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Release 1.2's routed base (run 33) has 97,926 of them, so at most 2,937 instances, 3% of 97,926 rounded down, may be added, resized, moved or removed, a removed one counting as changed. The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Spare cells carry no function and are left out of the count. The routed base of commit 9c7d202 has 98,064 of them besides its 1,024 spare cells, so at most 2,941 instances, 3% of 98,064 rounded down, may be added, resized, moved or removed, a removed one counting as changed (the cap was 2,937 on release 1.2's base of 97,926). The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
 
 Derivative at 12 lanes
 ----------------------
@@ -522,10 +560,10 @@ Second revision of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's second revision, ``vetchling_lanes12_eco``, runs the derivative at 138.24 MHz (7.233 ns) after ECO
-rounds on its routed database of release 1.3 (commit dccfdd2), as section Second revision does for the base. The cap
-counts the derivative's placed instances without filler, the 16 SRAMs included, from its routed DEF as sign-off counts
-them. There are 119,405 of them, so at most 3,582 instances, 3% rounded down, may be added, resized, moved or removed
-over all rounds. The outline, the 156 pins and their order, the 16 macros and their places, the grid and the clock
+rounds on its routed database, as section Second revision does for the base. The cap counts the derivative's placed
+instances without filler and without spare cells, the 16 SRAMs included, from its routed DEF as sign-off counts them.
+The routed derivative of commit 9c7d202 has 120,078 of them besides its 1,280 spare cells, so at most 3,602
+instances, 3% rounded down, may be added, resized, moved or removed over all rounds (3,582 on release 1.3's layout). The outline, the 156 pins and their order, the 16 macros and their places, the grid and the clock
 tree above its last level stay frozen. A round that moves registers across logic restores register matching for
 equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest,
 Problem A2, section 2).

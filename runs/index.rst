@@ -132,6 +132,12 @@ Run Commit     Stage reached                    WNS             TNS            H
 51  49f71a0    both second revisions, DRC with  +0.702          0              +0.129       not read 0     2979.8 x 1871.1 um    `020-release-run.rst`_
                the extra rules: stopped for     derivative's    derivative's   derivative's                derivative
                memory, not run                  +0.429          0              +0.080                      3145.0 x 1973.2 um
+52  9c7d202    base and second revision with    +0.573 (+0.602) 0 (0)          +0.108       not read 0     2979.8 x 1871.1 um    `021-spare-cells.rst`_
+               spares, all but bench and DRC:
+               goals error (no bench figure)
+53  9c7d202    derivative and second revision   not finished    not finished   not finished not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
+               with spares, all but bench and
+               DRC: not finished
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -154,3 +160,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _018-release-run.rst: 018-release-run.rst
 .. _019-full-rule-deck.rst: 019-full-rule-deck.rst
 .. _020-release-run.rst: 020-release-run.rst
+.. _021-spare-cells.rst: 021-spare-cells.rst

@@ -41,14 +41,19 @@ Release 1.5 is commit 49f71a0. In run 49 ([runs/020-release-run.rst](runs/020-re
 - `SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults`
 - `SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults`
 
-Every project check passed on the four routed netlists and failed on its bad inputs as it should. The kit's extra DRC rules found Metal2 and NWell markers where the regeneration SRAMs abutted, so the floorplan now keeps each pair 2.665 um apart, and every routed DEF changed while the synthesized netlists stayed release 1.4's ([runs/019-full-rule-deck.rst](runs/019-full-rule-deck.rst)). Sign-off leaves those extra rules out of a release of this size, so the release ran the main rules, and the extra rules ran in sign-off runs of their own. The changes and the earlier releases are in [doc/release-notes.rst](doc/release-notes.rst).
+Every project check passed on the four routed netlists and failed on its bad inputs as it should. Sign-off leaves those extra rules out of a release of this size, so the release ran the main rules, and the extra rules ran in sign-off runs of their own. The changes and the earlier releases are in [doc/release-notes.rst](doc/release-notes.rst).
+
+## After release 1.5: spare cells (not a release)
+
+The present main is not released; release 1.5 at commit 49f71a0 remains the released state and the targets table is its own. Commit c4b5f8b removes a dead register pair of the stage scheduler, so the derivative's size report passes its cross-check. Commit 9c7d202 adds spare islands to both tops (64 islands and 1,024 cells on the base, 80 and 1,280 on the derivative), placed by query after the first global placement, with their flip-flops on `clk`, the core reset and the scan chains (specification, section Spare cells); the layout pictures mark them in magenta. The ECO caps are recounted without spares: 2,941 and 3,602. Sign-off without the bench and the DRC passed every other group on the base and its second revision (run 52, [runs/021-spare-cells.rst](runs/021-spare-cells.rst)). Not run on the new layouts: the release run, the main and the extra DRC rules, and the project's checks of `make signoff`.
 
 ## What stays open
+
+- Release 1.6 (spare cells) is not made: no `make signoff --release` and no DRC, main or extra rules, on the four new layouts.
 
 - Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells although every configuration asks for them, so they ran in sign-off runs of their own on the two first revisions and were not run on the second revisions (table note 5). The row stands in `signoff/pending` with a reason that starts with 'tool:'.
 - The SRAM clock lead misses its design target of 0.20 to 0.25 ns at 5 of 20 pins of the base (0.156 to 0.198 ns) and 1 of 20 of the derivative (0.182 ns), and so do their second revisions on the frozen trees. Hold into the SRAMs is met. The rows stand in `signoff/pending`.
 - The derivative meets its mutant bars at exactly 26 of 30 and 15 of 20. Its nine survivors are argued in [doc/verification.rst](doc/verification.rst) (Survivors at 12 lanes); the argument for the held regeneration read rests on the combiner's order as seen in traces, not on a proof. The base's two survivors are argued there too.
-- The derivative's size report (`make TOP=vetchling_lanes12 size-report`, not part of `make signoff`) misses its cross-check by one register, `finger_on[0]` of the stage scheduler, which is written and never read ([runs/015-derivative-lanes12.rst](runs/015-derivative-lanes12.rst)).
 - The packet parser's 828 and the ingress FIFO's 952 registers stay ungated, since either would need an RTL change.
 - The block holds no metal or active fill, and its density is not checked; the chip's fill must meet the kit's density rules ([doc/integration.rst](doc/integration.rst), Fill).
 - Glitch power is left out, since the workload's activity comes from a simulation without cell delays.
