@@ -139,9 +139,8 @@ puts "spares: [llength $islands] islands, $by_control for control registers, $by
 
 # the islands' cells, each island's logic inputs and flip-flop data on tie cells of its own
 set clock_net [[$block findBTerm clk] getNet]
-set scan_enable [$block findNet scan_en]
 set reset_net [core_reset_net $block]
-puts "spares: flip-flops on [$clock_net getName], reset from [$reset_net getName], scan enable [$scan_enable getName]"
+puts "spares: flip-flops on [$clock_net getName], reset from [$reset_net getName]"
 
 set index 0
 set cells 0
@@ -149,6 +148,16 @@ set flops 0
 foreach island $islands {
   lassign $island x y
   set prefix "spare_${index}"
+  # The scan enable comes from the net of the nearest register's: the timing-driven placement has already buffered
+  # scan_en, and repair leaves the port's own net alone while it is under case analysis.
+  set best 1e9
+  foreach register $registers {
+    set distance [expr {hypot([lindex $register 0] - $x, [lindex $register 1] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set scan_enable [[[lindex $register 3] findITerm SCE] getNet]
+    }
+  }
   set members {}
   foreach {kind master count} $spare_island {
     for {set n 0} {$n < $count} {incr n} {
@@ -212,6 +221,7 @@ foreach island $islands {
   incr index
 }
 puts "spares: $cells cells in [llength $islands] islands, $flops flip-flops"
+source flow/supplies.tcl
 if {[report_spares $block $spare_control_reach $spare_reach]} {
   error "spares: registers beyond reach of an island"
 }
