@@ -127,10 +127,15 @@ foreach buffer $buffers {
 # rounds of routed trials for the pins that no size brings in
 for {set round 0} {$round < $macro_lead_routed_rounds} {incr round} {
   set feeds [dict create]
+  # a driver's spare loads are shared by the pins that take it in the same round
+  set claimed [dict create]
   dict for {buffer entry} $best {
     if {![outside [lindex $entry 2]]} continue
     set driver [lindex [dict get $ranked $buffer] $round]
-    if {$driver eq "" || [input_loads $driver] >= $max_clock_fanout} continue
+    if {$driver eq ""} continue
+    set taken [expr {[dict exists $claimed $driver] ? [dict get $claimed $driver] : 0}]
+    if {[input_loads $driver] + $taken >= $max_clock_fanout} continue
+    dict incr claimed $driver
     dict set feeds $buffer [list $driver {}]
   }
   if {![dict size $feeds]} break
@@ -149,9 +154,22 @@ for {set round 0} {$round < $macro_lead_routed_rounds} {incr round} {
 }
 
 # the best of each pin, routed
+# Two pins whose best feeds are one driver may not take more than its spare loads: a pin that finds its best driver
+# full keeps the feed that it has now, which the rounds kept within the fanout limit.
 set feeds [dict create]
+set claimed [dict create]
 dict for {buffer entry} $best {
   lassign $entry driver size lead location
+  set present [input_driver $buffer]
+  if {$driver ne $present} {
+    set taken [expr {[dict exists $claimed $driver] ? [dict get $claimed $driver] : 0}]
+    if {[input_loads $driver] + $taken >= $max_clock_fanout} {
+      puts [format "macro_lead_routed: %s keeps %s, since %s has no spare load left" \
+        [get_full_name [macro_clock_pin $buffer]] [$present getName] [$driver getName]]
+      continue
+    }
+    dict incr claimed $driver
+  }
   dict set feeds $buffer [list $driver $location $size]
 }
 if {[dict size $feeds]} {
