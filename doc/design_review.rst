@@ -214,3 +214,30 @@ RTL. The case below changed the plan's floorplan before any layout was made.
      - high
      - The base's two rows for each antenna: outer rows of the input pair and the successive buffer at the edge (1,789 um, or 2,206 um with the decision buffer), inner rows of ``pic1`` and ``pic2`` over the regeneration sums. The width beyond the base's core goes between the input pair and the successive buffer.
      - ``make check-floorplan`` on the derivative (each macro row with its halos inside the core, every pin edge facing a cell band), and ``make check-floorplan-bad``, which fails on a row moved 1,000 um east
+
+Spare cell review
+-----------------
+
+The spare plan (specification, section Spare cells) was read against the flow's scan, reset and clock stages before
+the islands were placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flip-flops left off the scan chains fail the project's scan check, which wants every scan flip-flop on one of the 16 chains, and leave registers that a fix adds without scan.
+     - high
+     - The spares are the scan twins of scan insertion, added after the first global placement and before stitching, so stitching puts them on the chains by location; their scan enable comes from the nearest register's buffered ``scan_en`` net.
+     - ``make check-floorplan`` (every scan flip-flop on a chain, ``scan_en`` buffered to at most eight loads a net) at both lane counts, and the scan shift check over the routed netlists, which ``make signoff`` runs; the shift check was not run on the layouts with spares before this review was written
+   * - S2
+     - Spare flip-flops with tied clocks stop the project's clock report at a register with no clock arrival and leave unclocked register pins in sign-off's constrained check.
+     - high
+     - Each spare flip-flop has its clock on ``clk`` before the tree is built, so the tree builder gives it a leaf on a free-running branch, and its reset on the core reset before the reset tree is cut.
+     - ``make spare-report`` (every spare flip-flop clocked) and ``make clock-report`` on the four layouts, and sign-off's constrained check, which passed on the base and its second revision with spares (run 52)
+

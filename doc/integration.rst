@@ -259,6 +259,31 @@ tree                                                        frozen check and
                                                             ``make check-frozen-grid``)
 =================================== ======================= =======================
 
+Metal-only changes
+------------------
+
+Both tops carry spare cells for a functional fix after the base layers are fixed (specification, section Spare
+cells). Each island holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_2``, two scan flip-flops
+``sg13g2_sdfrbpq_1`` with reset, and three ``sg13g2_tielo``.
+
+==================================== ===================== =====================
+Spare cells                          ``vetchling``         ``vetchling_lanes12``
+==================================== ===================== =====================
+islands                              64                    80
+logic cells                          704                   880
+flip-flops                           128                   160
+tie cells                            192                   240
+names                                ``spare_<island>_<kind>_<n>``, ties ``spare_<island>_tie_<n>``
+==================================== ===================== =====================
+
+A spare gate is used by lifting its inputs off its island's tie nets and connecting its output. A spare flip-flop
+already has its clock leaf, its reset leaf and its place on a scan chain: a fix rewires only its ``D`` and ``Q``. A
+metal-only change may touch Metal1 to Metal5 and their vias, and the Metal1 connections inside the cells' pins; it must
+not touch the active, well, implant and polysilicon layers, nor the contact layer, nor move or resize any cell. The
+TopMetal1 supply straps stay as they are, and TopMetal2 is the chip's. The block holds no fill, and fill remains the
+chip's (section Fill).
+
 Integration check
 -----------------
 

@@ -1,5 +1,5 @@
-Spare cells and the dead scheduler register (runs 52 and 53)
-============================================================
+Spare cells and the dead scheduler register (runs 52 to 55)
+===========================================================
 
 What changed
 ------------
@@ -77,8 +77,48 @@ constrained timing, electrical checks, LVS and IR all passed with the spares in 
 at 7.548, hold +0.108, 897.52 pJ a core cycle; second revision +0.602 ns at 7.233, 894.85 pJ, 59 ECO changes. Run 53
 did the same for the derivative and was still running when this record was written.
 
-Routed DEFs of this build (MD5): ``vetchling`` 6df8c26b..., ``vetchling_eco`` 36bb431e..., ``vetchling_lanes12``
-1669856b..., ``vetchling_lanes12_eco`` 7830588e....
+Routed DEFs of commit 9c7d202's build (MD5): ``vetchling`` 6df8c26b..., ``vetchling_eco`` 36bb431e...,
+``vetchling_lanes12`` 1669856b..., ``vetchling_lanes12_eco`` 7830588e....
+
+Run 53 (derivative, commit 9c7d202) ended ``SIGNOFF FAIL`` with 23 groups passed and three failed:
+
+- ``electrical``: one clock leaf, ``clkbuf_leaf_30_clock_trunk_branch_3_out``, drove 9 pins against the fanout limit of
+  8. The routed SRAM clock trials had fed both clock pins of ``u_regeneration_a0_p1`` from that leaf in the same round,
+  each taking its one spare load. Fixed in commit a02dca4: a round's pins and the final choice share a driver's spare
+  loads.
+- ``crossings``: 1,472 unlisted crossings from ``rst_n`` to the registers on the core reset tree, the spares among
+  them. In the derivative's new netlist synthesis mapped the test-mode reset multiplexer of ``u_core_reset`` as an
+  ``sg13g2_a21oi_1`` with ``second_stage`` on A1 and ``rst_n`` itself on A2, followed by an inverter pair, so ``rst_n``
+  reaches the whole tree combinationally in the functional mode (logically the same, since ``rst_n`` low also clears
+  ``second_stage``, but no longer the synchronizer's structure). The base's netlist keeps a multiplexer there and passes.
+  Not fixed: it needs a change in the reset synchronizer's RTL or the synthesis script, and a new build of both tops.
+- ``goals``: the bench figure, as in run 52.
+
+CI (``.ci/run`` in a clean clone, empty ``HOME``) failed on commit 6a6b4b6 in ``make check-floorplan``: the spare cells'
+supply pins were not joined to VDD and VSS at the stitched stage, and the spare flip-flops' scan enables hung on the
+``scan_en`` port's own net (129 loads), which repair leaves alone under case analysis. Commit ff46c39 joins the
+supplies at the spare stage and takes each island's scan enable from the nearest register's buffered net; CI then
+passed in 558 s.
+
+Layouts of commit a02dca4 (runs 54 and 55)
+------------------------------------------
+
+Both tops were built again from commit a02dca4. Islands and distances as in the table above (base control registers
+116.2 um at most); ``make spare-report`` and ``make eco-spare-report`` pass on all four layouts. Caps recounted:
+base 98,677 instances without fill and spares, cap 2,960; derivative 119,987, cap 3,599.
+
+========================== ================ ================ ==================
+Layout (flow's reports)    setup WNS, slow  hold, fast       changed instances
+========================== ================ ================ ==================
+``vetchling`` at 7.548     +0.35 ns         +0.10 ns         base
+``vetchling_eco`` round 1  +0.45 ns, TNS 0  +0.10 ns         52 resized, 16 moved (68)
+``vetchling_lanes12``      +0.30 ns         -0.01 ns         base
+``vetchling_lanes12_eco``  +0.50 ns, TNS 0  -0.01 ns         70 resized, 11 moved (81)
+========================== ================ ================ ==================
+
+The derivative and its second revision miss hold by about 10 ps at the fast corner in the flow's report. Routed DEFs (MD5): ``vetchling`` e37b5272..., ``vetchling_eco`` baca917d..., ``vetchling_lanes12`` 4de39405...,
+``vetchling_lanes12_eco`` 01b6c185.... Run 54 (base and second revision) and run 55 (derivative and second
+revision) run sign-off without the bench and the DRC on these layouts; their verdicts follow below when they end.
 
 What was not run
 ----------------

@@ -135,9 +135,13 @@ Run Commit     Stage reached                    WNS             TNS            H
 52  9c7d202    base and second revision with    +0.573 (+0.602) 0 (0)          +0.108       not read 0     2979.8 x 1871.1 um    `021-spare-cells.rst`_
                spares, all but bench and DRC:
                goals error (no bench figure)
-53  9c7d202    derivative and second revision   not finished    not finished   not finished not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
-               with spares, all but bench and
-               DRC: not finished
+53  9c7d202    derivative with spares, all but  not read        not read       not read     not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
+               bench and DRC: FAIL (crossings,
+               electrical, goals)
+54  a02dca4    base and second revision, all    running         running        running      not read 0     2979.8 x 1871.1 um    `021-spare-cells.rst`_
+               but bench and DRC
+55  a02dca4    derivative and second revision,  running         running        running      not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
+               all but bench and DRC
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
