@@ -4,7 +4,7 @@ Vetchling-MUD is the uplink interference canceller of one 5 MHz WCDMA carrier in
 
 ![Routed layout of the base](doc/images/layout.png)
 
-The base's routed layout of release 1.5: antenna 0's buffers along the north edge, antenna 1's along the south edge, the regeneration sums in two back-to-back pairs at the centre, ingress pins on the west edge and egress pins on the east.
+The base's routed layout of commit a02dca4 (not a release), its 64 spare islands marked in magenta: antenna 0's buffers along the north edge, antenna 1's along the south, the regeneration sums at the centre, ingress pins west and egress pins east.
 
 ## Targets
 
@@ -34,14 +34,14 @@ Figures are sign-off's, on its own extraction, from the release run of release 1
 
 ## Release 1.5
 
-Release 1.5 is commit 49f71a0. In run 49 ([runs/020-release-run.rst](runs/020-release-run.rst)) a clean clone beside the locked limits, with `build/` an empty cache folder, ran `make signoff SIGNOFF_FLAGS=--release` once, in 7,925 s, and `make signoff` ended with exit 0:
+Release 1.5 is commit 49f71a0. In run 49 ([runs/020-release-run.rst](runs/020-release-run.rst)) a clean clone beside the locked limits ran `make signoff SIGNOFF_FLAGS=--release` once, in 7,925 s, with exit 0:
 
 - `SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults`
 - `SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults`
 - `SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults`
 - `SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults`
 
-Every project check passed on the four routed netlists and failed on its bad inputs as it should. Sign-off leaves those extra rules out of a release of this size, so the release ran the main rules, and the extra rules ran in sign-off runs of their own. The changes and the earlier releases are in [doc/release-notes.rst](doc/release-notes.rst).
+Every project check passed on the four routed netlists and failed on its bad inputs. The release ran the main DRC rules only (table note 5). Changes and earlier releases: [doc/release-notes.rst](doc/release-notes.rst).
 
 ## After release 1.5: spare cells (not a release)
 
@@ -54,7 +54,7 @@ The present main is not released; release 1.5 at commit 49f71a0 remains the rele
 
 - Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells although every configuration asks for them, so they ran in sign-off runs of their own on the two first revisions and were not run on the second revisions (table note 5). The row stands in `signoff/pending` with a reason that starts with 'tool:'.
 - The SRAM clock lead misses its design target of 0.20 to 0.25 ns at 5 of 20 pins of the base (0.156 to 0.198 ns) and 1 of 20 of the derivative (0.182 ns), and so do their second revisions on the frozen trees. Hold into the SRAMs is met. The rows stand in `signoff/pending`.
-- The derivative meets its mutant bars at exactly 26 of 30 and 15 of 20. Its nine survivors are argued in [doc/verification.rst](doc/verification.rst) (Survivors at 12 lanes); the argument for the held regeneration read rests on the combiner's order as seen in traces, not on a proof. The base's two survivors are argued there too.
+- The derivative meets its mutant bars at exactly 26 of 30 and 15 of 20. Its survivors are argued in [doc/verification.rst](doc/verification.rst); one argument rests on traces, not on a proof.
 - The packet parser's 828 and the ingress FIFO's 952 registers stay ungated, since either would need an RTL change.
 - The block holds no metal or active fill, and its density is not checked; the chip's fill must meet the kit's density rules ([doc/integration.rst](doc/integration.rst), Fill).
 - Glitch power is left out, since the workload's activity comes from a simulation without cell delays.
