@@ -9,6 +9,22 @@ SIGNOFF_FLAGS=--release`` in a clean clone of its commit, placed beside the proj
 record is listed in `Runs <../runs/index.rst>`__. Figures are sign-off's, on its own extraction, unless a row names
 another report.
 
+After release 1.5 (not released)
+--------------------------------
+
+Release 1.6, with spare cells, was not made: no release run was started, and the kit's DRC decks were not run on the
+new layouts (`record <../runs/021-spare-cells.rst>`__). On main since 49f71a0:
+
+- c4b5f8b removes the stage scheduler's dead ``finger_on[0]`` and ``finger_lane[0]``; the derivative's size report
+  passes its cross-check.
+- 9c7d202, ff46c39 and a02dca4 add the spare islands (64 on the base, 80 on the derivative), the spare report, the
+  marked pictures, the ECO caps without spares (2,960 and 3,599 on commit a02dca4's layouts), and a fix of the routed
+  SRAM clock feed trials that had given one derivative clock leaf a fanout of 9.
+- Open: the derivative's reset crossing (pending row), a 10 ps hold miss at the fast corner of the derivative's
+  layouts in the flow's report, and the DRC and the project's release checks on the new layouts.
+
+Release 1.5 at commit 49f71a0, in a clean clone beside the present locked limits, gives ``LOCK PASS``.
+
 Release 1.5
 -----------
 
