@@ -20,8 +20,9 @@ new layouts (`record <../runs/021-spare-cells.rst>`__). On main since 49f71a0:
 - 9c7d202, ff46c39 and a02dca4 add the spare islands (64 on the base, 80 on the derivative), the spare report, the
   marked pictures, the ECO caps without spares (2,960 and 3,599 on commit a02dca4's layouts), and a fix of the routed
   SRAM clock feed trials that had given one derivative clock leaf a fanout of 9.
-- Open: the derivative's reset crossing (pending row), a 10 ps hold miss at the fast corner of the derivative's
-  layouts in the flow's report, and the DRC and the project's release checks on the new layouts.
+- Open: the derivative's reset crossing (pending row), a hold miss of 6 ps (11 ps on its second revision) at the fast
+  corner on one scan path of the derivative's layouts (run 55), and the DRC and the project's release checks on the
+  new layouts. The base and its second revision passed every group that runs 52 and 54 ran.
 
 Release 1.5 at commit 49f71a0, in a clean clone beside the present locked limits, gives ``LOCK PASS``.
 

@@ -118,7 +118,21 @@ Layout (flow's reports)    setup WNS, slow  hold, fast       changed instances
 
 The derivative and its second revision miss hold by about 10 ps at the fast corner in the flow's report. Routed DEFs (MD5): ``vetchling`` e37b5272..., ``vetchling_eco`` baca917d..., ``vetchling_lanes12`` 4de39405...,
 ``vetchling_lanes12_eco`` 01b6c185.... Run 54 (base and second revision) and run 55 (derivative and second
-revision) run sign-off without the bench and the DRC on these layouts; their verdicts follow below when they end.
+revision) ran sign-off without the bench and the DRC (``--only`` every other group, ``-j 6``) on these layouts:
+
+- ``vetchling``: 25 groups passed; ``goals`` ended in an error only for the bench figure, which the run left out.
+  Setup +0.445 ns at 7.548, hold +0.102 ns, 899.57 pJ a core cycle (goal at most 920).
+- ``vetchling_eco``: 26 passed; ``goals`` as above. Setup +0.514 ns at 7.233, hold +0.102 ns, 896.89 pJ, 68 ECO
+  changes against the cap of 2,960.
+- ``vetchling_lanes12``: 23 passed; ``crossings`` failed as in run 53 (the pending row was added after the run
+  started), ``slack`` failed on one hold endpoint at the fast corner in both modes, -0.006 ns, the scan path
+  ``u_residual_a1_pic1.address_q[7]`` to ``address_q[5]/SCD``; ``electrical`` passed, so the fanout fix holds. Setup
+  +0.384 ns, 1,029 pJ a core cycle.
+- ``vetchling_lanes12_eco``: the same hold endpoint at -0.011 ns in both modes; the run had not ended when this record
+  was written, so its other groups are not given here.
+
+The hold miss is on a scan shift path that the flow's shift hold repair took as met on its own extraction; it is not
+fixed.
 
 What was not run
 ----------------
@@ -127,5 +141,6 @@ What was not run
 - The kit's extra DRC rules and the main DRC were not run on any of the four new layouts.
 - The project's own checks of ``make signoff`` (scan shift and reset checks over the new chains, clock reports, the
   equivalence chain on the routed netlists, integration checks) were not run on these layouts; only the spare report
-  was.
+  and the floorplan check (in CI) were.
+- Mutants and bench ran on commit c4b5f8b's RTL, which the later commits do not change.
 - The spares' clock power was not read from the power report; the SRAM clock lead on the new trees was not read.

@@ -138,10 +138,12 @@ Run Commit     Stage reached                    WNS             TNS            H
 53  9c7d202    derivative with spares, all but  not read        not read       not read     not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
                bench and DRC: FAIL (crossings,
                electrical, goals)
-54  a02dca4    base and second revision, all    running         running        running      not read 0     2979.8 x 1871.1 um    `021-spare-cells.rst`_
-               but bench and DRC
-55  a02dca4    derivative and second revision,  running         running        running      not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
-               all but bench and DRC
+54  a02dca4    base and second revision, all    +0.445 (+0.514) 0 (0)          +0.102       not read 0     2979.8 x 1871.1 um    `021-spare-cells.rst`_
+               but bench and DRC: goals error
+               (no bench figure) only
+55  a02dca4    derivative and second revision,  +0.384          0              -0.006       not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
+               all but bench and DRC: FAIL                                     (-0.011)
+               (crossings, hold, goals)
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst

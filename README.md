@@ -45,12 +45,12 @@ Every project check passed on the four routed netlists and failed on its bad inp
 
 ## After release 1.5: spare cells (not a release)
 
-The present main is not released; release 1.5 at commit 49f71a0 remains the released state and the targets table is its own. Commit c4b5f8b removes a dead register pair of the stage scheduler, so the derivative's size report passes its cross-check. Commit 9c7d202 adds spare islands to both tops (64 islands and 1,024 cells on the base, 80 and 1,280 on the derivative), placed by query after the first global placement, with their flip-flops on `clk`, the core reset and the scan chains (specification, section Spare cells); the layout pictures mark them in magenta. The ECO caps are recounted without spares: 2,941 and 3,602. On commit 9c7d202's layouts, sign-off without the bench and the DRC passed every other group on the base and its second revision (run 52) and failed the derivative's crossings and electrical checks (run 53, [runs/021-spare-cells.rst](runs/021-spare-cells.rst)); the fanout miss is fixed, the crossing is not. Not run on the new layouts: the release run, the main and the extra DRC rules, and the project's checks of `make signoff`.
+The present main is not released; release 1.5 at commit 49f71a0 remains the released state and the targets table is its own. Commit c4b5f8b removes a dead register pair of the stage scheduler, so the derivative's size report passes its cross-check. Commit 9c7d202 adds spare islands to both tops (64 islands and 1,024 cells on the base, 80 and 1,280 on the derivative), placed by query after the first global placement, with their flip-flops on `clk`, the core reset and the scan chains (specification, section Spare cells); the layout pictures mark them in magenta. The ECO caps are recounted without spares: 2,941 and 3,602. On commit 9c7d202's layouts, sign-off without the bench and the DRC passed every other group on the base and its second revision (run 52) and failed the derivative's crossings and electrical checks (run 53, [runs/021-spare-cells.rst](runs/021-spare-cells.rst)); the fanout miss is fixed, the crossing is not. On commit a02dca4's layouts the base and its second revision passed again (run 54). Not run on the new layouts: the release run, the main and the extra DRC rules, and the project's checks of `make signoff`.
 
 ## What stays open
 
 - Release 1.6 (spare cells) is not made: no `make signoff --release` and no DRC, main or extra rules, on the four new layouts.
-- The derivative's new netlist feeds `rst_n` into the core reset tree through the synchronizer's test-mode gate (an AOI with `rst_n` on one input), so sign-off's crossing check fails on it (run 53); its layouts with spares also miss hold by about 10 ps at the fast corner in the flow's report.
+- The derivative's new netlist feeds `rst_n` into the core reset tree through the synchronizer's test-mode gate (an AOI with `rst_n` on one input), so sign-off's crossing check fails on it (run 53); its layouts with spares miss hold at the fast corner on one scan path, by 6 ps and 11 ps at sign-off (run 55).
 
 - Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells although every configuration asks for them, so they ran in sign-off runs of their own on the two first revisions and were not run on the second revisions (table note 5). The row stands in `signoff/pending` with a reason that starts with 'tool:'.
 - The SRAM clock lead misses its design target of 0.20 to 0.25 ns at 5 of 20 pins of the base (0.156 to 0.198 ns) and 1 of 20 of the derivative (0.182 ns), and so do their second revisions on the frozen trees. Hold into the SRAMs is met. The rows stand in `signoff/pending`.
