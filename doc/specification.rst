@@ -275,7 +275,7 @@ Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops 
 - The RTL's own 74 gates (``clock_gate``) take ``scan_en`` OR ``test_mode`` on their test enable. With ``test_mode`` at 1 they stay open in capture as in shift, as the RTL says.
 - The 365 gates that synthesis adds in place of a register's hold multiplexer take ``scan_en`` alone. Shift opens them. In capture (``test_mode`` at 1, ``scan_en`` at 0) each follows its enable, so the register loads or holds as the RTL's multiplexer makes it, and the enable's logic is tested. Every such enable comes from scan flip-flops and ports only (``make gate-enables``): no SRAM output, latch or register outside the chains reaches one, so none is unknown in capture.
 
-SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly.
+SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly. Each reset synchronizer's bypass is a multiplexer cell (``sg13g2_mux2_1``) that ``reset_sync`` instantiates, with ``test_mode`` on its select, so that in ``func`` the case analysis on ``test_mode`` cuts each reset pin from its reset tree and the pin reaches the registers only through the two stages. A multiplexer written as logic before the clears is built by synthesis as hazard-free gates, whose consensus term keeps the reset pin beside the second stage in every mode.
 
 Size
 ----

@@ -18,7 +18,14 @@ module reset_sync (
     end
   end
 
-  // scan controls the reset straight from the pin
-  assign sync_reset_n = test_mode ? reset_n : second_stage;
+  // Scan controls the reset straight from the pin. The bypass is a multiplexer cell, so that with test_mode held
+  // at 0 the raw reset has no path past the two stages: a multiplexer written as logic before the clears of the
+  // registers is built as hazard-free gates whose consensus term keeps reset_n beside second_stage.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (reset_n),
+    .S  (test_mode),
+    .X  (sync_reset_n)
+  );
 
 endmodule
