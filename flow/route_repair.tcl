@@ -36,6 +36,38 @@ set before [net_signatures]
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# A net whose pins change here keeps, when the extraction is read again, the wires and loads of its old pins. At
+# 12 lanes a register output that repair_design had split off its 205 fF net still timed as that net, so the hold
+# repair saw a slow scan link that routed fast and then missed hold by 6 ps. Until the changed nets are routed,
+# each read of the extraction for the hold and setup repairs estimates every net from the placement and then reads
+# the extracted wires of the nets that are unchanged. It replaces load_parasitics of flow/report_procs.tcl once the
+# clock and slew repairs, which source that file again, are done, and gives it back before the final extraction.
+proc changed_nets_on_estimates {} {
+  set changed {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::before $name] && [dict get $::before $name] ne [net_signature $net]} { lappend changed $name }
+  }
+  if {![llength $changed]} {
+    load_extracted_parasitics
+    return
+  }
+  set list [open $::build_dir/route_repair_changed.txt w]
+  puts $list [join $changed "\n"]
+  close $list
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    set source [file rootname $::parasitics]_$corner.spef
+    if {![file exists $source]} { set source $::parasitics }
+    set kept $::build_dir/route_repair_kept_$corner.spef
+    puts [exec python3 flow/spef_without_nets.py $::build_dir/route_repair_changed.txt $source $kept]
+    read_spef -corner $corner $kept
+    file delete $kept
+  }
+  puts "route_repair: [llength $changed] changed nets timed on estimates"
+}
+
 global_route -start_incremental
 source flow/clock_balance.tcl
 set macro_lead_parasitics extracted
@@ -46,6 +78,8 @@ source flow/port_buffers.tcl
 # A net made here has no wires in the extraction, so a rebuffered one looks lighter than it routes: at 12 lanes an
 # inv_1 came to drive 321 fF against its limit of 300. Setup is repaired here by sizing and pin swaps alone.
 set setup_repair_options {-sequence {size swap}}
+rename load_parasitics load_extracted_parasitics
+rename changed_nets_on_estimates load_parasitics
 source flow/shift_hold.tcl
 
 # legalize what is new or resized, around the rest held in place
@@ -76,6 +110,8 @@ puts "route_repair: $added cells added, $changed nets to route again"
 global_route -end_incremental
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 detailed_route -output_drc $build_dir/route_repair_violations.rpt -verbose 1
+rename load_parasitics ""
+rename load_extracted_parasitics load_parasitics
 if {$macro_lead_routed_rounds > 0} {
   source flow/macro_lead_routed.tcl
 }
