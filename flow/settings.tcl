@@ -144,8 +144,10 @@ set macro_buffer_delay 0.16
 set macro_clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_passes 3
 set macro_clock_trials 8
-# rounds of feed trials judged on the routed extraction, after the repair's routing
-set macro_lead_routed_rounds 0
+# Rounds of feed trials judged on the routed extraction, after the repair's routing. The base had none until its
+# netlist of commit 83c895b, on which one regeneration SRAM pin came out of the repair's feeds 0.323 ns ahead of the
+# registers' mean, for a skew of 0.629 ns over every sink against the clock report's 0.6 ns.
+set macro_lead_routed_rounds 8
 set gate_group_size 8
 set gate_group_span 150.0
 set reset_cluster_size 8
