@@ -26,7 +26,8 @@ link_design $::env(TOP)
 read_sdc $sdc
 read_spef $::env(CHECK_SPEF)
 
-# Every net with a load must carry the SPEF's parasitics. The drivers left out are SRAM outputs that nothing reads.
+# Every net with a load must carry the SPEF's parasitics. The drivers left out are SRAM outputs that nothing reads,
+# and the spare cells' outputs, which stay open and have no net.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found \d+ unannotated drivers} $text]} {
   error "integration_check: no parasitic annotation report in '$text'"
@@ -37,7 +38,8 @@ foreach line [split $text "\n"] {
   if {$name eq "" || [string match "Found *" $name]} continue
   set driver [get_pins -quiet $name]
   if {![llength $driver]} { set driver [get_ports $name] }
-  set net [get_nets -of_objects $driver]
+  set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net] || $net eq "NULL"} continue
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
     [get_ports -quiet -of_objects $net -filter "direction == output"]]
   if {[llength $loads]} {
