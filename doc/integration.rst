@@ -270,10 +270,10 @@ cells). Each island holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg
 ==================================== ===================== =====================
 Spare cells                          ``vetchling``         ``vetchling_lanes12``
 ==================================== ===================== =====================
-islands                              64                    80
-logic cells                          704                   880
-flip-flops                           128                   160
-tie cells                            192                   240
+islands                              66                    80
+logic cells                          726                   880
+flip-flops                           132                   160
+tie cells                            198                   240
 names                                ``spare_<island>_<kind>_<n>``, ties ``spare_<island>_tie_<n>``
 ==================================== ===================== =====================
 

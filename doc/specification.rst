@@ -403,15 +403,15 @@ The islands are placed by a stage of their own (``flow/spares.tcl``) after the f
 ============================================= =================== ===================
 Figure (routed first revision)                ``vetchling``       ``vetchling_lanes12``
 ============================================= =================== ===================
-islands                                       64                  80
-spare cells (of which flip-flops)             1,024 (128)         1,280 (160)
-share of placed instances without fill        1.03%               1.06%
-control registers, largest distance           116.2 um            110.9 um
-other registers, largest distance             263.7 um            265.8 um
-mean distance, control and other registers    54.1 and 119.7 um   52.9 and 115.2 um
+islands                                       66                  80
+spare cells (of which flip-flops)             1,056 (132)         1,280 (160)
+share of placed instances without fill        1.07%               1.06%
+control registers, largest distance           120.3 um            108.8 um
+other registers, largest distance             265.7 um            264.7 um
+mean distance, control and other registers    53.9 and 119.9 um   52.3 and 115.9 um
 ============================================= =================== ===================
 
-The figures are those of ``make spare-report`` on the routed layouts of commit a02dca4; the report fails on a layout whose islands, ties, ``dont_touch`` or flip-flop pins differ from this plan, or whose registers lie beyond reach, and is seen to fail with a reach of 20 um (``make spare-report-bad``). With the spares, ``clk`` has 14,049 registers on the base in chains 0 to 14 of 936 to 937 flip-flops, and 17,434 on the derivative in chains of 1,162 to 1,163; chain 15 keeps the 872 registers of ``ing_clk``. The core reset tree has 1,310 loads on the base and 1,427 on the derivative, four levels each. The spares' clock power was not taken from the power report on these layouts; the base's energy per core cycle at sign-off is 897.5 pJ with them, under the 920 pJ goal (run 52, on the layout of commit 9c7d202).
+The figures are those of ``make spare-report`` on the routed layouts of commit fc69dda; the report fails on a layout whose islands, ties, ``dont_touch`` or flip-flop pins differ from this plan, or whose registers lie beyond reach, and is seen to fail with a reach of 20 um (``make spare-report-bad``). The base takes 66 islands, since its netlist needs that many to bring every register within reach less the allowance. With the spares, ``clk`` has 14,053 registers on the base in chains 0 to 14 of 936 to 937 flip-flops, and 17,434 on the derivative in chains of 1,162 to 1,163; chain 15 keeps the 872 registers of ``ing_clk``. The core reset tree has 1,314 loads on the base and 1,425 on the derivative, four levels each. The project's power report (``make power-report``, typical corner, workload activity, on the base's routed layout of commit fc69dda) gives the 1,056 spare cells 0.762 mW, almost all of it the clock pins of the 132 flip-flops, about 5.8 uW each or 5.75 pJ a core cycle in all; the base's energy per core cycle at sign-off is 905.9 pJ with them, under the 920 pJ goal (run 57).
 
 Clock tree
 ----------
@@ -437,7 +437,7 @@ The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's
 Second revision
 ---------------
 
-The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Spare cells carry no function and are left out of the count. The routed base of commit de1d015 has 97,623 of them besides its 1,024 spare cells, so at most 2,928 instances, 3% of 97,623 rounded down, may be added, resized, moved or removed, a removed one counting as changed (the cap was 2,937 on release 1.2's base of 97,926). The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Spare cells carry no function and are left out of the count. The routed base of commit fc69dda has 97,623 of them besides its 1,056 spare cells, so at most 2,928 instances, 3% of 97,623 rounded down, may be added, resized, moved or removed, a removed one counting as changed (the cap was 2,937 on release 1.2's base of 97,926). The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
 
 Derivative at 12 lanes
 ----------------------
@@ -562,7 +562,7 @@ Second revision of the derivative
 The derivative's second revision, ``vetchling_lanes12_eco``, runs the derivative at 138.24 MHz (7.233 ns) after ECO
 rounds on its routed database, as section Second revision does for the base. The cap counts the derivative's placed
 instances without filler and without spare cells, the 16 SRAMs included, from its routed DEF as sign-off counts them.
-The routed derivative of commit de1d015 has 119,709 of them besides its 1,280 spare cells, so at most 3,591
+The routed derivative of commit fc69dda has 119,709 of them besides its 1,280 spare cells, so at most 3,591
 instances, 3% rounded down, may be added, resized, moved or removed over all rounds (3,582 on release 1.3's layout). The outline, the 156 pins and their order, the 16 macros and their places, the grid and the clock
 tree above its last level stay frozen. A round that moves registers across logic restores register matching for
 equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest,

@@ -144,6 +144,12 @@ Run Commit     Stage reached                    WNS             TNS            H
 55  a02dca4    derivative and second revision,  +0.384          0              -0.006       not read 0     3145.0 x 1973.2 um    `021-spare-cells.rst`_
                all but bench and DRC: FAIL                                     (-0.011)
                (crossings, hold, goals)
+56  de1d015    derivative and second revision,  +0.376 (+0.497) 0 (0)          +0.115       not read 0     3145.0 x 1973.2 um    `022-reset-bypass-and-hold.rst`_
+               all but bench and DRC: pending
+               rows with nothing under them,
+               goals error (no bench figure)
+57  d414703    base, all but bench and DRC:     +0.550          0              +0.069       not read 0     2979.8 x 1871.1 um    `022-reset-bypass-and-hold.rst`_
+               goals error (no bench figure)
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -167,3 +173,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _019-full-rule-deck.rst: 019-full-rule-deck.rst
 .. _020-release-run.rst: 020-release-run.rst
 .. _021-spare-cells.rst: 021-spare-cells.rst
+.. _022-reset-bypass-and-hold.rst: 022-reset-bypass-and-hold.rst
