@@ -64,7 +64,7 @@ sanity                     soft-symbol signs against the transmitted data and re
                            comparison, where noise and load allow it
 FIFO capacity              from 12 lanes: with the core clock stopped and the FIFO empty, the port takes 16 beats
                            on consecutive ``ing_clk`` edges and then none until the clock runs again
-reset release in test mode from 12 lanes: after a release of both pins with ``test_mode`` at 1, where both resets
+reset release in test mode at every lane count (from commit 21fcd94 on; before, from 12 lanes): after a release of both pins with ``test_mode`` at 1, where both resets
                            follow their pins, ``ing_ready`` rising on the second ``ing_clk`` edge after the first
                            one that follows the first ``clk`` edge after the release, with one edge earlier allowed
                            only where a clock edge falls at the very time of the release or of that ``clk`` edge
@@ -292,6 +292,8 @@ Sign-off's gate-level runs start every register from three random states and fro
 
 Known mutation survivors
 ------------------------
+
+On the RTL of release 1.6 (commit 21fcd94), whose ``reset_sync`` instantiates its bypass multiplexer, the release run's draw left survivor 18 besides 22 and 26: ``u_ingress_reset.reset_n`` inverted at pin A1 of ``u_ingress_reset.u_bypass``, which acts only with ``test_mode`` at 1. The base's bench released the resets in test mode only from 12 lanes; it now does so at every lane count, and the same draw then catches 28 of 30 and 20 of 20, with 22 and 26 left (``signoff run signoff/vetchling.toml --only bench,coverage,mutants``, ``build/signoff/s22-bench``, after release 1.6).
 
 The sign-off mutation check on the RTL of commit e8b2316, with the bench of that commit, caught 28 of 30 mutants in the whole draw and 19 of 20 in control logic, and left three alive. The bench now catches the one that the interface can see. The other two change no output from any state that the block reaches from reset in functional operation (``scan_en`` and ``test_mode`` at 0), as shown below. Scan shift can load any state, and the interface gives no behaviour for that. With the bench of commit 1de9154 the check (``signoff run --only lock,design,bench,coverage,mutants``) catches 28 of 30 in the whole draw and 20 of 20 in control logic. In both runs the check itself proved one mutant of each draw equivalent and drew another in its place.
 
