@@ -274,8 +274,9 @@ islands                              66                    80
 logic cells                          726                   880
 flip-flops                           132                   160
 tie cells                            198                   240
-names                                ``spare_<island>_<kind>_<n>``, ties ``spare_<island>_tie_<n>``
 ==================================== ===================== =====================
+
+Spare cells are named ``spare_<island>_<kind>_<n>``, and their ties ``spare_<island>_tie_<n>``.
 
 A spare gate is used by lifting its inputs off its island's tie nets and connecting its output. A spare flip-flop
 already has its clock leaf, its reset leaf and its place on a scan chain: a fix rewires only its ``D`` and ``Q``. A

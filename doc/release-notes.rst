@@ -9,22 +9,57 @@ SIGNOFF_FLAGS=--release`` in a clean clone of its commit, placed beside the proj
 record is listed in `Runs <../runs/index.rst>`__. Figures are sign-off's, on its own extraction, unless a row names
 another report.
 
-After release 1.5 (not released)
---------------------------------
+Release 1.6
+-----------
 
-Release 1.6, with spare cells, was not made: no release run was started, and the kit's DRC decks were not run on the
-new layouts (`record <../runs/021-spare-cells.rst>`__). On main since 49f71a0:
+Release 1.6 is commit 21fcd94, signed off by run 62. It is the last change of the base layers before a metal-only
+stepping: both tops carry spare cells, the stage scheduler's dead register is gone, and the four layouts are built
+again. The limits and the lock are unchanged.
 
-- c4b5f8b removes the stage scheduler's dead ``finger_on[0]`` and ``finger_lane[0]``; the derivative's size report
-  passes its cross-check.
-- 9c7d202, ff46c39 and a02dca4 add the spare islands (64 on the base, 80 on the derivative), the spare report, the
-  marked pictures, the ECO caps without spares (2,960 and 3,599 on commit a02dca4's layouts), and a fix of the routed
-  SRAM clock feed trials that had given one derivative clock leaf a fanout of 9.
-- Open: the derivative's reset crossing (pending row), a hold miss of 6 ps (11 ps on its second revision) at the fast
-  corner on one scan path of the derivative's layouts (run 55), and the DRC and the project's release checks on the
-  new layouts. The base and its second revision passed every group that runs 52 and 54 ran.
+Sign-off
+~~~~~~~~
 
-Release 1.5 at commit 49f71a0, in a clean clone beside the present locked limits, gives ``LOCK PASS``.
+In run 62 (record `Release 1.6: spare cells and the four layouts again <../runs/023-release-run.rst>`__) a clean
+clone of commit 21fcd94, placed beside the project's locked limits with ``build/`` an empty cache folder, ran ``make
+signoff SIGNOFF_FLAGS=--release`` once, without a stop (7,479 s). ``make signoff`` ended with exit 0:
+
+- ``SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
+
+The release leaves the kit's extra DRC rules out, as sign-off does for a release of over 10,000 cells; they ran in
+sign-off runs of their own on the same layouts (runs 58 to 61, same DEF MD5 as the release's): no marker on the base
+(run 58); runs 59 to 61 were running when these notes were written.
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- c4b5f8b removes the stage scheduler's ``finger_on[0]`` and ``finger_lane[0]``, written and never read; the
+  derivative's size report passes its cross-check (both size reports pass, 79,731 and 98,557 cells on the netlists of commit 83c895b).
+- 9c7d202, ff46c39, a02dca4 and d414703 add spare islands in a stage after the first global placement: 66 islands of
+  16 cells on the base (1,056 cells, 132 scan flip-flops on ``clk``, the core reset and the chains) and 80 on the
+  derivative (1,280, 160), the spare report and its bad run, and the islands in the layout pictures. The ECO caps are
+  3% of each first revision's placed instances without fill and spares: 2,928 and 3,591.
+- 83c895b and 494651f make each reset synchronizer's test bypass a multiplexer cell kept as placed, so that
+  ``test_mode``'s case analysis cuts the reset pins from the reset trees in both tops; the derivative's netlist of
+  c4b5f8b had failed the crossings check on it.
+- de1d015 times the nets that route repair changes on placement estimates instead of their stale extraction; the
+  derivative's scan hold miss of 6 ps is gone.
+- fc69dda runs the routed SRAM clock feed trials on the base too: its 20 SRAM clock pins now lead the registers'
+  mean by 0.204 to 0.247 ns, inside the design target, and the base's two pending rows for the lead are removed.
+- 8dfdb1b lets the integration check and the power report take the spares' open outputs and names.
+
+Open
+~~~~
+
+- One SRAM clock pin of the derivative (and its frozen second revision) leads by 0.183 ns, under the 0.20 ns target.
+- The extra DRC rules stay outside the release run (pending row with a 'tool:' reason).
+- The release's bench leaves the base's mutant 18 alive (27 of 30, over the bar); commit 9fb8709, after the release,
+  adds the scene that catches it.
+
+Release 1.5 at commit 49f71a0, in a clean clone beside the present locked limits, gives ``LOCK PASS`` (checked after
+release 1.5).
 
 Release 1.5
 -----------

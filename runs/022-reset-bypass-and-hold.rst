@@ -1,17 +1,17 @@
 Reset bypass, stale parasitics in route repair, and the four layouts of release 1.6 (runs 56 and 57)
-===================================================================================================
+====================================================================================================
 
 What changed
 ------------
 
 - Commit 83c895b makes each reset synchronizer's test bypass a multiplexer cell (``sg13g2_mux2_1``, ``u_bypass``)
   that ``reset_sync`` instantiates, and commit 494651f keeps the four of them as placed in synthesis, with a count
-  check. Synthesis builds a multiplexer written as logic in front of asynchronous clears as hazard-free gates (its
-  warning MAP-008); the consensus term of that form holds the reset pin beside ``second_stage``, so case analysis on
+  check. Synthesis builds a multiplexer written as logic in front of asynchronous clears as hazard-free gates, and
+  warns of it; the consensus term of that form holds the reset pin beside ``second_stage``, so case analysis on
   ``test_mode`` no longer cuts ``rst_n`` from the core reset tree. At release 1.5 the base happened to keep a
   multiplexer and the derivative did not (run 53's 1,472 unlisted crossings); with ``set_dont_touch`` on the
   synchronizer instances alone the derivative kept the multiplexer and the base lost it (``nor2b`` and two ``a21o``),
-  so the cell went into the RTL. Both netlists now hold the four multiplexers and no MAP-008 warning. Synthesis:
+  so the cell went into the RTL. Both netlists now hold the four multiplexers, and synthesis gives that warning no more. Synthesis:
   base 79,731 cells, derivative 98,557, registers unchanged (14,793 and 18,146).
 - Commit de1d015: route repair timed the nets whose pins it had changed on the extraction of their old pins. At 12
   lanes the slew repair split ``u_residual_a1_pic1.address_q[7]``'s output off a 205 fF net; the hold repair then read

@@ -150,6 +150,18 @@ Run Commit     Stage reached                    WNS             TNS            H
                goals error (no bench figure)
 57  d414703    base, all but bench and DRC:     +0.550          0              +0.069       not read 0     2979.8 x 1871.1 um    `022-reset-bypass-and-hold.rst`_
                goals error (no bench figure)
+58  fc69dda    base, DRC with the extra rules   +0.550          0              +0.069       not read 0     2979.8 x 1871.1 um    `023-release-run.rst`_
+               (``--only drc``): no marker
+59  fc69dda    derivative, DRC with the extra   +0.376          0              +0.115       not read 0     3145.0 x 1973.2 um    `023-release-run.rst`_
+               rules: running at this record
+60  fc69dda    base second revision, DRC with   (+0.580)        0              +0.069       not read 0     2979.8 x 1871.1 um    `023-release-run.rst`_
+               the extra rules: running
+61  fc69dda    derivative second revision, DRC  (+0.497)        0              +0.115       not read 0     3145.0 x 1973.2 um    `023-release-run.rst`_
+               with the extra rules: running
+62  21fcd94    ``make signoff``, clean clone,   +0.550 (+0.580) 0 (0)          +0.069       not read 0     2979.8 x 1871.1 um    `023-release-run.rst`_
+               ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
+               PASS, PASS; exit 0 (release      +0.376 (+0.497) 0 (0)          +0.115                      3145.0 x 1973.2 um
+               1.6); main DRC rules only
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -174,3 +186,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _020-release-run.rst: 020-release-run.rst
 .. _021-spare-cells.rst: 021-spare-cells.rst
 .. _022-reset-bypass-and-hold.rst: 022-reset-bypass-and-hold.rst
+.. _023-release-run.rst: 023-release-run.rst
