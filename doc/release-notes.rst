@@ -30,7 +30,8 @@ signoff SIGNOFF_FLAGS=--release`` once, without a stop (7,479 s). ``make signoff
 
 The release leaves the kit's extra DRC rules out, as sign-off does for a release of over 10,000 cells; they ran in
 sign-off runs of their own on the same layouts (runs 58 to 61, same DEF MD5 as the release's): no marker on the base
-(run 58); runs 59 to 61 were running when these notes were written.
+(run 58) and the derivative (run 59); runs 60 and 61, on the second revisions, were running when these notes were
+written.
 
 Changes since release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,7 +79,7 @@ Configuration                 Run                   Extra rules
 ============================= ===================== =======================================================
 ``vetchling``                 58 (``-j 5``)         no marker in the six extra decks and the three main ones
                                                     (862 rules, 4,891 s)
-``vetchling_lanes12``         59 (``-j 4``)         running when this record was written
+``vetchling_lanes12``         59 (``-j 4``)         no marker in the nine decks (862 rules, 5,051 s)
 ``vetchling_eco``             60 (``-j 3``)         running when this record was written
 ``vetchling_lanes12_eco``     61 (``-j 3``)         running when this record was written
 ============================= ===================== =======================================================

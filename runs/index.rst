@@ -153,7 +153,7 @@ Run Commit     Stage reached                    WNS             TNS            H
 58  fc69dda    base, DRC with the extra rules   +0.550          0              +0.069       not read 0     2979.8 x 1871.1 um    `023-release-run.rst`_
                (``--only drc``): no marker
 59  fc69dda    derivative, DRC with the extra   +0.376          0              +0.115       not read 0     3145.0 x 1973.2 um    `023-release-run.rst`_
-               rules: running at this record
+               rules: no marker
 60  fc69dda    base second revision, DRC with   (+0.580)        0              +0.069       not read 0     2979.8 x 1871.1 um    `023-release-run.rst`_
                the extra rules: running
 61  fc69dda    derivative second revision, DRC  (+0.497)        0              +0.115       not read 0     3145.0 x 1973.2 um    `023-release-run.rst`_
