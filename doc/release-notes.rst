@@ -29,9 +29,8 @@ signoff SIGNOFF_FLAGS=--release`` once, without a stop (7,479 s). ``make signoff
 - ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
 
 The release leaves the kit's extra DRC rules out, as sign-off does for a release of over 10,000 cells; they ran in
-sign-off runs of their own on the same layouts (runs 58 to 61, same DEF MD5 as the release's): no marker on the base
-(run 58) and the derivative (run 59); runs 60 and 61, on the second revisions, were running when these notes were
-written.
+sign-off runs of their own on the same layouts (runs 58 to 61, same DEF MD5 as the release's): no marker on any of
+the four (runs 58 to 61, 862 rules in nine decks each).
 
 Changes since release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~

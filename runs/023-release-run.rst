@@ -80,12 +80,12 @@ Configuration                 Run                   Extra rules
 ``vetchling``                 58 (``-j 5``)         no marker in the six extra decks and the three main ones
                                                     (862 rules, 4,891 s)
 ``vetchling_lanes12``         59 (``-j 4``)         no marker in the nine decks (862 rules, 5,051 s)
-``vetchling_eco``             60 (``-j 3``)         running when this record was written
-``vetchling_lanes12_eco``     61 (``-j 3``)         running when this record was written
+``vetchling_eco``             60 (``-j 3``)         no marker in the nine decks (862 rules, 4,455 s)
+``vetchling_lanes12_eco``     61 (``-j 3``)         no marker in the nine decks (862 rules, 5,373 s)
 ============================= ===================== =======================================================
 
-Three earlier attempts (the base's and the derivative's beside the record runs, and the base's second revision beside
-the release) each lost one KLayout deck to the kernel's out-of-memory killer, which their raised
+Four earlier attempts (the base's and the derivative's beside the project checks and sign-off runs before the release,
+and the derivative's and the base's second revision's beside the release) each lost one KLayout deck to the kernel's out-of-memory killer, which their raised
 ``oom_score_adj`` pointed at them rather than at the release, and ended in an error; they are not counted above and
 were run again.
 
@@ -93,4 +93,5 @@ Time and memory
 ---------------
 
 Two sign-offs of the release at six jobs each, with one extra-rule run at four or five jobs beside them, reached 43 of
-the machine's 47 GB; two extra-rule runs beside the release did not fit.
+the machine's 47 GB; two extra-rule runs beside the release did not fit. After the release, three extra-rule runs side
+by side (one at four jobs, two at three) took 37 to 41 GB and ended in 5,051, 4,455 and 5,373 s.

@@ -155,9 +155,9 @@ Run Commit     Stage reached                    WNS             TNS            H
 59  fc69dda    derivative, DRC with the extra   +0.376          0              +0.115       not read 0     3145.0 x 1973.2 um    `023-release-run.rst`_
                rules: no marker
 60  fc69dda    base second revision, DRC with   (+0.580)        0              +0.069       not read 0     2979.8 x 1871.1 um    `023-release-run.rst`_
-               the extra rules: running
+               the extra rules: no marker
 61  fc69dda    derivative second revision, DRC  (+0.497)        0              +0.115       not read 0     3145.0 x 1973.2 um    `023-release-run.rst`_
-               with the extra rules: running
+               with the extra rules: no marker
 62  21fcd94    ``make signoff``, clean clone,   +0.550 (+0.580) 0 (0)          +0.069       not read 0     2979.8 x 1871.1 um    `023-release-run.rst`_
                ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
                PASS, PASS; exit 0 (release      +0.376 (+0.497) 0 (0)          +0.115                      3145.0 x 1973.2 um

@@ -26,7 +26,7 @@ The base's routed layout of release 1.6, its 66 spare islands marked in magenta:
 | SRAM clock pins outside 0.20 to 0.25 ns (5) | design target, none | 0 of 20 | 0 of 20 | 1 of 20 | 1 of 20 |
 | Static IR drop, worst rail | at most 3% | 0.131% | 0.136% | 0.113% | 0.117% |
 | DRC main rules, LVS, antennas | clean | clean | clean | clean | clean |
-| DRC extra rules (6) | clean | clean (run 58) | running (run 60) | clean (run 59) | running (run 61) |
+| DRC extra rules (6) | clean | clean (run 58) | clean (run 60) | clean (run 59) | clean (run 61) |
 | Scan chains shifting on the routed netlist | 16 | 16 | 16 | 16 | 16 |
 | Routed netlist proved equal to the RTL | proved | proved | proved | proved | proved |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
