@@ -36,7 +36,7 @@ Both streams follow the usual valid/ready rule. A beat is transferred on a risin
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ing_rst_n`` the ingress domain. Both assert asynchronously and are released through a two-stage synchronizer in their own domain, so the logic leaves reset on the second rising edge of its clock after the pin rises.
+``rst_n`` resets the core domain and ``ing_rst_n`` the ingress domain. Both assert asynchronously and are released through a two-stage synchronizer in their own domain, so the logic leaves reset on the second rising edge of its clock after the pin rises. In the other domain, where each pin resets one side of the ingress FIFO, the pin is taken through three stages whose first it clears at once, even with that clock stopped. That side then enters reset on the second edge of its clock after the pin falls and leaves it on the third after the pin rises.
 
 ================================ ============================================================
 Condition                        Seen at the ports
@@ -51,7 +51,7 @@ core reset alone                 FIFO emptied, all core state reset, rest of the
 
 ``ing_ready`` is low while either reset pin is low. After the pin rises, or after the later of the two when both were low, ``ing_ready`` rises on the fifth rising edge of ``ing_clk``, the same for an ingress reset alone, a core reset alone and both together. A beat offered in the cycle after that edge is accepted on the next one.
 
-The five edges come from the ingress FIFO, which also takes each pin through a two-stage synchronizer in the other clock and leaves reset when both of its sides have. Its write side leaves reset on the second ``ing_clk`` edge after the release and marks itself out of reset on the third. Its read side leaves reset on the second ``clk`` edge and raises an out-of-reset flag on the third, and that flag reaches ``ing_ready`` through two ``ing_clk`` stages. In general, ``ing_ready`` therefore rises on the second ``ing_clk`` edge after the first ``ing_clk`` edge, from the third on, that follows the third ``clk`` edge after the release. When the core period is at most two thirds of the ingress period (10.85 ns), as in both revisions, the third ``clk`` edge always comes before the third ``ing_clk`` edge, and the rise is on the fifth edge whatever the phase of the two clocks. A slower core clock, or one that is stopped at the release, delays the rise by whole ``ing_clk`` cycles as the rule gives, and ``ing_ready`` stays low for as long as ``clk`` is stopped.
+The five edges come from the ingress FIFO, which leaves reset when both of its sides have. Its write side leaves reset on the second ``ing_clk`` edge after an ingress reset's release and on the third after a core reset's, and marks itself out of reset one edge later. Its read side leaves reset on the second ``clk`` edge after a core reset's release and on the third after an ingress reset's, and raises an out-of-reset flag one edge later. That flag reaches ``ing_ready`` through two ``ing_clk`` stages, which an ingress reset holds clear up to its second ``ing_clk`` edge. In general, ``ing_ready`` therefore rises on the later of the fifth ``ing_clk`` edge after the release and the third ``ing_clk`` edge after the flag's ``clk`` edge, which is the third after a core reset alone and the fourth when ``ing_rst_n`` was low. When the core period is less than half the ingress period (8.138 ns), as in both revisions, the fourth ``clk`` edge always comes before the third ``ing_clk`` edge, and the rise is on the fifth edge whatever the phase of the two clocks. A slower core clock, or one that is stopped at the release, delays the rise by whole ``ing_clk`` cycles as the rule gives, and ``ing_ready`` stays low for as long as ``clk`` is stopped.
 
 In silicon a pin that rises within a synchronizer's setup and hold window may be taken one edge later, which can delay the rise by one ``ing_clk`` edge.
 

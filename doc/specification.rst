@@ -32,7 +32,7 @@ Chip n of finger f belongs to transmitted chip t = n - m_f. Chips n >= m_f carry
 
 For user u, let M_u be the largest delay in chips over its enabled fingers. Symbol k of the block crosses the block edge when SF k + SF - 1 + M_u >= 256. A crossing symbol is integrated over two blocks. The part in the first block is stored as a partial estimate (a carry word), and the part in the second block's chips 0 to m-1 is added to it there. The symbol is decided and sent in the block where it is completed. In the first block, the chips of a crossing symbol are regenerated from its partial estimate, so they are cancelled only in proportion to the part already received. A symbol that does not cross is decided in its own block.
 
-A carry word is valid in block N+1 when user u was enabled in the block processed just before it, with the same record pointer, that block's number was N+1's minus one (mod 65536), and no core reset came between them. Otherwise it counts as zero. So a dropped block, a gap in the block numbers, a SELECT, an enable or a reset start the user's crossing symbols afresh.
+A carry word is valid in block N+1 when user u was enabled in the block processed just before it, with the same record pointer, that block's number was N+1's minus one (mod 65536), no TABLE write went to that record slot after that block's start, and no core reset came between them. Otherwise it counts as zero. So a dropped block, a gap in the block numbers, a SELECT to another slot, a TABLE write to the user's slot, an enable or a reset start the user's crossing symbols afresh.
 
 Function
 --------
@@ -248,7 +248,9 @@ Clock       Frequency         Source                Notes
 
 Two modes are signed off. In ``func`` the clocks run at their own rates with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. Both resets are held inactive through shift, since the test procedure changes them only with the clocks stopped, so the shift mode times no path from a reset pin. Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV for setup and at the slow and fast corners for hold, with a setup uncertainty of 3% of the period and a hold uncertainty of 50 ps.
 
-The only crossings are the ingress FIFO's Gray pointers, its discarded-packet count, and the two resets. Each crossing is bounded by a maximum delay of 7.0 ns, under the faster core period of either revision.
+The only crossings are the ingress FIFO's Gray pointers, its discarded-packet count, and the two resets. The write pointer and the count enter ``clk`` through three stages, the read pointer enters ``ing_clk`` through two. Each crossing is bounded by a maximum delay of 7.0 ns, under the faster core period of either revision.
+
+Each reset pin clears its own domain at once and is released there through two stages. In the other domain the pin clears only the first of three stages, even with that clock stopped, so the copy there asserts and releases just after that clock's edges, and no register that survives one reset sees the other reset's clear between two of its edges. Two registers take the other reset at once as well, because they must act while its clock is stopped: ``ing_ready``, which is low while either pin is low, and the read side's out-of-reset flag, which holds ``ing_ready`` low until the read side has been through an ingress reset. The write pointer and the discarded-packet count are cleared by the ingress reset at once, and their third stage in ``clk`` lets the change reach the read side no sooner than the ``clk`` copy of that reset, which clears the read side.
 
 Port budgets
 ~~~~~~~~~~~~

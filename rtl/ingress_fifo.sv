@@ -2,6 +2,7 @@ module ingress_fifo (
   input  logic        ing_clk,
   input  logic        ingress_reset_n,
   input  logic        core_reset_ingress_n,
+  input  logic        core_reset_ready_n,
   input  logic        ing_valid,
   input  logic        ing_last,
   input  logic [47:0] ing_data,
@@ -10,6 +11,7 @@ module ingress_fifo (
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        ingress_reset_core_n,
+  input  logic        ingress_reset_alive_n,
   output logic        beat_valid,
   output logic        beat_last,
   output logic [47:0] beat_data,
@@ -27,12 +29,16 @@ module ingress_fifo (
     return binary;
   endfunction
 
-  // either reset empties the fifo on both sides
+  // either reset empties the fifo on both sides. each side's copy of the other reset changes on its own edges
   logic write_reset_n;
   logic read_reset_n;
+  logic ready_reset_n;
+  logic alive_reset_n;
 
   assign write_reset_n = ingress_reset_n & core_reset_ingress_n;
   assign read_reset_n  = core_reset_n & ingress_reset_core_n;
+  assign ready_reset_n = ingress_reset_n & core_reset_ready_n;
+  assign alive_reset_n = read_reset_n & ingress_reset_alive_n;
 
   logic [48:0] memory [DEPTH];
 
@@ -66,14 +72,18 @@ module ingress_fifo (
   end
 
   // packet framing at the pins
-  // only the ingress reset clears it. a packet that a core reset alone cuts is still known to be open
+  // only the ingress reset clears it. a packet that a core reset alone cuts is still known to be open. it follows
+  // the pin register, the one register that samples the handshake, since a core reset lowers ing_ready at once
   logic packet_open;
+  logic packet_open_next;
+
+  assign packet_open_next = accepted_q ? ~accepted_last_q : packet_open;
 
   always_ff @(posedge ing_clk or negedge ingress_reset_n) begin
     if (!ingress_reset_n) begin
       packet_open <= 1'b0;
-    end else if (ing_accept) begin
-      packet_open <= ~ing_last;
+    end else begin
+      packet_open <= packet_open_next;
     end
   end
 
@@ -102,7 +112,7 @@ module ingress_fifo (
       discard_count <= '0;
       discard_gray  <= '0;
     end else begin
-      if (!write_alive && packet_open) begin
+      if (!write_alive && packet_open_next) begin
         discarding <= 1'b1;
       end else if (discard_done) begin
         discarding <= 1'b0;
@@ -151,9 +161,11 @@ module ingress_fifo (
     .q       (read_gray_sync)
   );
 
+  // the flag falls with either reset on the read side, so only the ingress reset, which may come with clk stopped,
+  // clears its copy here
   sync_cell u_read_alive_sync (
     .clk     (ing_clk),
-    .reset_n (write_reset_n),
+    .reset_n (ingress_reset_n),
     .d       (read_alive),
     .q       (read_alive_sync)
   );
@@ -162,8 +174,8 @@ module ingress_fifo (
   assign entries_used    = write_binary - gray_to_binary(read_gray_sync);
   assign entries_claimed = {1'b0, entries_used} + {5'd0, accepted_q} + {5'd0, ing_ready};
 
-  always_ff @(posedge ing_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge ing_clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
       ing_ready <= 1'b0;
     end else begin
       ing_ready <= write_alive & read_alive_sync & (entries_claimed < 6'(DEPTH));
@@ -172,15 +184,17 @@ module ingress_fifo (
 
   // read side
 
-  always_ff @(posedge clk or negedge read_reset_n) begin
-    if (!read_reset_n) begin
+  always_ff @(posedge clk or negedge alive_reset_n) begin
+    if (!alive_reset_n) begin
       read_alive <= 1'b0;
     end else begin
       read_alive <= 1'b1;
     end
   end
 
-  sync_cell #(.WIDTH(5)) u_write_pointer_sync (
+  // three stages into clk: an ingress reset clears the write pointer at once, and its jump may reach the read side
+  // no sooner than the clk copy of that reset, which clears the read side first
+  sync_cell #(.WIDTH(5), .STAGES(3)) u_write_pointer_sync (
     .clk     (clk),
     .reset_n (read_reset_n),
     .d       (write_gray),
@@ -222,7 +236,7 @@ module ingress_fifo (
   logic [3:0] discard_seen;
   logic [3:0] discard_sync_binary;
 
-  sync_cell #(.WIDTH(4)) u_discard_count_sync (
+  sync_cell #(.WIDTH(4), .STAGES(3)) u_discard_count_sync (
     .clk     (clk),
     .reset_n (ingress_reset_core_n),
     .d       (discard_gray),

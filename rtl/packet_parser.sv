@@ -269,8 +269,9 @@ module packet_parser (
   end
 
   // sample writes
-  always_ff @(posedge clk or negedge packet_reset_n) begin
-    if (!packet_reset_n) begin
+  // a taken beat is written whole: an ingress reset right after the last beat's take leaves the block complete
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       sample_write_valid <= 1'b0;
     end else begin
       sample_write_valid <= take & (packet_state == PACKET_SAMPLES);

@@ -201,6 +201,7 @@ module stage_scheduler #(
   logic              running;
   logic [15:0]       block_number;
   logic [22:0]       carry_valid;
+  logic [31:0]       slot_written;
   logic              last_valid;
   logic              input_buffer;
   logic              symbols_pending;
@@ -298,6 +299,7 @@ module stage_scheduler #(
       running_mask         <= '0;
       running_pointer      <= '0;
       carry_valid          <= '0;
+      slot_written         <= '0;
       last_valid           <= 1'b0;
       input_buffer         <= 1'b0;
       symbols_pending      <= 1'b0;
@@ -329,6 +331,13 @@ module stage_scheduler #(
       if (residual_read_done) begin
         pic2_pending <= 1'b0;
       end
+      // record slots written since the last block start. a write in the start cycle counts for the next start
+      if (state == STATE_BEGIN) begin
+        slot_written <= '0;
+      end
+      if (table_write_valid && table_write_ready) begin
+        slot_written[table_write_address[7:3]] <= 1'b1;
+      end
       if (state == STATE_HIGH_RATE_DESPREAD && despread_running && despread_count == 9'd200) begin
         regen_request_enable <= 1'b1;
       end
@@ -347,11 +356,12 @@ module stage_scheduler #(
           end
         end
 
-        // a carry word counts only after a consecutive block of the same record
+        // a carry word counts only after a consecutive block of the same record, in a slot not written since
         STATE_BEGIN: begin
           for (int u = 0; u < 23; u++) begin
             carry_valid[u] <= last_valid && running_mask[u] && enable_mask[u]
                             && record_pointer[u] == running_pointer[u]
+                            && !slot_written[record_pointer[u]]
                             && block_ready_number == block_number + 16'd1;
           end
           running              <= 1'b1;

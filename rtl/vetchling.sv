@@ -24,10 +24,17 @@ module vetchling #(
   assign scan_out = '0;
 
   // resets
+  // each pin clears its own domain at once. its copy in the other domain asserts and releases just after that
+  // domain's edges, so that no register that survives the one reset sees the other's clear between two of its
+  // edges. two registers take the other reset at once as well, since they must act with that clock stopped:
+  // ing_ready, which the interface holds low while either pin is low, and the read side's out-of-reset flag, which
+  // keeps ing_ready low until the read side has been through the ingress reset
   logic core_reset_n;
   logic ingress_reset_n;
   logic ingress_reset_core_n;
   logic core_reset_ingress_n;
+  logic core_reset_ready_n;
+  logic ingress_reset_alive_n;
 
   reset_sync u_core_reset (
     .clk          (clk),
@@ -43,18 +50,32 @@ module vetchling #(
     .sync_reset_n (ingress_reset_n)
   );
 
-  reset_sync u_ingress_reset_core (
+  reset_sync #(.ALIGNED(1'b1)) u_ingress_reset_core (
     .clk          (clk),
     .reset_n      (ing_rst_n),
     .test_mode    (test_mode),
     .sync_reset_n (ingress_reset_core_n)
   );
 
-  reset_sync u_core_reset_ingress (
+  reset_sync #(.ALIGNED(1'b1)) u_core_reset_ingress (
     .clk          (ing_clk),
     .reset_n      (rst_n),
     .test_mode    (test_mode),
     .sync_reset_n (core_reset_ingress_n)
+  );
+
+  reset_sync u_ingress_reset_alive (
+    .clk          (clk),
+    .reset_n      (ing_rst_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (ingress_reset_alive_n)
+  );
+
+  reset_sync u_core_reset_ready (
+    .clk          (ing_clk),
+    .reset_n      (rst_n),
+    .test_mode    (test_mode),
+    .sync_reset_n (core_reset_ready_n)
   );
 
   // ingress
@@ -95,6 +116,7 @@ module vetchling #(
     .ing_clk              (ing_clk),
     .ingress_reset_n      (ingress_reset_n),
     .core_reset_ingress_n (core_reset_ingress_n),
+    .core_reset_ready_n   (core_reset_ready_n),
     .ing_valid            (ing_valid),
     .ing_last             (ing_last),
     .ing_data             (ing_data),
@@ -102,6 +124,7 @@ module vetchling #(
     .clk                  (clk),
     .core_reset_n         (core_reset_n),
     .ingress_reset_core_n (ingress_reset_core_n),
+    .ingress_reset_alive_n (ingress_reset_alive_n),
     .beat_valid           (beat_valid),
     .beat_last            (beat_last),
     .beat_data            (beat_data),

@@ -43,21 +43,27 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_vetchling.u_core_reset.first_stage", "u_vetchling.u_core_reset.second_stage", "u_vetchling.u_core_reset_ingress.first_stage", "u_vetchling.u_core_reset_ingress.second_stage"]
+to = ["u_vetchling.u_core_reset.first_stage", "u_vetchling.u_core_reset.second_stage", "u_vetchling.u_core_reset_ready.first_stage", "u_vetchling.u_core_reset_ready.second_stage", "u_vetchling.u_core_reset_ingress.first_stage", "u_vetchling.u_core_reset_ingress.second_stage", "u_vetchling.u_core_reset_ingress.third_stage"]
 modes = ["func"]
-reason = "rst_n asserts at once and is released through a two-stage reset_sync in clk and one in ing_clk"
+reason = "rst_n asserts at once in clk and at ing_ready, and is released through two stages there; the write side's copy in ing_clk asserts and releases through three stages whose first alone the pin clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["ing_rst_n"]
-to = ["u_vetchling.u_ingress_reset.first_stage", "u_vetchling.u_ingress_reset.second_stage", "u_vetchling.u_ingress_reset_core.first_stage", "u_vetchling.u_ingress_reset_core.second_stage"]
+to = ["u_vetchling.u_ingress_reset.first_stage", "u_vetchling.u_ingress_reset.second_stage", "u_vetchling.u_ingress_reset_alive.first_stage", "u_vetchling.u_ingress_reset_alive.second_stage", "u_vetchling.u_ingress_reset_core.first_stage", "u_vetchling.u_ingress_reset_core.second_stage", "u_vetchling.u_ingress_reset_core.third_stage"]
 modes = ["func"]
-reason = "ing_rst_n asserts at once and is released through a two-stage reset_sync in ing_clk and one in clk"
+reason = "ing_rst_n asserts at once in ing_clk and at the read side's out-of-reset flag, and is released through two stages there; the read side's copy in clk asserts and releases through three stages whose first alone the pin clears"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_vetchling.u_ingress_fifo.write_gray", "u_vetchling.u_ingress_fifo.read_gray", "u_vetchling.u_ingress_fifo.discard_gray", "u_vetchling.u_ingress_fifo.read_alive"]
-reason = "Gray-coded FIFO pointers and discard count, and the read side's out-of-reset flag, each through a two-stage sync_cell"
+from = ["u_vetchling.u_ingress_fifo.write_gray", "u_vetchling.u_ingress_fifo.discard_gray"]
+stages = 3
+reason = "Gray-coded write pointer and discard count into clk, each through a three-stage sync_cell, so that an ingress reset's clear of them reaches the read side no sooner than the reset's own copy in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_vetchling.u_ingress_fifo.read_gray", "u_vetchling.u_ingress_fifo.read_alive"]
+reason = "Gray-coded read pointer and the read side's out-of-reset flag into ing_clk, each through a two-stage sync_cell"
 
 [[crossing]]
 scheme = "qualified"
