@@ -79,11 +79,11 @@ if {!$draft} {
 
 # instantiated clock gates stay, also those whose enable is constant, and so do the multiplexers of reset_sync's
 # test bypass: left to synthesis, a multiplexer before a clear is built of gates with its consensus term (MAP-008),
-# which holds rst_n beside second_stage, so that case analysis on test_mode no longer cuts the raw reset from the
-# reset tree
+# which holds the raw reset beside the last stage, so that case analysis on test_mode no longer cuts the raw reset
+# from the reset tree
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set bypasses [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
-if {[llength $bypasses] != 4} { error "synth: [llength $bypasses] reset bypass multiplexers found, not 4" }
+if {[llength $bypasses] != 6} { error "synth: [llength $bypasses] reset bypass multiplexers found, not 6" }
 set_dont_touch $bypasses
 
 # Enables of four or more registers get the test-enabled gate, at most eight registers behind each, so that a
