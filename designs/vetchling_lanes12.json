@@ -74,7 +74,9 @@
       "+test=core_reset +seed=1",
       "+test=ingress_reset +seed=1",
       "+test=saturation +seed=1",
-      "+test=lanes +seed=1"
+      "+test=lanes +seed=1",
+      "+test=carry_rewrite +seed=1",
+      "+test=last_beat_reset +seed=1"
     ],
     "defines": {
       "BENCH_LANES": "12",

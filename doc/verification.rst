@@ -58,8 +58,9 @@ first access               the count of resets after which a beat waiting at the
 reset release              after every release of the later reset pin, ``ing_ready`` low up to and rising on the
                            ``ing_clk`` edge that the interface gives (section Resets), worked out from the edges of
                            both clocks at the ports, with one edge earlier allowed only where a clock edge falls at
-                           the very time of the release or of the third ``clk`` edge, and the count of rises checked
-                           in the two reset runs
+                           the very time of a pin's rise or an ``ing_clk`` edge at that of the ``clk`` edge of the
+                           read side's flag, and the count of rises checked in the two reset runs and in
+                           ``+test=last_beat_reset``
 sanity                     soft-symbol signs against the transmitted data and residual power, on top of the exact
                            comparison, where noise and load allow it
 FIFO capacity              from 12 lanes: with the core clock stopped and the FIFO empty, the port takes 16 beats
@@ -75,50 +76,68 @@ The model decides which packets a block sampled from the times at the ports. A b
 Runs
 ----
 
-=============================== ===========================================================================================
-Run                             What it covers
-=============================== ===========================================================================================
-``+test=traffic +seed=1``       two high-rate and ten voice users of one to four fingers (3, 4, 4, 4, 2 and more), SF 64,
-                                128 and 256 with spreading factor code 0, block numbers wrapping at 65535, a high-rate
-                                user enabled between blocks (O5), a user away for one block, new weights through a spare
-                                slot without losing a block (R4), and ingress idle cycles
-``+test=traffic +seed=2``       the same with random finger counts, delays, weights and stage weights
-``+test=workload +seed=1``      full load of the lane count with blocks back to back, printing the largest cycle count as
-                                ``FIGURE block_cycles`` and failing above 8,192 (O4)
-``+test=edges +seed=1``         one voice user at mu_1 = 64 and mu_2 = 128 (O1), SF 256 and SF 64 users near 63 chips over
-                                four blocks (O2, O3), SF 8 with every finger at 63 chips and all 32 symbols decided with
-                                signal (R1), and fingers at 0 and 1 half-chip whose residual power with h = 128 is under a
-                                quarter of that with h = 0 (R3)
-``+test=stalls +seed=1``        random ``egr_ready`` at 50% (E5), a receiver that raises ``egr_ready`` only after it sees
-                                ``egr_valid`` (R2), and ready at 25% with one voice user (E1)
-``+test=stalls +seed=2``        the same with another scene
-``+test=config +seed=1``        mid-block SELECT to a spare slot, refused TABLE packets to slots in use by the mask and by
-                                the running block, the left slot a spare after the block, two users on one slot, mask and
-                                weights mid-block, disable, write and enable mid-block (E3), malformed packets of every
-                                kind, a gap in block numbers, 300 dropped packets saturating the STATUS field
-``+test=overflow +seed=1``      SAMPLES packets faster than blocks, with egress held and then free, drop counts, and the
-                                carry after a dropped block (R5)
-``+test=core_reset +seed=1``    core reset alone with a block running, RESIDUAL on egress and SAMPLES half sent, the rest
-                                of that packet discarded and counted, blocks passing through until users are enabled,
-                                reset between packets with a header held through it, reset with egress stalled
-                                mid-packet, and the carry after a reset (E2, E4, R5), then both resets together with a
-                                block running, RESIDUAL on egress and a header waiting, ``rst_n`` released three
-                                ``ing_clk`` cycles before ``ing_rst_n``
-``+test=ingress_reset +seed=1`` ingress reset alone mid-SAMPLES with a block running and the next header held through it,
-                                with egress reading RESIDUAL across the release and a beat taken on the first ``clk``
-                                edge after it, with egress held mid-RESIDUAL and the offered beat kept (R6), mid-TABLE to
-                                a spare slot, between packets with a header held through it (E4), and with the core
-                                clock stopped through the reset and let go 1 ns after the seventh ``ing_clk`` edge of the
-                                release, a header waiting
-``+test=saturation +seed=1``    estimates, carry words and both sides of the stage 2 add-back beyond 16 bits, q' and x at
-                                their limits with mu up to 255 and weights near 127, and a residual held at its 12-bit
-                                limits, from users at the largest gain behind strong and weak signals
-``+test=lanes +seed=1``         users 21 and 22, a high-rate user of two fingers that leaves lanes spare, a full group with
-                                every finger at 63 chips, and SF 256 users that complete their symbols at a pass end
-                                behind six SF 64 users
-=============================== ===========================================================================================
+================================= ===========================================================================================
+Run                               What it covers
+================================= ===========================================================================================
+``+test=traffic +seed=1``         two high-rate and ten voice users of one to four fingers (3, 4, 4, 4, 2 and more), SF 64,
+                                  128 and 256 with spreading factor code 0, block numbers wrapping at 65535, a high-rate
+                                  user enabled between blocks (O5), a user away for one block, new weights through a spare
+                                  slot without losing a block (R4), and ingress idle cycles
+``+test=traffic +seed=2``         the same with random finger counts, delays, weights and stage weights
+``+test=workload +seed=1``        full load of the lane count with blocks back to back, printing the largest cycle count as
+                                  ``FIGURE block_cycles`` and failing above 8,192 (O4)
+``+test=edges +seed=1``           one voice user at mu_1 = 64 and mu_2 = 128 (O1), SF 256 and SF 64 users near 63 chips over
+                                  four blocks (O2, O3), SF 8 with every finger at 63 chips and all 32 symbols decided with
+                                  signal (R1), and fingers at 0 and 1 half-chip whose residual power with h = 128 is under a
+                                  quarter of that with h = 0 (R3)
+``+test=stalls +seed=1``          random ``egr_ready`` at 50% (E5), a receiver that raises ``egr_ready`` only after it sees
+                                  ``egr_valid`` (R2), and ready at 25% with one voice user (E1)
+``+test=stalls +seed=2``          the same with another scene
+``+test=config +seed=1``          mid-block SELECT to a spare slot, refused TABLE packets to slots in use by the mask and by
+                                  the running block, the left slot a spare after the block, two users on one slot, mask and
+                                  weights mid-block, disable, write and enable mid-block (E3), malformed packets of every
+                                  kind, a gap in block numbers, 300 dropped packets saturating the STATUS field
+``+test=overflow +seed=1``        SAMPLES packets faster than blocks, with egress held and then free, drop counts, and the
+                                  carry after a dropped block (R5)
+``+test=core_reset +seed=1``      core reset alone with a block running, RESIDUAL on egress and SAMPLES half sent, the rest
+                                  of that packet discarded and counted, blocks passing through until users are enabled,
+                                  reset between packets with a header held through it, reset with egress stalled
+                                  mid-packet, and the carry after a reset (E2, E4, R5), then both resets together with a
+                                  block running, RESIDUAL on egress and a header waiting, ``rst_n`` released three
+                                  ``ing_clk`` cycles before ``ing_rst_n``
+``+test=ingress_reset +seed=1``   ingress reset alone mid-SAMPLES with a block running and the next header held through it,
+                                  with egress reading RESIDUAL across the release and a beat taken on the first ``clk``
+                                  edge after it, with egress held mid-RESIDUAL and the offered beat kept (R6), mid-TABLE to
+                                  a spare slot, between packets with a header held through it (E4), and with the core
+                                  clock stopped through the reset and let go 10 ns after the seventh ``ing_clk`` edge of
+                                  the release, a header waiting
+``+test=saturation +seed=1``      estimates, carry words and both sides of the stage 2 add-back beyond 16 bits, q' and x at
+                                  their limits with mu up to 255 and weights near 127, and a residual held at its 12-bit
+                                  limits, from users at the largest gain behind strong and weak signals
+``+test=lanes +seed=1``           users 21 and 22, a high-rate user of two fingers that leaves lanes spare, a full group with
+                                  every finger at 63 chips, and SF 256 users that complete their symbols at a pass end
+                                  behind six SF 64 users
+``+test=carry_rewrite +seed=1``   carry words under an unchanged record pointer: voice user 13 alone at SF 256 on spare slot
+                                  23, its slot rewritten between blocks 101 and 102 with every finger at 0 or 1 half-chip,
+                                  where no symbol crosses, and back before block 103, which must start symbol 0 afresh in
+                                  both stages; the user moved to slot 25 and back with slot 23 rewritten in between (block
+                                  105), and a SELECT to the slot that it already points to, which keeps the carry (block
+                                  106); high-rate user 0 with a finger at 63 chips rewritten to a largest delay of 8 chips
+                                  and back, so that symbols 24 to 31 of block 203 start afresh. The run also fails when the
+                                  model's carry validity of a block is not the one that its scene is built for
+``+test=last_beat_reset +seed=1`` an ingress reset after the pins have taken a whole SAMPLES packet, no user enabled: the
+                                  fall swept from half a ``clk`` cycle to 16 cycles after the last beat's transfer in 32
+                                  steps of half a cycle, ``ing_rst_n`` held low over one to three ``ing_clk`` edges. Each
+                                  block must either be dropped and counted in the next STATUS packet or run with a
+                                  RESIDUAL packet equal to its 512 sample words, and both outcomes must occur. The run
+                                  prints how many steps gave each, in step order as ``d`` and ``r``
+================================= ===========================================================================================
+
+The last two runs test the RTL changes of commit 6199794, and both fail on the RTL of release 1.6 (commit 21fcd94) at 8 and 12 lanes. In ``+test=carry_rewrite`` release 1.6 adds the carry words of block 101 to symbol 0 of block 103 and those of block 104 to block 105, and in block 203 the words of block 201 to symbols 24 to 30 and that of block 202 to symbol 31. The stage 2 carry words formed in blocks 103 and 105 then change blocks 104 and 106 as well. In ``+test=last_beat_reset`` the RTL drops the blocks of the first 8 steps, up to 30 ns after the transfer, and runs the other 24. Release 1.6 drops those of the first 10 and runs the blocks of steps 11 to 13 without their last word (antenna 1, chip 255).
 
 In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
+
+With the two runs added, the sign-off bench and coverage checks at 8 lanes (``signoff run signoff/vetchling.toml --only bench,coverage``) passed on the RTL of commit 6199794: the fourteen runs took 11.8 s of simulation in Verilator (``rtl_simulation_s``, on a machine busy with other work), ``bench_block_cycles`` stayed at 7,752, and coverage read 98.376% of lines (1,878 of 1,909) and 97.304% of branches (794 of 816).
 
 From 12 lanes three runs do more. At 8 lanes they run as before, so that the base's runs, and the bench, coverage, mutant and energy figures recorded with them, stay as they are. ``+test=lanes`` takes its full group from the last ``LANES``/4 users, 21 and 22 at 8 lanes and 20 to 22 at 12, so that the pieces at 63 chips reach lanes 8 to 11. From 12 lanes it then adds three blocks of users 12 to 14 of four fingers at SF 256, 64 and 128, one full group in which user 14, the highest enabled user, follows user 13, which still fits. ``+test=ingress_reset`` starts with both resets released together with ``test_mode`` at 1, 1 ns after an ``ing_clk`` edge, and then both again with ``test_mode`` at 0. That adds two rises of ``ing_ready`` to the run's count, nine in all. Before its last block the run stops the core clock with the FIFO empty and sends a TABLE packet to a spare slot, of which the port must take 16 beats (section Checks). The clock is stopped 100 ``clk`` cycles after egress goes quiet, because the WEIGHTS beat of the scene before is taken at the port only after that scene lets the clock go, and a stop at once would leave it in the FIFO with room for 15 beats. The workload run needs no change: it already takes 20 voice users from 12 lanes up.
 
@@ -211,13 +230,17 @@ chip-0 c2 bit when t0 is even               taken from the generator state, and 
 user with no enabled finger                 M taken as 0 and estimates zero, and no run enables one
 TABLE cut by a reset                        slot contents unknown afterwards, so the runs cut writes to spare slots only and
                                             rewrite them before use
-blocks waiting at an ingress reset          kept, and the runs reset the ingress domain with no block waiting
+blocks waiting at an ingress reset          kept, which ``+test=last_beat_reset`` shows for blocks that the parser completed
+                                            just before the reset
 packets in the FIFO at a reset              lost without a count, and the runs reset with the host idle, or mid-packet after
                                             the parser has taken the header
 the final RESIDUAL packet                   sent without waiting for a next block
 capacity of the ingress FIFO                16 beats, its 16 entries: with ``clk`` stopped the port takes 16 beats in a row
                                             and then holds ``ing_ready`` low, since the interface lets ``ing_ready`` fall
                                             when the FIFO fills, not before
+``clk`` edge of the read side's flag when   the later of the third ``clk`` edge after the rise of ``rst_n`` and the fourth
+the two pins rise at different times        after the rise of ``ing_rst_n``, each counted from that pin's own rise, as the
+                                            release of the read side after each reset gives it
 rise of ``ing_ready`` after a release in    the rule of the interface (section Resets) without the synchronizers: the write
 test mode                                   side leaves reset at the release, the read side raises its flag on the first
                                             ``clk`` edge, and the flag reaches ``ing_ready`` through two ``ing_clk`` stages
@@ -313,14 +336,16 @@ high-rate despread pass instead of chip 200
 Core-side ingress reset synchronizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With its first stage at 1, ``u_ingress_reset_core`` releases the read side of the ingress FIFO on the first ``clk`` edge after ``ing_rst_n`` rises instead of the second, so the read side's out-of-reset flag rises on the second ``clk`` edge instead of the third. By the rule of the interface (section Resets) this moves the rise of ``ing_ready`` only where an ``ing_clk`` edge, from the third on, falls between those two ``clk`` edges. At the bench's clocks the third ``clk`` edge comes at least 9.9 ns before the third ``ing_clk`` edge, so no reset at full clock rate can show the mutant. The ingress reset run therefore holds the core clock low through one ingress reset and lets it go 1 ns after the seventh ``ing_clk`` edge of the release. The ``clk`` edges then come 4.8, 12.3 and 19.9 ns after that ``ing_clk`` edge, the next ``ing_clk`` edge falls between the second and the third, and ``ing_ready`` must rise on the eleventh edge. With the bench of commit 1de9154 on a copy of the RTL with the mutation, written outside ``rtl/``, the run fails in Verilator and in the simulator alike with
+In the RTL of that draw the copy of the ingress reset in ``clk``, ``u_ingress_reset_core``, had two stages, and its first stage held at 1 released the read side one ``clk`` edge early. The copy is now an aligned three-stage ``reset_sync``, which that fault keeps from ever asserting, and four runs fail on it (``config``, ``core_reset``, ``ingress_reset`` and ``last_beat_reset``). A fault that releases the aligned copy one ``clk`` edge early, on the second edge after ``ing_rst_n`` rises, also moves the read side's out-of-reset flag from the fourth ``clk`` edge to the third. By the rule of the interface (section Resets) this moves the rise of ``ing_ready`` only where an ``ing_clk`` edge falls between those two ``clk`` edges and the third ``ing_clk`` edge after the flag comes after the fifth after the release. At the bench's clocks the fourth ``clk`` edge comes at least 2.4 ns before the third ``ing_clk`` edge, so no reset at full clock rate can show the fault. The ingress reset run therefore holds the core clock low through one ingress reset and lets it go 10 ns after the seventh ``ing_clk`` edge of the release. The first four ``clk`` edges then come 13.8, 21.3, 28.9 and 36.4 ns after that ``ing_clk`` edge, the second ``ing_clk`` edge after it (32.6 ns) falls between the third and the fourth, and ``ing_ready`` must rise on the twelfth edge. A let-go from 6.1 to 13.7 ns after the ``ing_clk`` edge keeps that order, and 10 ns leaves about 3.7 ns on either side. The 1 ns of the earlier bench, chosen for the two-stage copy of release 1.6, puts both flag edges before the same ``ing_clk`` edge.
+
+On a copy of the RTL in which the aligned branch of a second module takes its second stage as the output, and ``u_ingress_reset_core`` alone instantiates that module, the ingress reset run fails in Verilator and in the simulator alike with
 
 .. code-block:: none
 
-   ERROR at 186.243 us: ing_ready rose on ing_clk edge 10 after the reset release at 186072.278 ns,
-   expected edge 11 (third clk edge at 186197.942 ns)
+   ERROR at 187.236 us: ing_ready rose on ing_clk edge 11 after the reset release at 187048.838 ns,
+   expected edge 12 (read side's flag on the clk edge at 187191.050 ns)
 
-and the other eleven runs, with all their resets, pass on it. ``tests/bench_selftest.sh`` keeps that run in the simulator, beside a run of the unchanged RTL that must pass.
+and the other thirteen runs pass on it in the simulator. ``tests/bench_selftest.sh`` builds that copy and keeps the run in the simulator, beside a run of the unchanged RTL that must pass. The RTL of release 1.6 raises the flag on the third ``clk`` edge as well and fails the same scene in the same way.
 
 Upper bound of user 10 in the table loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 #!/bin/bash
-# bench_selftest.sh [WORK]: the ingress reset run passes on the RTL and fails on a copy in which the first stage of
-# the core-side ingress reset synchronizer is stuck at 1, with the bench's message on the rise of ing_ready, and the
+# bench_selftest.sh [WORK]: the ingress reset run passes on the RTL and fails on a copy in which the core-side copy
+# of the ingress reset leaves reset one clk edge early, with the bench's message on the rise of ing_ready, and the
 # saturation run passes the STATUS cycle check and fails it with the expected cycle counts shifted up
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -31,13 +31,16 @@ fi
 run=("${defines[@]}" +test=ingress_reset +seed=1 +period_ns=$period)
 schedule_run=("${defines[@]}" +test=saturation +seed=1 +period_ns=$period)
 
-# the mutated copy: u_ingress_reset_core alone takes a synchronizer whose first stage holds 1 in and out of reset
+# the mutated copy: u_ingress_reset_core alone takes an aligned synchronizer that releases from its second stage
 cp rtl/*.sv "$work/rtl/"
-sed -e 's/^module reset_sync (/module reset_sync_stuck (/' -e "s/first_stage  <= 1'b0;/first_stage  <= 1'b1;/" \
+sed -e 's/^module reset_sync #(/module reset_sync_early #(/' \
+  -e 's/^    assign last_stage = third_stage;/    assign last_stage = second_stage;/' \
   rtl/reset_sync.sv >> "$work/rtl/reset_sync.sv"
-sed -i 's/^  reset_sync u_ingress_reset_core (/  reset_sync_stuck u_ingress_reset_core (/' "$work/rtl/vetchling.sv"
-if [ "$(grep -c "first_stage  <= 1'b1;" "$work/rtl/reset_sync.sv")" != 3 ] \
-  || ! grep -q "^  reset_sync_stuck u_ingress_reset_core (" "$work/rtl/vetchling.sv"; then
+sed -i "s/^  reset_sync #(.ALIGNED(1'b1)) u_ingress_reset_core (/  reset_sync_early #(.ALIGNED(1'b1)) u_ingress_reset_core (/" \
+  "$work/rtl/vetchling.sv"
+if [ "$(grep -c '^    assign last_stage = second_stage;' "$work/rtl/reset_sync.sv")" != 1 ] \
+  || [ "$(grep -c '^module reset_sync_early #(' "$work/rtl/reset_sync.sv")" != 1 ] \
+  || [ "$(grep -c "^  reset_sync_early #(.ALIGNED(1'b1)) u_ingress_reset_core (" "$work/rtl/vetchling.sv")" != 1 ]; then
   echo "bench_selftest: FAIL the mutated copy was not written"
   exit 1
 fi
@@ -56,14 +59,14 @@ else
   failures=$((failures + 1))
 fi
 
-tools/gate_sim "$work/stuck" "$bench_top" "${models[@]}" "${mutated[@]}" "${bench[@]}" "${run[@]}" > "$work/stuck.log" 2>&1
+tools/gate_sim "$work/early" "$bench_top" "${models[@]}" "${mutated[@]}" "${bench[@]}" "${run[@]}" > "$work/early.log" 2>&1
 status=$?
-if [ $status -ne 0 ] && grep -q "ing_ready rose on ing_clk edge 10 after the reset release at .* expected edge 11" "$work/stuck.log"; then
-  echo "bench_selftest: the stuck synchronizer fails as it should, with exit code $status"
-  grep "ERROR" "$work/stuck.log" | head -3 | sed 's/^/  /'
+if [ $status -ne 0 ] && grep -q "ing_ready rose on ing_clk edge 11 after the reset release at .* expected edge 12" "$work/early.log"; then
+  echo "bench_selftest: the early release fails as it should, with exit code $status"
+  grep "ERROR" "$work/early.log" | head -3 | sed 's/^/  /'
 else
-  echo "bench_selftest: FAIL the stuck synchronizer ended with exit code $status, without the expected message"
-  tail -8 "$work/stuck.log" | sed 's/^/  /'
+  echo "bench_selftest: FAIL the early release ended with exit code $status, without the expected message"
+  tail -8 "$work/early.log" | sed 's/^/  /'
   failures=$((failures + 1))
 fi
 
