@@ -12,8 +12,6 @@ module reset_sync #(
 
   logic first_stage;
   logic second_stage;
-  logic third_stage;
-  logic last_stage;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -23,13 +21,23 @@ module reset_sync #(
     end
   end
 
+  // Scan controls the reset straight from the pin. The bypass is a multiplexer cell, so that with test_mode held
+  // at 0 the raw reset has no path past the stages: a multiplexer written as logic before the clears of the
+  // registers is built as hazard-free gates whose consensus term keeps reset_n beside the last stage.
   if (ALIGNED) begin : g_aligned
+    logic third_stage;
+
     always_ff @(posedge clk) begin
       second_stage <= first_stage;
       third_stage  <= second_stage;
     end
 
-    assign last_stage = third_stage;
+    sg13g2_mux2_1 u_bypass (
+      .A0 (third_stage),
+      .A1 (reset_n),
+      .S  (test_mode),
+      .X  (sync_reset_n)
+    );
   end else begin : g_at_once
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
@@ -39,18 +47,12 @@ module reset_sync #(
       end
     end
 
-    assign third_stage = 1'b1;
-    assign last_stage  = second_stage;
+    sg13g2_mux2_1 u_bypass (
+      .A0 (second_stage),
+      .A1 (reset_n),
+      .S  (test_mode),
+      .X  (sync_reset_n)
+    );
   end
-
-  // Scan controls the reset straight from the pin. The bypass is a multiplexer cell, so that with test_mode held
-  // at 0 the raw reset has no path past the stages: a multiplexer written as logic before the clears of the
-  // registers is built as hazard-free gates whose consensus term keeps reset_n beside the last stage.
-  sg13g2_mux2_1 u_bypass (
-    .A0 (last_stage),
-    .A1 (reset_n),
-    .S  (test_mode),
-    .X  (sync_reset_n)
-  );
 
 endmodule

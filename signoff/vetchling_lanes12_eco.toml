@@ -44,14 +44,14 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_vetchling.u_core_reset.first_stage", "u_vetchling.u_core_reset.second_stage", "u_vetchling.u_core_reset_ready.first_stage", "u_vetchling.u_core_reset_ready.second_stage", "u_vetchling.u_core_reset_ingress.first_stage", "u_vetchling.u_core_reset_ingress.second_stage", "u_vetchling.u_core_reset_ingress.third_stage"]
+to = ["u_vetchling.u_core_reset.first_stage", "u_vetchling.u_core_reset.second_stage", "u_vetchling.u_core_reset_ready.first_stage", "u_vetchling.u_core_reset_ready.second_stage", "u_vetchling.u_core_reset_ingress.first_stage"]
 modes = ["func"]
 reason = "rst_n asserts at once in clk and at ing_ready, and is released through two stages there; the write side's copy in ing_clk asserts and releases through three stages whose first alone the pin clears"
 
 [[crossing]]
 scheme = "reset"
 from = ["ing_rst_n"]
-to = ["u_vetchling.u_ingress_reset.first_stage", "u_vetchling.u_ingress_reset.second_stage", "u_vetchling.u_ingress_reset_alive.first_stage", "u_vetchling.u_ingress_reset_alive.second_stage", "u_vetchling.u_ingress_reset_core.first_stage", "u_vetchling.u_ingress_reset_core.second_stage", "u_vetchling.u_ingress_reset_core.third_stage"]
+to = ["u_vetchling.u_ingress_reset.first_stage", "u_vetchling.u_ingress_reset.second_stage", "u_vetchling.u_ingress_reset_alive.first_stage", "u_vetchling.u_ingress_reset_alive.second_stage", "u_vetchling.u_ingress_reset_core.first_stage"]
 modes = ["func"]
 reason = "ing_rst_n asserts at once in ing_clk and at the read side's out-of-reset flag, and is released through two stages there; the read side's copy in clk asserts and releases through three stages whose first alone the pin clears"
 

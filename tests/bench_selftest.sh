@@ -34,11 +34,11 @@ schedule_run=("${defines[@]}" +test=saturation +seed=1 +period_ns=$period)
 # the mutated copy: u_ingress_reset_core alone takes an aligned synchronizer that releases from its second stage
 cp rtl/*.sv "$work/rtl/"
 sed -e 's/^module reset_sync #(/module reset_sync_early #(/' \
-  -e 's/^    assign last_stage = third_stage;/    assign last_stage = second_stage;/' \
+  -e 's/^      \.A0 (third_stage),/      .A0 (second_stage),/' \
   rtl/reset_sync.sv >> "$work/rtl/reset_sync.sv"
 sed -i "s/^  reset_sync #(.ALIGNED(1'b1)) u_ingress_reset_core (/  reset_sync_early #(.ALIGNED(1'b1)) u_ingress_reset_core (/" \
   "$work/rtl/vetchling.sv"
-if [ "$(grep -c '^    assign last_stage = second_stage;' "$work/rtl/reset_sync.sv")" != 1 ] \
+if [ "$(grep -c '^      \.A0 (third_stage),' "$work/rtl/reset_sync.sv")" != 1 ] \
   || [ "$(grep -c '^module reset_sync_early #(' "$work/rtl/reset_sync.sv")" != 1 ] \
   || [ "$(grep -c "^  reset_sync_early #(.ALIGNED(1'b1)) u_ingress_reset_core (" "$work/rtl/vetchling.sv")" != 1 ]; then
   echo "bench_selftest: FAIL the mutated copy was not written"
