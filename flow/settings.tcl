@@ -116,9 +116,9 @@ set spare_island {
 }
 set spare_tie_cell sg13g2_tielo
 set spare_tie_pin L_LO
-# The base's netlist of commit 83c895b needs 66 islands to bring every register within reach less the allowance, two
-# more than the 64 of the earlier netlists; the plan takes that count, so that none are added where control lies furthest.
-set spare_islands 66
+# The base's netlist needs 69 islands to bring every register within reach less the allowance; the plan takes that
+# count, so that none are added where control lies furthest.
+set spare_islands 69
 set spare_control_reach 150.0
 set spare_reach 300.0
 set spare_allowance 30.0

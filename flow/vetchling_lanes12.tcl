@@ -12,5 +12,5 @@ set pin_scale_x [expr {($fixed_core_width + 2 * $core_margin_x) / [lindex $pin_p
 set pin_scale_y [expr {($fixed_core_height + 2 * $core_margin_y) / [lindex $pin_places_die 1]}]
 set south_pin_span [expr {$south_pin_span * $pin_scale_x}]
 
-# spare cells: about 1% of the derivative's larger instance count
-set spare_islands 80
+# spare cells: about 1% of the derivative's larger instance count, and the 81 islands that its netlist needs for reach
+set spare_islands 81
