@@ -4,13 +4,11 @@ Integration notes
 Vetchling-MUD is delivered as one hardened block, ``vetchling``, for the small-cell NodeB receiver, which places two of
 them, one per carrier. The block is flat, with no hardened partition inside it, so its timing needs no flat-timing step
 across levels. It ships in two revisions: the base at 132.48 MHz, and a second revision at 138.24 MHz made by ECO rounds
-on the base's routed database. This document gives what the chip needs to place, clock, power and time the block, at
-release 1.2. Its synthesis gates the clock of 2,662 registers, as release 1.1's did, and the gates that synthesis adds
-now take ``scan_en`` alone on their test enable; every port budget counts from one reference register a revision. The
-outline, pins, SRAM places and supply grid are those of release 1.0. Each figure names the run, or the make target
-and commit, that measured it. The derivative ``vetchling_lanes12``, built at 12 lanes for the full voice load, is a block of its own;
-section Derivative at 12 lanes gives what differs for it, and section Derivative's second revision does the same for its
-revision at 138.24 MHz.
+on the base's routed database. This document gives what the chip needs to place, clock, power and time the block. The
+measured figures of a layout stand in its handed views and in the run records. Those that the chip must keep are given
+here as release 1.6 has them, each with the run that measured it. The derivative ``vetchling_lanes12``, built at 12
+lanes for the full voice load, is a block of its own; section Derivative at 12 lanes gives what differs for it, and
+section Derivative's second revision does the same for its revision at 138.24 MHz.
 
 Outline and pins
 ----------------
@@ -45,7 +43,7 @@ Clocks and resets
 ``clk`` enters at the south-west corner, next to the chip's clock generator. ``ing_clk`` comes from the front end on the
 west edge and is asynchronous to ``clk``. The port budgets of each clock count from the mean arrival of that clock at the
 block's registers, so the chip's tree must bring the rake receiver's registers to the block's mean ``clk`` arrival, at
-each corner, from the same root. The latest sink, SRAMs included, is given for the limit of 3.0 ns on insertion delay.
+each corner, from the same root.
 
 Each clock's port budgets count from one reference register of each revision, the same at every corner and in both
 modes. The rule that chooses it: among the flip-flops that the clock reaches on its rising edge, not inverted, leaving
@@ -55,47 +53,19 @@ corners is least; names break ties. This is the choice of ``at_mean_arrival`` wi
 ``make reference-pins`` makes it once on the routed database with the final extraction (``flow/reference_pins.tcl``)
 and writes ``build/vetchling/final/reference_pins.tcl``. The project's constraints read the pins from that file in
 every later session, and so do the flow's mode report, the handed SDCs and sign-off, whose configurations name the
-file. Release 1.2's pins are ``g_lane[5].u_correlator_lane.accumulator[1][10]$_DFF_P_/CLK`` for ``clk`` and
-``u_ingress_fifo.memory[0][38]$_DFFE_PP_/CLK`` for ``ing_clk``, in both revisions and both modes.
+file. The handed SDCs name each revision's pins, the same in both modes.
 
-The tables give the arrival from the clock pin in ns in the functional mode, as the flow's report (``make mode-report``
-and ``make mode-report-eco``) reads it in OpenSTA on the routed netlist and its SPEF, one corner a session: the
-registers' mean, the latest sink with SRAMs included, and the reference register's early and late arrival. The
-midpoint of the reference register's arrival lies within 1.0 ps of the mean at every corner. At the outputs, the setup
-check counts the budget from the reference register's late arrival, as OpenSTA times it (see Integration check). Both
-tables are of commit e9ed615's build (runs 33 and 34).
+The handed netlist and SPEF, timed with the handed SDC, give the reference register's early and late arrival at every
+corner, and the midpoint of the two stands for the registers' mean. Each Liberty model gives the insertion delay at its
+corner. At the outputs, the setup check counts the budget from the reference register's late arrival, as OpenSTA times
+it (see Integration check). At the slow corner the project's clock report gives release 1.6's ``clk`` registers a mean
+arrival of 1.983 ns, with the latest sink, SRAMs included, at 2.404 ns against the limit of 3.0 ns, and the ``ing_clk``
+registers 0.728 ns, with the latest sink at 0.778 ns. The second revision has the same figures on its frozen tree (run
+62).
 
-Base, arrival in ns:
-
-======= ====== ======= ======= ========= =========
-Clock   Corner Mean    Latest  Reference Reference
-                               early     late
-======= ====== ======= ======= ========= =========
-clk     slow   2.0263  2.3047  1.9243    2.1269
-clk     typ    1.2896  1.4804  1.2258    1.3548
-clk     fast   0.8760  1.0271  0.8315    0.9190
-ing_clk slow   0.6820  0.7285  0.6481    0.7164
-ing_clk typ    0.4302  0.4596  0.4089    0.4520
-ing_clk fast   0.2894  0.3111  0.2754    0.3044
-======= ====== ======= ======= ========= =========
-
-Second revision, arrival in ns:
-
-======= ====== ======= ======= ========= =========
-Clock   Corner Mean    Latest  Reference Reference
-                               early     late
-======= ====== ======= ======= ========= =========
-clk     slow   2.0266  2.3051  1.9246    2.1272
-clk     typ    1.2898  1.4807  1.2260    1.3550
-clk     fast   0.8761  1.0272  0.8316    0.9191
-ing_clk slow   0.6820  0.7285  0.6481    0.7164
-ing_clk typ    0.4302  0.4596  0.4089    0.4520
-ing_clk fast   0.2894  0.3111  0.2754    0.3044
-======= ====== ======= ======= ========= =========
-
-Both resets are active low, assert asynchronously and are released inside the block through two-stage synchronizers, so
-the chip needs no reset synchronizer of its own. Each may be asserted alone, with the behaviour the interface document
-gives.
+Both resets are active low, assert asynchronously and are released inside the block through synchronizers in each domain
+(interface, section Resets), so the chip needs no reset synchronizer of its own. Each may be asserted alone, with the
+behaviour the interface document gives.
 
 Power
 -----
@@ -121,23 +91,11 @@ to it.
 
 Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD inside the block.
 
-The block's power on the testbench's sustained workload (``+test=workload``), with each clock at its own rate, is given
-below. The typical figures are sign-off's power check (runs 35 and 36, commit 84c1d0d). The slow and fast figures are
-``make power-corners`` and ``make power-corners-eco`` on the same activity, at the corner's Liberty and the extraction
-scaled as for timing, on the builds of runs 33 and 34. Glitch power is not counted, since the activity comes from a
-simulation without cell delays.
-
-=========================== ================= ================= ==========================================
-Corner                      Base, 7.548 ns    Second, 7.233 ns  Energy per core cycle, base and second
-=========================== ================= ================= ==========================================
-typical, 1.20 V, 25 C       117.51 mW         122.26 mW         887.0 pJ and 884.3 pJ
-slow, 1.08 V, 125 C         97.54 mW          101.48 mW         736.2 pJ and 734.0 pJ
-fast, 1.32 V, -40 C         145.47 mW         151.35 mW         1,098.0 pJ and 1,094.7 pJ
-=========================== ================= ================= ==========================================
-
-Of the base's typical figure in ``make power-report`` (117.78 mW), register clock pins draw 35.5 mW, register data
-17.3 mW, clock buffers 23.4 mW, clock gates 4.4 mW, the SRAMs 23.7 mW and the rest of the logic 13.5 mW. Release 1.1
-drew 118.07 and 122.85 mW in the same report (run 32's databases), and release 1.0 136.0 and 141.5 mW in sign-off.
+On the testbench's sustained workload (``+test=workload``), with each clock at its own rate, sign-off's power check
+gives release 1.6's base 120.02 mW at 7.548 ns and its second revision 124.87 mW at 7.233 ns, 905.9 and 903.2 pJ per
+core cycle, at the typical corner (1.20 V, 25 C, run 62). Glitch power is not counted, since the activity comes from a
+simulation without cell delays. ``make power-corners`` (``-eco`` for the second revision) gives the slow and fast
+corners on the same activity, and ``make power-report`` the share of each part of the block.
 
 Fill
 ~~~~
@@ -145,13 +103,12 @@ Fill
 The block holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free site of its rows, and no decap
 cells, since they break the kit's Metal1 spacing rule. It holds no metal or active fill: the GDS has only the cells',
 SRAMs' and routing's shapes. Every configuration asks sign-off for the kit's main and extra DRC rules, and the release
-run passes the main rules on all four layouts. Sign-off leaves the extra rules out of a release of a block this size,
-so they were run on their own, with the SRAM macros' layouts in the GDS: they found no marker on the base and the
-derivative, and were not run on the two second revisions, whose ECO rounds resized and moved 74 and 68 cells. The
-density rules are left to the chip: the kit's density deck includes the minimum density of TopMetal2, which the block does not use, and the
-block holds no fill for the others. The chip must fill Activ, GatPoly and
-Metal1 to TopMetal2 over and inside the block, outside the SRAM macros, to meet them. Sign-off did not run the density
-deck on the block.
+run passes the main rules on all four layouts. Sign-off leaves the extra rules out of a release of a block this size, so
+they were run on their own, with the SRAM macros' layouts in the GDS, and found no marker on any of release 1.6's four
+layouts (runs 58 to 61). The density rules are left to the chip: the kit's density deck includes the minimum density of
+TopMetal2, which the block does not use, and the block holds no fill for the others. The chip must fill Activ, GatPoly
+and Metal1 to TopMetal2 over and inside the block, outside the SRAM macros, to meet them. Sign-off did not run the
+density deck on the block.
 
 Timing views
 ------------
@@ -190,28 +147,10 @@ counted twice. The models leave out path exceptions given with ``-through`` or `
 so they can be tighter than the block there. The chip's clock tree should allow for the block's insertion delay that the
 models give.
 
-The handed SPEF is the flow's extraction; sign-off extracts afresh. The table gives the worst slack in ns of each mode
-and corner on both: the handed SPEF as the integration check times it (commit e9ed615's build, runs 33 and 34) and
-sign-off's own extraction (runs 35 and 36). The chip should keep the smaller of the two as the block's margin.
-
-===== ====== ====== ======= ========= ======= =========
-Mode  Corner Slack  Base,   Base,     Second, Second,
-                    handed  sign-off  handed  sign-off
-                    SPEF              SPEF
-===== ====== ====== ======= ========= ======= =========
-func  slow   setup  0.5746  0.6400    0.6949  0.7301
-func  slow   hold   0.3386  0.3301    0.3386  0.3301
-func  typ    setup  2.7919  2.8157    2.6287  2.6525
-func  typ    hold   0.2203  0.2136    0.2203  0.2136
-func  fast   setup  3.1349  3.1374    2.9874  2.9898
-func  fast   hold   0.1274  0.1253    0.1274  0.1253
-shift slow   setup  4.3606  4.3904    4.3606  4.3904
-shift slow   hold   0.2633  0.2645    0.2633  0.2645
-shift typ    setup  5.4386  5.4556    5.4386  5.4556
-shift typ    hold   0.1496  0.1501    0.1496  0.1501
-shift fast   setup  6.0355  6.0451    6.0355  6.0451
-shift fast   hold   0.0785  0.0787    0.0785  0.0787
-===== ====== ====== ======= ========= ======= =========
+The handed SPEF is the flow's extraction, and sign-off extracts afresh. On its own extraction sign-off gives release
+1.6 a worst setup slack of +0.550 ns for the base at 7.548 ns and +0.580 ns for the second revision at 7.233 ns, and a
+worst hold slack of +0.069 ns for both, over both modes and every corner (run 62). The chip should keep the smaller of
+these and its own timing of the handed views as the block's margin.
 
 Every signal port but the clocks meets one buffer at its pin, so the chip sees one cell's input load on each input and
 one cell's drive on each output. Port budgets count from the mean clock arrival, so the chip's budget of the same
@@ -252,8 +191,8 @@ make targets                        ``handoff``,            ``handoff-eco``,
 reference pins                      as above                the base's registers,
                                                             chosen again on its own
                                                             database
-cells changed from the base         none                    35: 29 resized, 6 moved
-                                                            (round 1)
+cells changed from the base         none                    65: 43 resized, 22 moved
+                                                            (round 1, run 62)
 outline, pins, macros, grid, clock  as built                the base's (sign-off's
 tree                                                        frozen check and
                                                             ``make check-frozen-grid``)
@@ -307,46 +246,26 @@ chip's STA run, takes the register's late arrival without credit: 40.3 ps apart 
 first build, with the same register on both sides. Release 1.2 chooses the register once a revision, and makes the
 flow's report in OpenSTA.
 
-The figures below are worst slack in ns from ``make integration-check`` and ``make integration-check-eco`` on commit
-e9ed615's build (runs 33 and 34). Every figure is the same to the 0.1 ps that both print, and both sides name the
-same reference pins.
-
-===== ====== ====== ======= ======= ========== ======= ======= ==========
-Mode  Corner Slack  Base,   Base,   Difference Second, Second, Difference
-                    flow    handed             flow    handed
-===== ====== ====== ======= ======= ========== ======= ======= ==========
-func  slow   setup  0.5746  0.5746  +0.0000    0.6949  0.6949  +0.0000
-func  slow   hold   0.3386  0.3386  +0.0000    0.3386  0.3386  +0.0000
-func  typ    setup  2.7919  2.7919  +0.0000    2.6287  2.6287  +0.0000
-func  typ    hold   0.2203  0.2203  +0.0000    0.2203  0.2203  +0.0000
-func  fast   setup  3.1349  3.1349  +0.0000    2.9874  2.9874  +0.0000
-func  fast   hold   0.1274  0.1274  +0.0000    0.1274  0.1274  +0.0000
-shift slow   setup  4.3606  4.3606  +0.0000    4.3606  4.3606  +0.0000
-shift slow   hold   0.2633  0.2633  +0.0000    0.2633  0.2633  +0.0000
-shift typ    setup  5.4386  5.4386  +0.0000    5.4386  5.4386  +0.0000
-shift typ    hold   0.1496  0.1496  +0.0000    0.1496  0.1496  +0.0000
-shift fast   setup  6.0355  6.0355  +0.0000    6.0355  6.0355  +0.0000
-shift fast   hold   0.0785  0.0785  +0.0000    0.0785  0.0785  +0.0000
-===== ====== ====== ======= ======= ========== ======= ======= ==========
+In run 62 the check found the 12 figures of each revision within 5 ps of the flow's report, with the same reference
+pins on both sides, and failed on all three bad inputs.
 
 Test
 ----
 
-Scan has 16 chains: chains 0 to 14 on ``clk`` with 928 to 929 flip-flops each (runs 7 and 10), and chain 15 on
-``ing_clk`` with 872. Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets are a quarter of
-the shift period at every scan port. Both resets are held inactive through shift, and the test procedure asserts and
-releases them only with the clocks stopped. In capture (``test_mode`` at 1, ``scan_en`` at 0) the RTL's own clock gates stay open and
-the gates that synthesis added follow their enables, whose sources are all scan flip-flops and ports, so the
-netlist captures what the RTL does; the equivalence chain proves this with ``test_mode`` free (release 1.2).
+Scan has 16 chains: chains 0 to 14 on ``clk`` with 936 to 937 flip-flops each, the spare flip-flops included, and chain
+15 on ``ing_clk`` with 872 (run 62). Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets
+are a quarter of the shift period at every scan port. Both resets are held inactive through shift, and the test
+procedure asserts and releases them only with the clocks stopped. In capture (``test_mode`` at 1, ``scan_en`` at 0) the
+RTL's own clock gates stay open and the gates that synthesis added follow their enables, whose sources are all scan
+flip-flops and ports, so the netlist captures what the RTL does; the equivalence chain proves this with ``test_mode``
+free (run 62).
 
 Derivative at 12 lanes
 ----------------------
 
 ``vetchling_lanes12`` is a block of its own for a chip that carries the full voice load (specification, section
 Derivative at 12 lanes). It is one revision at 132.48 MHz, with the base's ports, modes, constraints, port budgets and
-test. What differs for the chip is given here. The figures are of the working build of commit e6ad79a, whose layout
-run 39 signed off, unless a row names another run. ``make TOP=vetchling_lanes12 handoff``, ``mode-report`` and
-``integration-check`` made them at commit dccfdd2 (run 40).
+test. What differs for the chip is given here, with release 1.6's figures.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -371,25 +290,10 @@ Signals use Metal1 to Metal5 only, and TopMetal2 is free for the chip, as for th
 Clock arrivals
 ~~~~~~~~~~~~~~
 
-The reference registers, chosen by the base's rule on the derivative's routed database, are
-``u_vetchling.u_residual_update.current[0][9]$_DFF_P_/CLK`` for ``clk`` and
-``u_vetchling.u_ingress_fifo.memory[5][29]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes. Arrivals in ns from the
-clock pin in the functional mode, from ``make TOP=vetchling_lanes12 mode-report``:
-
-======= ====== ======= ======= ========= =========
-Clock   Corner Mean    Latest  Reference Reference
-                               early     late
-======= ====== ======= ======= ========= =========
-clk     slow   2.1299  2.5424  2.0240    2.2371
-clk     typ    1.3657  1.6677  1.2977    1.4343
-clk     fast   0.9395  1.1723  0.8924    0.9863
-ing_clk slow   0.7678  0.8335  0.7297    0.8065
-ing_clk typ    0.4918  0.5335  0.4673    0.5165
-ing_clk fast   0.3395  0.3672  0.3224    0.3564
-======= ====== ======= ======= ========= =========
-
-The ``clk`` registers' mean lies 0.104, 0.076 and 0.064 ns later than the base's at the slow, typical and fast
-corners, so a chip that holds both blocks balances each to its own mean.
+The reference registers are chosen by the base's rule on the derivative's routed database, and its handed SDCs name
+them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.189 ns, with the latest sink
+at 2.494 ns, and the ``ing_clk`` registers 1.040 ns, with the latest sink at 1.104 ns (run 62). The ``clk`` mean lies
+0.206 ns later than the base's, so a chip that holds both blocks balances each to its own mean.
 
 Power feed
 ~~~~~~~~~~
@@ -405,20 +309,9 @@ VDD    13, from 75.60 to 1890.00 every 151.2           21, from 61.48 to 3085.48
 VSS    12, from 151.20 to 1814.40 every 151.2          21, from 23.68 to 3047.68 every 151.2
 ====== =============================================== ===============================================
 
-Sign-off read a worst static drop of 0.140% on them (run 39). Power on the workload at 3 high-rate and 20 voice
-users, with glitch power left out as for the base:
-
-=========================== ================= =====================================================
-Corner                      Power             Source
-=========================== ================= =====================================================
-typical, 1.20 V, 25 C       135.88 mW         sign-off's power check (run 39), 1,025.6 pJ per core cycle
-slow, 1.08 V, 125 C         112.81 mW         ``make TOP=vetchling_lanes12 power-corners``
-fast, 1.32 V, -40 C         167.56 mW         ``make TOP=vetchling_lanes12 power-corners``
-=========================== ================= =====================================================
-
-Of the 136.12 mW that ``make TOP=vetchling_lanes12 power-report`` gives at the typical corner, register clock pins
-draw 40.0 mW, register data 21.4 mW, clock buffers 28.8 mW, clock gates 5.7 mW, the SRAMs 22.2 mW and the rest of the
-logic 18.1 mW. The report has no earlier release's column for the derivative and says so.
+Sign-off read a worst static drop of 0.113% on them. On the workload at 3 high-rate and 20 voice users, with glitch
+power left out as for the base, its power check gives 137.75 mW at the typical corner, 1,039.7 pJ per core cycle
+(run 62).
 
 Views
 ~~~~~
@@ -428,34 +321,16 @@ Views
 its corner loaded. ``make TOP=vetchling_lanes12 views`` copies the LEF, the three Liberty models, the two SDCs and the
 pin order into ``views/vetchling_lanes12/``, where sign-off's rebuilt check holds them equal to the built ones.
 
-``make TOP=vetchling_lanes12 integration-check`` found all 12 figures equal to the flow's report to the 0.1 ps that
-both print, with the same reference pins, and its bad run failed on all three bad inputs (run 40). Worst slack in ns:
-
-===== ====== ====== ======= ======= =========
-Mode  Corner Slack  Flow    Handed  Sign-off
-                            SPEF    (run 39)
-===== ====== ====== ======= ======= =========
-func  slow   setup  0.3865  0.3865  0.4545
-func  slow   hold   0.3723  0.3723  0.3557
-func  typ    setup  2.6074  2.6074  2.6182
-func  typ    hold   0.2137  0.2137  0.2105
-func  fast   setup  3.0177  3.0177  3.0192
-func  fast   hold   0.1054  0.1054  0.1006
-shift slow   setup  4.2436  4.2436  4.2573
-shift slow   hold   0.3620  0.3620  0.3695
-shift typ    setup  5.3842  5.3842  5.3918
-shift typ    hold   0.2158  0.2158  0.2175
-shift fast   setup  6.0078  6.0078  6.0120
-shift fast   hold   0.1062  0.1062  0.1064
-===== ====== ====== ======= ======= =========
+``make TOP=vetchling_lanes12 integration-check`` found all 12 figures within 5 ps of the flow's report, with the same
+reference pins, and failed on all three bad inputs. Sign-off gives a worst setup slack of +0.376 ns and a worst hold
+slack of +0.115 ns, which the chip keeps as for the base (run 62).
 
 Derivative's second revision
 ----------------------------
 
 ``vetchling_lanes12_eco`` is one revision of the derivative at 138.24 MHz, made by one ECO round on the derivative's
 routed database (specification, section Second revision of the derivative). It has the derivative's ports, modes,
-constraints and test, and what differs from the derivative is given here. The figures are of the working build of
-commit e5f35be, whose layout run 42 signed off.
+constraints and test, and what differs from the derivative is given here, with release 1.6's figures.
 
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
@@ -478,8 +353,8 @@ make targets                        ``make TOP=vetchling_lanes12``         ``mak
 ``egr_data`` output delay, max
 ``egr_ready`` input delay, max      3.3966 ns                              3.25485 ns
 reference pins                      as in section Derivative at 12 lanes   chosen again on its own database
-cells changed from the derivative   none                                   50: 40 resized, 10 moved
-                                                                           (round 1)
+cells changed from the derivative   none                                   88: 62 resized, 26 moved
+                                                                           (run 62)
 outline, pins, macros, grid, clock  as built                               the derivative's (sign-off's
 tree                                                                       frozen check and ``make
                                                                            TOP=vetchling_lanes12
@@ -489,44 +364,17 @@ tree                                                                       froze
 Clock arrivals
 ~~~~~~~~~~~~~~
 
-The reference registers, chosen by the same rule again on the second revision's routed database, are
-``u_vetchling.g_lane[4].u_regenerator_lane.x_next[30]$_DFF_P_/CLK`` for ``clk`` and
-``u_vetchling.u_ingress_fifo.memory[5][29]$_DFFE_PP_/CLK`` for ``ing_clk``, in both modes. Arrivals in ns from the
-clock pin in the functional mode, from ``make TOP=vetchling_lanes12 mode-report-eco``:
-
-======= ====== ======= ======= ========= =========
-Clock   Corner Mean    Latest  Reference Reference
-                               early     late
-======= ====== ======= ======= ========= =========
-clk     slow   2.1254  2.5287  2.0197    2.2323
-clk     typ    1.3632  1.6583  1.2956    1.4319
-clk     fast   0.9379  1.1656  0.8908    0.9846
-ing_clk slow   0.7678  0.8335  0.7297    0.8065
-ing_clk typ    0.4918  0.5335  0.4673    0.5165
-ing_clk fast   0.3395  0.3672  0.3224    0.3564
-======= ====== ======= ======= ========= =========
-
-The ``clk`` registers' mean lies 4.5, 2.5 and 1.6 ps earlier than the derivative's at the slow, typical and fast
-corners, and the ``ing_clk`` figures equal the derivative's.
+The reference registers are chosen by the same rule again on the second revision's routed database, and its handed
+SDCs name them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.190 ns, with the
+latest sink at 2.513 ns, and the ``ing_clk`` figures equal the derivative's (run 62).
 
 Power
 ~~~~~
 
 The supply straps and feed points are the derivative's, 273 VDD and 252 VSS, which the second revision's sign-off
-configuration lists again. Sign-off read a worst static drop of 0.145% on them (run 42). Power on the workload at
-7.233 ns, with glitch power left out as for the base:
-
-=========================== ================= =====================================================
-Corner                      Power             Source
-=========================== ================= =====================================================
-typical, 1.20 V, 25 C       141.35 mW         sign-off's power check (run 42), 1,022.4 pJ per core cycle
-slow, 1.08 V, 125 C         117.35 mW         ``make TOP=vetchling_lanes12 power-corners-eco``
-fast, 1.32 V, -40 C         174.31 mW         ``make TOP=vetchling_lanes12 power-corners-eco``
-=========================== ================= =====================================================
-
-Of the 141.61 mW that ``make TOP=vetchling_lanes12 power-report-eco`` gives at the typical corner, register clock
-pins draw 41.6 mW, register data 22.2 mW, clock buffers 30.0 mW, clock gates 5.9 mW, the SRAMs 23.1 mW and the rest
-of the logic 18.8 mW.
+configuration lists again. Sign-off read a worst static drop of 0.117% on them. On the workload at 7.233 ns, with
+glitch power left out as for the base, its power check gives 143.29 mW at the typical corner, 1,036.4 pJ per core cycle
+(run 62).
 
 Views
 ~~~~~
@@ -537,23 +385,6 @@ only its corner loaded. ``make TOP=vetchling_lanes12 views-eco`` copies the LEF,
 SDCs and the pin order into ``views/vetchling_lanes12_eco/``, where sign-off's rebuilt check holds them equal to the
 built ones. Its pin file equals the derivative's except for the generator line.
 
-``make TOP=vetchling_lanes12 integration-check-eco`` found all 12 figures equal to the flow's report to the 0.1 ps
-that both print, with the same reference pins, and its bad run failed on all three bad inputs. Worst slack in ns:
-
-===== ====== ====== ======= ======= =========
-Mode  Corner Slack  Flow    Handed  Sign-off
-                            SPEF    (run 42)
-===== ====== ====== ======= ======= =========
-func  slow   setup  0.5101  0.5101  0.5249
-func  slow   hold   0.3725  0.3725  0.3559
-func  typ    setup  2.4433  2.4433  2.4541
-func  typ    hold   0.2121  0.2121  0.2079
-func  fast   setup  2.8710  2.8710  2.8725
-func  fast   hold   0.1042  0.1042  0.0985
-shift slow   setup  4.2436  4.2436  4.2573
-shift slow   hold   0.3613  0.3613  0.3676
-shift typ    setup  5.3842  5.3842  5.3918
-shift typ    hold   0.2153  0.2153  0.2161
-shift fast   setup  6.0078  6.0078  6.0120
-shift fast   hold   0.1130  0.1130  0.1138
-===== ====== ====== ======= ======= =========
+``make TOP=vetchling_lanes12 integration-check-eco`` found all 12 figures within 5 ps of the flow's report, with the
+same reference pins, and failed on all three bad inputs. Sign-off gives a worst setup slack of +0.497 ns at 7.233 ns
+and a worst hold slack of +0.115 ns, which the chip keeps as for the base (run 62).

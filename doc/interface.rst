@@ -27,11 +27,13 @@ Port            Dir    Width Clock      Function
 ``scan_out``    out    16    shift      scan chain outputs
 =============== ====== ===== ========== ====================================================
 
+A slower core clock keeps the function, and only the block rate falls.
+
 In functional operation ``scan_en`` and ``test_mode`` are 0. The RTL holds ``scan_out`` at 0, and the chains are stitched after placement.
 
 ``scan_en`` at 1 shifts every chain and opens every clock gate. ``test_mode`` at 1 makes both resets follow their pins without the synchronizers and keeps the RTL's own clock gates open. It leaves the clock gates that synthesis adds to their enables, so a register behind one of them loads or holds in capture as the RTL's register does. The netlist is proved equal to the RTL with ``test_mode`` free (verification document, section Equivalence).
 
-Both streams follow the usual valid/ready rule. A beat is transferred on a rising clock edge where valid and ready are both high. Once the design raises ``egr_valid``, it holds ``egr_valid``, ``egr_last`` and ``egr_data`` until the beat is transferred. The design never waits for ``egr_valid`` to be taken before it offers a beat, and ``egr_ready`` may rise before or after ``egr_valid``. The host may hold ``ing_valid`` low for any number of cycles between beats, and ``ing_ready`` may fall at any time when the ingress FIFO fills.
+Both streams use a valid/ready handshake. A beat is transferred on a rising clock edge where valid and ready are both high. Once the design raises ``egr_valid``, it holds ``egr_valid``, ``egr_last`` and ``egr_data`` until the beat is transferred. The design never waits for ``egr_valid`` to be taken before it offers a beat, and ``egr_ready`` may rise before or after ``egr_valid``. The host may hold ``ing_valid`` low for any number of cycles between beats, and ``ing_ready`` may fall at any time when the ingress FIFO fills. The host may lower ``ing_valid`` before its beat is taken, and that beat is then not transferred.
 
 Resets
 ------
@@ -44,7 +46,8 @@ Condition                        Seen at the ports
 ``ing_rst_n`` low                ``ing_ready`` low. Egress continues untouched.
 ``rst_n`` low                    ``ing_ready`` low and ``egr_valid`` low.
 core reset released              first egress packet is a STATUS packet with the reset flag set
-ingress reset alone              FIFO emptied, packet being parsed discarded and counted
+ingress reset alone              FIFO emptied, packet being parsed discarded and counted, a
+                                 block waiting in an input buffer kept
 core reset alone                 FIFO emptied, all core state reset, rest of the packet that the
                                  host was sending discarded up to its ``ing_last`` and counted
 ================================ ============================================================
@@ -56,6 +59,8 @@ The five edges come from the ingress FIFO, which leaves reset when both of its s
 In silicon a pin that rises within a synchronizer's setup and hold window may be taken one edge later, which can delay the rise by one ``ing_clk`` edge.
 
 Packet framing on the ingress pins is tracked by a flag that only ``ing_rst_n`` resets. After an ingress reset the next accepted beat is a header. After a core reset alone, beats are accepted and dropped up to and including the next beat with ``ing_last``, if a packet was in progress when the reset asserted. That packet is counted in the dropped-packet counter of the next STATUS packet but one, since the reset STATUS packet always reports zero.
+
+Packets that the pins have taken but whose header the parser has not taken when an ingress reset empties the FIFO are lost without a count. So is the count of a packet's rest discarded after a core reset when ``ing_rst_n`` falls before the third ``clk`` edge after the ``ing_clk`` edge that follows the rest's last beat, up to one ``ing_clk`` cycle and three ``clk`` cycles after that beat.
 
 A core reset alone ends the egress packet in progress without its last beat. The receiver takes the reset STATUS packet's header as the end of any cut packet. An ingress reset alone never affects egress: a beat already offered on ``egr_data`` stays offered until it is taken.
 
@@ -121,12 +126,14 @@ Word    Bits      Field
 1       1:0       spreading factor code of a voice user: 1, 2, 3 for 64, 128, 256
 ======= ========= ===============================================================
 
+Bits not listed are ignored.
+
 For a finger of delay d, m = d >> 1 is its delay in chips and p = d & 1 its half-chip phase. The generator fields hold the code generator's sequences at chip t0 = (256 − m) mod 256, which is the code phase at chip 0 of every block (specification, section Codes). A voice user with spreading factor code 0 is taken as SF 64. The spreading factor code of a high-rate user is ignored.
 
 Egress packets
 --------------
 
-Every block that runs produces three egress packets, in this order: STATUS, SYMBOLS and RESIDUAL. STATUS and SYMBOLS are sent when the block ends, and the next block starts only after the SYMBOLS packet has been taken. RESIDUAL is read from the final residual buffer while the next block runs. The packet type is ``egr_data[63:60]`` of the header.
+Every block that runs produces three egress packets, in this order: STATUS, SYMBOLS and RESIDUAL. STATUS and SYMBOLS are sent when the block ends, and the next block starts once the egress packer has read the SYMBOLS packet, with up to 9 of these beats still to be taken. RESIDUAL is read from the final residual buffer while the next block runs. The packet type is ``egr_data[63:60]`` of the header.
 
 STATUS is one beat:
 
@@ -135,12 +142,14 @@ Bits   Field
 ====== ==================================================================================
 63:60  1
 59     reset flag: 1 only in the first packet after a core reset
-55:40  block number, 0 in the reset packet
+55:40  block number
 39:24  cycles from the block's start to its last residual write, saturating at 65535
 23:16  blocks dropped since the previous STATUS, saturating at 255
 15:8   packets dropped since the previous STATUS, saturating at 255
 7:0    TABLE packets refused since the previous STATUS, saturating at 255
 ====== ==================================================================================
+
+In the reset packet every field but the type and the reset flag is 0.
 
 SYMBOLS has a header with type 2, the block number in bits 55:40 and the block's sampled mask in bits 22:0. Its payload carries, for each user enabled in that mask in ascending order, the user's 256/SF soft symbols (32, 4, 2 or 1), two a beat: symbol 2j in bits 63:32 and symbol 2j+1 in bits 31:0 of the user's beat j. A user with one symbol fills the low half of its beat with zeros. A soft symbol holds 16-bit I in bits 31:16 and 16-bit Q in bits 15:0. With no user enabled the header is the last beat.
 
@@ -199,7 +208,6 @@ ports, clocks and packets                  as in the sections above     the same
 users enabled in one block                 up to 23                     up to 23
 enabled fingers in one voice group         up to 8                      up to 12
 full load, to end within 8,192 cycles      3 high-rate, 18 voice users  3 high-rate, 20 voice users
-registers at synthesis, in 16 scan chains  14,798                       18,151
 ========================================== ============================ ===========================
 
 Groups are filled with whole users in ascending order while their enabled fingers fit, so the same users form as many or fewer groups at 12 lanes, and a stage takes one pass more than its groups (specification, section Cycle budget). Twenty voice users of four fingers form 10 groups a stage at 8 lanes and 7 at 12, and a block of 3 high-rate and 20 voice users has 28 passes at 8 lanes and 22 at 12.

@@ -95,12 +95,12 @@ Users and groups
 
 The enabled high-rate users are cancelled in ascending order, each by a despread pass and a subtract pass. The first reads the input buffer and writes the successive buffer, the second reads that and writes the input buffer back (its block is no longer needed), and the third writes the successive buffer. The stage 1 source is the buffer that the last one wrote: the input buffer with none or two high-rate users, and the successive buffer with one or three.
 
-The enabled voice users are taken in ascending order into groups. A group is filled with whole users while the sum of their enabled fingers does not exceed ``LANES``, so a user's estimates are complete when its group's despread pass ends. With four fingers a user, a group holds floor(``LANES``/4) users.
+The enabled voice users are taken in ascending order into groups. A group is filled with whole users while the sum of their enabled fingers does not exceed ``LANES``, so a user's estimates are complete when its group's despread pass ends. With four fingers a user, a group holds floor(``LANES``/4) users. A user with no enabled finger takes no lane, and its soft symbols are zero. It joins the group being filled, and its record is read with that group's, but such users form no group alone, so a stage in which no voice user has an enabled finger has the update alone.
 
 Schedule
 --------
 
-A block starts when its 512 sample words are in one input buffer, the previous block has ended, and the egress packer has taken the previous block's SYMBOLS packet. Mask, weights and record pointers are sampled then. A pass streams chips 0 to 255 of its source buffers, one word per antenna per cycle, and every lane loads its finger entry from a shadow register filled from the table during the pass before.
+A block starts when its 512 sample words are in one input buffer, the previous block has ended, and the egress packer has read the previous block's SYMBOLS packet, with up to 9 beats of that block's STATUS and SYMBOLS packets still to be taken. Mask, weights and record pointers are sampled then. Once the other conditions hold, the block's first cycle comes four ``clk`` cycles after the packer has read the last word of the previous SYMBOLS packet, and at most one ``ing_clk`` cycle and seven ``clk`` cycles after the ``ing_clk`` edge that takes the last beat of its SAMPLES packet while the core clock is the faster, which is within ten ``clk`` cycles at the clocks of either revision. A pass streams chips 0 to 255 of its source buffers, one word per antenna per cycle, and every lane loads its finger entry from a shadow register filled from the table during the pass before.
 
 ==================================== ============================== =======================
 Pass                                 Reads                          Writes
@@ -142,9 +142,9 @@ The cycle count of the STATUS packet is 1 in the block's first cycle and ends wi
 ================================================ ======================================================================
 Part                                             Cycles
 ================================================ ======================================================================
-high-rate users, H of them                       14 for the first table load, then 524 a user: despread pass 256,
-                                                 subtract pass 267 and 1 to change over, the next record loading
-                                                 during the subtract pass
+high-rate users, H of them                       14 for the first table load, 13 when that user has no enabled finger,
+                                                 then 524 a user: despread pass 256, subtract pass 267 and 1 to
+                                                 change over, the next record loading during the subtract pass
 census and first group's load, no high-rate user 8 + 16 U_1 for the U_1 users of the first group, 3 with no user
 stage without voice users                        one update pass of 268, of which the stage 2 update counts 264
 stage of G voice groups                          1 to start, G despread passes of 264 and a last pass of 268 (stage 2
@@ -154,7 +154,7 @@ before the last pass of a stage                  the wait for the regenerator la
 stage 2 update                                   also waits until egress has read the previous block's final residual
 ================================================ ======================================================================
 
-With A = 14 + 524 H when high-rate users are enabled, and A = 8 + 16 U_1 otherwise, a block without voice users takes exactly A + 534 cycles (537 with no user enabled), unless egress still holds the previous block's final residual. A block of G voice groups, with U_g users in group g, takes at least A + 536 + 528 G + 2 (8 U_2 + 3 + ... + 8 U_G + 3) cycles. The drains and the decision waits depend on spreading factors, delays and the lanes whose pieces end near chip 255, so no closed form is given for them, and the full load is bounded by the 8,192 cycles above.
+With A = 14 + 524 H when high-rate users are enabled (13 + 524 H when the first has no enabled finger), and A = 8 + 16 U_1 otherwise, a block without voice users takes exactly A + 534 cycles (537 with no user enabled), unless egress still holds the previous block's final residual. A block of G voice groups, with U_g users in group g, takes at least A + 536 + 528 G + 2 (8 U_2 + 3 + ... + 8 U_G + 3) cycles. The drains and the decision waits depend on spreading factors, delays and the lanes whose pieces end near chip 255, so no closed form is given for them, and the full load is bounded by the 8,192 cycles above.
 
 Decision buffer
 ~~~~~~~~~~~~~~~
@@ -182,7 +182,7 @@ Units
 ============================ ========== ==========================================================================
 Unit (module)                Domain     Function
 ============================ ========== ==========================================================================
-ingress FIFO                 both       16 entries of 49 bits, Gray pointers through two-stage synchronizers,
+ingress FIFO                 both       16 entries of 49 bits, Gray pointers through synchronizers,
 (``ingress_fifo``)                      framing flag at the pins
 packet parser                clk        headers, sample words into the free input buffer, table write queue,
 (``packet_parser``)                     mask, weights and record pointers, counters
@@ -277,7 +277,7 @@ Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops 
 - The RTL's own 74 gates (``clock_gate``) take ``scan_en`` OR ``test_mode`` on their test enable. With ``test_mode`` at 1 they stay open in capture as in shift, as the RTL says.
 - The 365 gates that synthesis adds in place of a register's hold multiplexer take ``scan_en`` alone. Shift opens them. In capture (``test_mode`` at 1, ``scan_en`` at 0) each follows its enable, so the register loads or holds as the RTL's multiplexer makes it, and the enable's logic is tested. Every such enable comes from scan flip-flops and ports only (``make gate-enables``): no SRAM output, latch or register outside the chains reaches one, so none is unknown in capture.
 
-SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly. Each reset synchronizer's bypass is a multiplexer cell (``sg13g2_mux2_1``) that ``reset_sync`` instantiates, with ``test_mode`` on its select, so that in ``func`` the case analysis on ``test_mode`` cuts each reset pin from its reset tree and the pin reaches the registers only through the two stages. A multiplexer written as logic before the clears is built by synthesis as hazard-free gates, whose consensus term keeps the reset pin beside the second stage in every mode.
+SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly. Each reset synchronizer's bypass is a multiplexer cell (``sg13g2_mux2_1``) that ``reset_sync`` instantiates, with ``test_mode`` on its select, so that in ``func`` the case analysis on ``test_mode`` cuts each reset pin from its reset tree and the pin reaches the registers only through the synchronizer's stages. A multiplexer written as logic before the clears is built by synthesis as hazard-free gates, whose consensus term keeps the reset pin beside the last stage in every mode.
 
 Size
 ----
@@ -356,7 +356,7 @@ Of the 17,743 logic cells that the derivative adds, the four added lane pairs ho
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of the netlist of commit f2834ab took 1.611 mm2 once the scan flip-flops were swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab). That outline was fixed at RTL freeze for both revisions: the floorplan stage now takes the core of 2959.68 by 1848.42 um as given, prints the utilization that the netlist gives in it (52.0% for the netlist of commit dd18ad3, 51.4% for the present one with synthesis's clock gates, run 41) and stops if it would exceed 52.5%.
+The outline is a rectangle of about 1.6:1, long side east-west, sized for 52% utilization at the floorplan (standard cells and macros over the core). The macros take 1.236 mm2: ten 596.48 x 118.78 um residual buffers (0.709 mm2), four 702.83 x 136.97 um regeneration sums (0.385 mm2), the 784.48 x 118.78 um finger table (0.093 mm2) and the 416.64 x 118.78 um decision buffer (0.049 mm2). The cells of the netlist of commit f2834ab took 1.611 mm2 once the scan flip-flops were swapped in, so the core is (1.611 + 1.236) / 0.52 = 5.47 mm2, 2959.68 by 1848.42 um, inside a die of 2979.84 by 1871.10 um (``make floorplan`` at commit f2834ab). That outline was fixed at RTL freeze for both revisions: the floorplan stage now takes the core of 2959.68 by 1848.42 um as given, prints the utilization that the netlist gives in it (52.0% for the netlist of commit dd18ad3) and stops if it would exceed 52.5%.
 
 .. code-block:: none
 
@@ -420,16 +420,16 @@ Clock tree
 
 The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 13,000 registers on ``clk`` (section Size), with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
 
-Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. At release 1.2 this gives 1,555 gate instances and 2,720 clock buffers for 13,946 sinks on ``clk`` and 872 on ``ing_clk`` (run 33).
+Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. At release 1.6 this gives 1,531 gate instances for 14,073 sinks on ``clk`` and 872 on ``ing_clk`` (run 62).
 
 The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
 
-Each SRAM clock pin has a buffer of its own, fed from a free-running tree buffer (one with no clock gate above it), so that the pin leads the registers' mean by 0.20 to 0.25 ns at the slow corner. At the tree stage the candidate feeds are tried with every size of the buffer. At global route and after detailed route a lead outside the target is sized again and, where no size brings it in, fed again from another tree buffer with a spare load, each try counted as its difference from the present feed on placement estimates. The routed leads of release 1.2 are 0.194 to 0.260 ns, with four of the 20 pins outside the target by 2 to 10 ps (run 33); hold into the SRAMs is met.
+Each SRAM clock pin has a buffer of its own, fed from a free-running tree buffer (one with no clock gate above it), so that the pin leads the registers' mean by 0.20 to 0.25 ns at the slow corner. At the tree stage the candidate feeds are tried with every size of the buffer. At global route and after detailed route a lead outside the target is sized again and, where no size brings it in, fed again from another tree buffer with a spare load, each try counted as its difference from the present feed on placement estimates. The routed leads of release 1.6 are 0.204 to 0.247 ns, all 20 pins inside the target, and hold into the SRAMs is met (run 62).
 
 Reset distribution
 ------------------
 
-Each reset synchronizer's output reaches its registers through a tree of its own, cut by location into groups of eight. The leaves are ``sg13g2_buf_4`` and every level above them ``sg13g2_buf_16``, the top buffer stands beside the synchronizer, and the upper levels are routed with twice the wire spacing. The trees are kept out of timing repair, which otherwise sizes their buffers down where recovery has slack and then strings slew buffers along the long nets. The core reset has four levels to its 1,184 registers.
+Each reset synchronizer's output reaches its registers through a tree of its own, cut by location into groups of eight. The leaves are ``sg13g2_buf_4`` and every level above them ``sg13g2_buf_16``, the top buffer stands beside the synchronizer, and the upper levels are routed with twice the wire spacing. The trees are kept out of timing repair, which otherwise sizes their buffers down where recovery has slack and then strings slew buffers along the long nets. The core reset tree has four levels.
 
 Power grid
 ----------
@@ -523,31 +523,27 @@ Clock tree at 12 lanes
 The tree is built by the base's scripts (section Clock tree), which find the derivative's objects under its
 ``u_vetchling.`` prefix. The trunk of six ``sg13g2_buf_16`` runs from the south-west corner up the west edge and east
 to a tap at (1470.7, 827.8) um, beside the regeneration sums, and four branch buffers stand at the centroids of the
-tap's quarters. Copying the clock gates to groups of at most eight local registers gives 2,056 gate instances
-(1,554 of them copies). The tree builder adds 3,148 buffers on ``clk`` and 148 on ``ing_clk``, for 17,299 sinks on
-``clk`` (the 20 SRAM clock pins among them) and 872 on ``ing_clk``.
+tap's quarters. Copying the clock gates to groups of at most eight local registers gives 2,051 gate instances at
+release 1.6, for 17,454 sinks on ``clk`` (the 20 SRAM clock pins among them) and 872 on ``ing_clk`` (run 62).
 
 A trial tree on the first placement gave 2.665 ns of insertion and 0.536 ns of skew before the floorplan was accepted
-(run 38). On the routed derivative, ``make TOP=vetchling_lanes12 clock-report`` gives these figures at the slow corner
-(build of commit e6ad79a, with which run 39 signed off):
+(run 38). On the routed derivative of release 1.6, ``make TOP=vetchling_lanes12 clock-report`` gives these figures at
+the slow corner (run 62):
 
 ========================================= ======================= ======================
 Figure (slow corner)                      ``vetchling_lanes12``   limit or target
 ========================================= ======================= ======================
-``clk`` insertion, latest sink            2.543 ns                at most 3.0 ns
-``clk`` skew over every sink              0.534 ns                at most 0.6 ns
-``clk`` spread of the registers           0.404 ns
-SRAM clock lead over the registers' mean  0.197 to 0.243 ns       0.20 to 0.25 ns
-``ing_clk`` insertion, skew               0.834 ns, 0.064 ns
-clock gates one buffer level above their  1,869 of 2,056
-registers
-SRAM hold, slow and fast                  +0.370 ns, +0.110 ns
+``clk`` insertion, latest sink            2.494 ns                at most 3.0 ns
+``clk`` skew over every sink              0.434 ns                at most 0.6 ns
+``clk`` spread of the registers           0.308 ns
+SRAM clock lead over the registers' mean  0.183 to 0.248 ns       0.20 to 0.25 ns
+``ing_clk`` insertion, skew               1.104 ns, 0.057 ns
+SRAM hold, slow and fast                  +0.350 ns, +0.130 ns
 ========================================= ======================= ======================
 
-Sign-off reads 2.114 ns of clock latency and 0.401 ns of skew on its own extraction (run 39). The SRAM leads were
-judged on the routed extraction: after detailed routing, the repair tries each size of an SRAM's clock buffer where it
-stands and then feeds it from other free-running tree buffers, routing and extracting each round. Two pins,
-``u_residual_a0_pic1`` and ``u_residual_a1_sic``, stay at 0.197 ns, 3 ps under the target.
+The SRAM leads are judged on the routed extraction: after detailed routing, the repair tries each size of an SRAM's
+clock buffer where it stands and then feeds it from other free-running tree buffers, routing and extracting each round.
+One pin, ``u_regeneration_a0_p0``, stays at 0.183 ns, 17 ps under the target.
 
 Power grid at 12 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -556,7 +552,7 @@ The grid is the base's (section Power grid), laid over the larger core with the 
 Metal1 rails, Metal5 straps across the SRAMs' supply pins, and upright TopMetal1 straps that are the block's supply
 pins. The chip's TopMetal2 straps, in VDD and VSS pairs every 151.2 um as for the base, cross them at 273 VDD and
 252 VSS feed points (``scripts/feed_points`` on the derivative's placed DEF). Sign-off read a worst static drop of
-0.140% of the supply on these points (run 39), against the limit of 3% per rail.
+0.113% of the supply on these points (run 62), against the limit of 3% per rail.
 
 Second revision of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,16 +566,15 @@ tree above its last level stay frozen. A round that moves registers across logic
 equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest,
 Problem A2, section 2).
 
-Timed at 7.233 ns, the derivative's routed database had +0.08 ns of setup slack in the flow's report, against +0.38 ns
-at its own period. One round resized 40 cells, and legalization shifted 10 of them, which count as moved too. That
-makes 50 changed cells, with none added or removed, and no clock buffer changed. The table gives sign-off's figures.
+Timed at 7.233 ns, release 1.6's routed derivative has +0.05 ns of setup slack in the flow's report, against +0.36 ns
+at its own period. One round resized 62 cells and moved 26, which makes 88 changed cells, with none added or removed.
+The table gives sign-off's figures (run 62).
 
 ======================================== ========================= =========================
 Figure                                   ``vetchling_lanes12``     ``vetchling_lanes12_eco``
-                                         (run 39)                  (run 42)
 ======================================== ========================= =========================
 ``clk`` period                           7.548 ns                  7.233 ns
-cells changed from the derivative        none                      50 of 3,582
-setup slack, slow corner, func mode      +0.455 ns                 +0.525 ns
-hold slack, fast corner, func mode       +0.101 ns                 +0.099 ns
+cells changed from the derivative        none                      88 of 3,591
+setup slack, worst                       +0.376 ns                 +0.497 ns
+hold slack, worst                        +0.115 ns                 +0.115 ns
 ======================================== ========================= =========================
