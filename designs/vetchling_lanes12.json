@@ -69,14 +69,12 @@
       "+test=edges +seed=1",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=config +seed=1",
+      "+test=config+carry_rewrite +seed=1",
       "+test=overflow +seed=1",
       "+test=core_reset +seed=1",
-      "+test=ingress_reset +seed=1",
+      "+test=ingress_reset+last_beat_reset +seed=1",
       "+test=saturation +seed=1",
-      "+test=lanes +seed=1",
-      "+test=carry_rewrite +seed=1",
-      "+test=last_beat_reset +seed=1"
+      "+test=lanes +seed=1"
     ],
     "defines": {
       "BENCH_LANES": "12",

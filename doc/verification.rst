@@ -59,8 +59,8 @@ reset release              after every release of the later reset pin, ``ing_rea
                            ``ing_clk`` edge that the interface gives (section Resets), worked out from the edges of
                            both clocks at the ports, with one edge earlier allowed only where a clock edge falls at
                            the very time of a pin's rise or an ``ing_clk`` edge at that of the ``clk`` edge of the
-                           read side's flag, and the count of rises checked in the two reset runs and in
-                           ``+test=last_beat_reset``
+                           read side's flag, and the count of rises checked in the two reset runs and in the
+                           ``last_beat_reset`` scene
 sanity                     soft-symbol signs against the transmitted data and residual power, on top of the exact
                            comparison, where noise and load allow it
 FIFO capacity              from 12 lanes: with the core clock stopped and the FIFO empty, the port takes 16 beats
@@ -117,7 +117,7 @@ Run                               What it covers
 ``+test=lanes +seed=1``           users 21 and 22, a high-rate user of two fingers that leaves lanes spare, a full group with
                                   every finger at 63 chips, and SF 256 users that complete their symbols at a pass end
                                   behind six SF 64 users
-``+test=carry_rewrite +seed=1``   carry words under an unchanged record pointer: voice user 13 alone at SF 256 on spare slot
+``carry_rewrite`` scene           carry words under an unchanged record pointer: voice user 13 alone at SF 256 on spare slot
                                   23, its slot rewritten between blocks 101 and 102 with every finger at 0 or 1 half-chip,
                                   where no symbol crosses, and back before block 103, which must start symbol 0 afresh in
                                   both stages; the user moved to slot 25 and back with slot 23 rewritten in between (block
@@ -125,7 +125,7 @@ Run                               What it covers
                                   106); high-rate user 0 with a finger at 63 chips rewritten to a largest delay of 8 chips
                                   and back, so that symbols 24 to 31 of block 203 start afresh. The run also fails when the
                                   model's carry validity of a block is not the one that its scene is built for
-``+test=last_beat_reset +seed=1`` an ingress reset after the pins have taken a whole SAMPLES packet, no user enabled: the
+``last_beat_reset`` scene         an ingress reset after the pins have taken a whole SAMPLES packet, no user enabled: the
                                   fall swept from half a ``clk`` cycle to 16 cycles after the last beat's transfer in 32
                                   steps of half a cycle, ``ing_rst_n`` held low over one to three ``ing_clk`` edges. Each
                                   block must either be dropped and counted in the next STATUS packet or run with a
@@ -133,11 +133,11 @@ Run                               What it covers
                                   prints how many steps gave each, in step order as ``d`` and ``r``
 ================================= ===========================================================================================
 
-The last two runs test the RTL changes of commit 6199794, and both fail on the RTL of release 1.6 (commit 21fcd94) at 8 and 12 lanes. In ``+test=carry_rewrite`` release 1.6 adds the carry words of block 101 to symbol 0 of block 103 and those of block 104 to block 105, and in block 203 the words of block 201 to symbols 24 to 30 and that of block 202 to symbol 31. The stage 2 carry words formed in blocks 103 and 105 then change blocks 104 and 106 as well. In ``+test=last_beat_reset`` the RTL drops the blocks of the first 8 steps, up to 30 ns after the transfer, and runs the other 24. Release 1.6 drops those of the first 10 and runs the blocks of steps 11 to 13 without their last word (antenna 1, chip 255).
+The last two scenes test the RTL changes of commit 6199794. Since the sign-off bench list holds at most twelve runs, each follows an older scene in one run, with the mask cleared between them: ``+test=config+carry_rewrite +seed=1`` and ``+test=ingress_reset+last_beat_reset +seed=1``. Both runs fail on the RTL of release 1.6 (commit 21fcd94) at 8 and 12 lanes, and pass on the present RTL. In ``+test=carry_rewrite`` release 1.6 adds the carry words of block 101 to symbol 0 of block 103 and those of block 104 to block 105, and in block 203 the words of block 201 to symbols 24 to 30 and that of block 202 to symbol 31. The stage 2 carry words formed in blocks 103 and 105 then change blocks 104 and 106 as well. In the ``last_beat_reset`` scene the RTL drops the blocks of the first 8 or 9 steps, up to about 30 ns after the transfer, and runs the others. Release 1.6 drops those of the first 10 or 11 and runs the blocks of the next three steps with a stale last word (antenna 1, chip 255).
 
 In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 
-With the two runs added, the sign-off bench and coverage checks at 8 lanes (``signoff run signoff/vetchling.toml --only bench,coverage``) passed on the RTL of commit 6199794: the fourteen runs took 11.8 s of simulation in Verilator (``rtl_simulation_s``, on a machine busy with other work), ``bench_block_cycles`` stayed at 7,752, and coverage read 98.376% of lines (1,878 of 1,909) and 97.304% of branches (794 of 816).
+With the two scenes run as separate runs, the sign-off bench and coverage checks at 8 lanes (``signoff run signoff/vetchling.toml --only bench,coverage``) passed on the RTL of commit 6199794, with coverage at 98.376% of lines (1,878 of 1,909) and 97.304% of branches (794 of 816); the design check then failed on fourteen runs against its limit of twelve, which the joined runs keep.
 
 From 12 lanes three runs do more. At 8 lanes they run as before, so that the base's runs, and the bench, coverage, mutant and energy figures recorded with them, stay as they are. ``+test=lanes`` takes its full group from the last ``LANES``/4 users, 21 and 22 at 8 lanes and 20 to 22 at 12, so that the pieces at 63 chips reach lanes 8 to 11. From 12 lanes it then adds three blocks of users 12 to 14 of four fingers at SF 256, 64 and 128, one full group in which user 14, the highest enabled user, follows user 13, which still fits. ``+test=ingress_reset`` starts with both resets released together with ``test_mode`` at 1, 1 ns after an ``ing_clk`` edge, and then both again with ``test_mode`` at 0. That adds two rises of ``ing_ready`` to the run's count, nine in all. Before its last block the run stops the core clock with the FIFO empty and sends a TABLE packet to a spare slot, of which the port must take 16 beats (section Checks). The clock is stopped 100 ``clk`` cycles after egress goes quiet, because the WEIGHTS beat of the scene before is taken at the port only after that scene lets the clock go, and a stop at once would leave it in the FIFO with room for 15 beats. The workload run needs no change: it already takes 20 voice users from 12 lanes up.
 
@@ -230,7 +230,7 @@ chip-0 c2 bit when t0 is even               taken from the generator state, and 
 user with no enabled finger                 M taken as 0 and estimates zero, and no run enables one
 TABLE cut by a reset                        slot contents unknown afterwards, so the runs cut writes to spare slots only and
                                             rewrite them before use
-blocks waiting at an ingress reset          kept, which ``+test=last_beat_reset`` shows for blocks that the parser completed
+blocks waiting at an ingress reset          kept, which ``+test=last_beat_reset`` scene shows for blocks that the parser completed
                                             just before the reset
 packets in the FIFO at a reset              lost without a count, and the runs reset with the host idle, or mid-packet after
                                             the parser has taken the header
@@ -336,7 +336,7 @@ high-rate despread pass instead of chip 200
 Core-side ingress reset synchronizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the RTL of that draw the copy of the ingress reset in ``clk``, ``u_ingress_reset_core``, had two stages, and its first stage held at 1 released the read side one ``clk`` edge early. The copy is now an aligned three-stage ``reset_sync``, which that fault keeps from ever asserting, and four runs fail on it (``config``, ``core_reset``, ``ingress_reset`` and ``last_beat_reset``). A fault that releases the aligned copy one ``clk`` edge early, on the second edge after ``ing_rst_n`` rises, also moves the read side's out-of-reset flag from the fourth ``clk`` edge to the third. By the rule of the interface (section Resets) this moves the rise of ``ing_ready`` only where an ``ing_clk`` edge falls between those two ``clk`` edges and the third ``ing_clk`` edge after the flag comes after the fifth after the release. At the bench's clocks the fourth ``clk`` edge comes at least 2.4 ns before the third ``ing_clk`` edge, so no reset at full clock rate can show the fault. The ingress reset run therefore holds the core clock low through one ingress reset and lets it go 10 ns after the seventh ``ing_clk`` edge of the release. The first four ``clk`` edges then come 13.8, 21.3, 28.9 and 36.4 ns after that ``ing_clk`` edge, the second ``ing_clk`` edge after it (32.6 ns) falls between the third and the fourth, and ``ing_ready`` must rise on the twelfth edge. A let-go from 6.1 to 13.7 ns after the ``ing_clk`` edge keeps that order, and 10 ns leaves about 3.7 ns on either side. The 1 ns of the earlier bench, chosen for the two-stage copy of release 1.6, puts both flag edges before the same ``ing_clk`` edge.
+In the RTL of that draw the copy of the ingress reset in ``clk``, ``u_ingress_reset_core``, had two stages, and its first stage held at 1 released the read side one ``clk`` edge early. The copy is now an aligned three-stage ``reset_sync``, which that fault keeps from ever asserting, and four runs fail on it (``config``, ``core_reset``, ``ingress_reset`` and ``ingress_reset+last_beat_reset``). A fault that releases the aligned copy one ``clk`` edge early, on the second edge after ``ing_rst_n`` rises, also moves the read side's out-of-reset flag from the fourth ``clk`` edge to the third. By the rule of the interface (section Resets) this moves the rise of ``ing_ready`` only where an ``ing_clk`` edge falls between those two ``clk`` edges and the third ``ing_clk`` edge after the flag comes after the fifth after the release. At the bench's clocks the fourth ``clk`` edge comes at least 2.4 ns before the third ``ing_clk`` edge, so no reset at full clock rate can show the fault. The ingress reset run therefore holds the core clock low through one ingress reset and lets it go 10 ns after the seventh ``ing_clk`` edge of the release. The first four ``clk`` edges then come 13.8, 21.3, 28.9 and 36.4 ns after that ``ing_clk`` edge, the second ``ing_clk`` edge after it (32.6 ns) falls between the third and the fourth, and ``ing_ready`` must rise on the twelfth edge. A let-go from 6.1 to 13.7 ns after the ``ing_clk`` edge keeps that order, and 10 ns leaves about 3.7 ns on either side. The 1 ns of the earlier bench, chosen for the two-stage copy of release 1.6, puts both flag edges before the same ``ing_clk`` edge.
 
 On a copy of the RTL in which the aligned branch of a second module takes its second stage as the output, and ``u_ingress_reset_core`` alone instantiates that module, the ingress reset run fails in Verilator and in the simulator alike with
 
@@ -410,3 +410,66 @@ The held regeneration read was thought to cost cycles. The STATUS cycle check (s
 Lane 9's ``last_symbol`` has no reset, and the mutant removes its only write, so it keeps its start value through every reset, SELECT, mask change, table write or move of lane 9 to another user. A loaded value is the symbol that holds chip 255, which for a voice user is always the last symbol of the block (3, 1 and 0 at SF 64, 128 and 256), so the comparison never ends a request early. Lane 9 never serves a high-rate user, and a lane of a pair does not read the register. Sign-off's runs start the register at 31, and from that value the lane behaves cycle for cycle as the unmutated design. A start value of 0 to 2 under an SF 64 user, or of 0 under an SF 128 user, would stop lane 9's requests early and change the SYMBOLS and RESIDUAL packets and the cycle count, as simulations of the mutated netlist from random starts showed. No functional sequence and no input of the bench can set that value, since it is reached only at power-up or through a scan shift, and neither is in the bench's reach in the RTL.
 
 The bars are met at 26 of 30 (at least 26) and 15 of 20 (at least 14). None of the four in the whole draw can be caught by a run, so the draw leaves no margin at 12 lanes.
+
+Reset capture with cell and wire delays
+---------------------------------------
+
+Each reset pin reaches the other clock domain through an aligned copy (section Clocks and modes of the specification), so that no register that survives one reset sees the other reset's clear between two of its edges. A copy that asserted with the pin, as in release 1.6, would let the clear reach the registers that feed one capture at different times, so that some of them take the old value and others the new one. Zero-delay simulation cannot show that, so ``make reset-split`` runs the routed netlist with its delays.
+
+Delays
+~~~~~~
+
+``flow/write_sdf.tcl`` loads the routed database with the extracted parasitics of the slow corner (1.08 V, 125 C, capacitance scaled by 1.12) and the functional constraints with propagated clocks, and writes the netlist without fill and an SDF from the same session. The timer leaves the arcs of asynchronous clears out of timing by default and would write them as zero delay, so ``sta_preset_clear_arcs_enabled`` is set. The timer also writes zero for arcs from nets that the case analysis or a tie cell holds constant (18,917 rows on the current layout), and the bench holds ``scan_en`` and ``test_mode`` at those same values. ``tools/gate_sim_timed`` simulates the netlist in four states with the kit's cell models and the SDF's largest values. The SRAMs use their view without timing checks and are timed at their pins from the SDF.
+
+The timing checks' notifiers are held at rest. A flip-flop whose data changes inside its setup window then takes the old or the new value by the arrival times, which is what the run asks of each register. With notifiers active such a register goes to X, whether or not the capture was split. The second stage of every aligned copy also sees the first stage's clear inside its window by design, and an X there would spread through the copy into every register that it clears and hide the result. Every violation is still written to ``timing_checks.txt`` beside each simulation and counted in the check's output, but not judged. Most of them are on registers that the reset which moved their data holds cleared at the same time (the egress packer's ``egr_data`` after each core reset, for example). Metastability is not modelled, so a late resolution of a synchronizer stage is covered by the stage count and not by this run.
+
+Sweep
+~~~~~
+
+``scripts/reset_split`` runs ``scripts/reset_split_tb.sv`` in two scenes. Each step stops both clocks, asserts both resets, starts the clocks again at the same phase (the rising edges of ``ing_clk`` a third of its period behind those of ``clk``) and releases both resets, so that every step repeats the same waveforms up to the swept edge. A first step without the swept edge finds the reference edge. The swept pin then falls at an offset from that edge at the clock port, from -5.0 ns to +3.0 ns in steps of 20 ps, 401 steps a scene. About 8 core or ingress cycles later the bench reads the registers below from the netlist's flip-flops, which the check finds by their flattened names.
+
+========= ============= ======================================== ===================================================
+Scene     Swept pin     Reference edge                           Consistent outcomes
+========= ============= ======================================== ===================================================
+samples   ``ing_rst_n`` ``clk`` edge at which the parser takes   both ``buffer_state`` entries free, ``packet_state``
+                        a SAMPLES header with a buffer free      at the header and ``packet_open`` and
+                                                                 ``packet_open_block`` low, with ``dropped_blocks``
+                                                                 0 (header not taken) or 1 (taken and released)
+discard   ``rst_n``     ``ing_clk`` edge at which the ingress    ``discard_gray`` the Gray code of
+                        side's discard takes the last beat of a  ``discard_count``, and either ``discarding`` and
+                        packet that a core reset cut from the    ``packet_open`` high with the count unchanged or
+                        pin register, one edge after the pins    both low with the count one higher
+========= ============= ======================================== ===================================================
+
+In the discard scene a packet is cut by a core reset once before the swept one, as the interface document's section Resets describes the discard, so that the swept capture changes two bits of ``discard_count``. Any other outcome is a split and fails the check, and so does an unknown value, a step without its line, an SDF row that finds no cell, or a first step that does not show the capture. Each scene runs as two simulations, and the four run at once with one thread each.
+
+``make reset-split-bad`` moves input A0 of both aligned copies' bypass multiplexers from the third stage to the first, which the pin clears at once, in a copy of the netlist. Each copy then asserts at any point of its clock's cycle, as in release 1.6, and the target passes only when the check fails with a split in both scenes.
+
+Results
+~~~~~~~
+
+The layout of release 1.6 has DEF MD5 a863109d9e9e234ba1852d1b4c3882dc, and that of the current RTL (commit 6199794) DEF MD5 188d8855b1e6cfb6183371738055c390. Offsets are from the reference edge at the port.
+
+=============== ======= ================== ===== ===================================================================
+Layout          Scene   Offsets (ps)       Steps Outcome
+=============== ======= ================== ===== ===================================================================
+release 1.6     samples -5000 to -3380        82 header not taken
+release 1.6     samples -3360 to -1340       102 split: ``buffer_state`` of buffer 0 left filling with
+                                                 ``packet_open`` and ``packet_open_block`` low, so the buffer is
+                                                 never released
+release 1.6     samples -1320 to +3000       217 header taken, buffer released as a dropped block
+release 1.6     discard -5000 to -1900       156 split: the pins' ``packet_open`` took the last beat, the discard
+                                                 lost it and stays on for the next packet
+release 1.6     discard -1880 to -1800         5 split: ``discard_count`` 0 beside ``discard_gray`` 0001
+release 1.6     discard -1780 to -1560        12 split: ``discard_count`` 2 beside ``discard_gray`` 0001
+release 1.6     discard -1540 to +3000       228 discard ended and counted
+current         samples -5000 to +3000       401 header taken, buffer released as a dropped block
+current         discard -5000 to +3000       401 discard ended and counted
+current, bypass samples -2560 to -1640        47 split, as in release 1.6
+current, bypass discard -2480 to -1860        32 split: count and Gray code apart, or the discard left on with the
+                                                 count stepped
+=============== ======= ================== ===== ===================================================================
+
+The samples split of release 1.6 spans 2 ns because the fall of ``beat_valid`` reaches the data input of ``packet_open`` about 1.1 ns later and that of ``buffer_state`` about 2.8 ns later. A coarser sweep from -21 ns to +3 ns in steps of 100 ps found splits in the same places on release 1.6, with the discard split from -17.8 ns on, where the pins take the last beat. On the current layout it found none. There the header is not taken up to -14.3 ns, where the aligned copy asserts after the ``clk`` edge before the one that takes it, and the discard stays open up to -18.0 ns, where the reset comes before the pins take the last beat.
+
+``make reset-split`` took 51 s, of which about 8 s wrote the netlist and SDF with four threads and 40 s ran the four simulations. ``make reset-split-bad`` took 39 s with the SDF already written, and the sweep of release 1.6's layout 36 s. The run covers one corner, the largest delays of the slow corner, and one phase of the two clocks.
