@@ -229,7 +229,7 @@ spare-report-bad: $(BUILD)/final.done
 # proof is seen to fail on one changed gate.
 SIGNOFF_FLAGS ?=
 BASE_CHECKS := spare-report spare-report-bad gate-enables gate-enables-bad scan-shift-final reset-xcheck-final checks-selftest-final clock-report \
-  clock-report-bad integration-check integration-check-bad
+  clock-report-bad integration-check integration-check-bad reset-split reset-split-bad
 ECO_CHECKS := eco-spare-report eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad check-frozen-grid \
   check-frozen-grid-bad eco-gate-enables eco-gate-enables-bad integration-check-eco integration-check-bad-eco
 DERIVATIVE := vetchling_lanes12
@@ -273,6 +273,7 @@ FORCE:
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/reset_split.mk
 include eco/eco.mk
 include tools/equivalence.mk
 include tools/power.mk
