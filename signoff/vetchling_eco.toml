@@ -7,18 +7,18 @@ synth = "build/vetchling/synth.v"
 def = "build/vetchling_eco/final/vetchling.def"
 gds = "build/vetchling_eco/final/vetchling.gds"
 
-# Port budgets count from the register that build/vetchling_eco/final/reference_pins.tcl names for each clock and mode,
-# chosen once on the routed revision with the three corners loaded (flow/reference_pins.tcl), so that every corner
-# here times them against the same pin as the flow's report and the hand-off views.
+# Port budgets count from the registers' mean clock arrival, as the specification states them: with no file of
+# reference pins the constraints let at_mean_arrival choose the register at each corner of each session on this
+# extraction. The flow's report and the hand-off views count from one register chosen on the flow's extraction
+# (flow/reference_pins.tcl), which on the base of commit 5b4a3db lay 34 ps from this mean at the slow corner.
 [[mode]]
 name = "func"
 sdc = ["constraints/vetchling_func.sdc"]
-vars = { PERIOD = "7.233", REFERENCE_PINS = "build/vetchling_eco/final/reference_pins.tcl" }
+vars = { PERIOD = "7.233" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/vetchling_shift.sdc"]
-vars = { REFERENCE_PINS = "build/vetchling_eco/final/reference_pins.tcl" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
