@@ -62,8 +62,10 @@ equivalence-final: $(EQUIVALENCE_FINAL_NEEDS)
 
 # The proof must fail on a copy of the routed netlist in which one NAND2 has become a NOR2, and fail because of it:
 # the checker ends with a not-equivalent verdict, or with no verdict but a diagnosis that names the changed gate as
-# the place where the two netlists part (with the clock gates' copies in the design, eqcheck ends so, exit 2). A
-# time-out, a refusal or a failure elsewhere does not pass.
+# the place where the two netlists part (with the clock gates' copies in the design, eqcheck ends so, exit 2), or
+# with no verdict and a list of differing points that all lie in the changed gate's fan-out (scripts/fanout_registers;
+# with the spare flip-flops unpaired, the second revision's run ends so). A time-out, a refusal or a failure elsewhere
+# does not pass.
 equivalence-final-bad: $(EQUIVALENCE_FINAL_NEEDS)
 	@test -d "$(EQUIVALENCE_BUILD)" || { echo "equivalence-final-bad: no folder $(EQUIVALENCE_BUILD)"; false; }
 	$(call equivalence_final_inputs,$(EQUIVALENCE_FINAL_BAD_DIR))
@@ -75,8 +77,12 @@ equivalence-final-bad: $(EQUIVALENCE_FINAL_NEEDS)
 	@gate=$$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate); \
 	  grep -q "Verdict: NOT.EQUIVALENT" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log \
 	  || grep -q "diagnosis: suspect: $$gate (sg13g2_nor2_1)" $(EQUIVALENCE_FINAL_BAD_DIR)/run.log \
+	  || { scripts/fanout_registers $(EQUIVALENCE_FINAL_BAD_DIR)/in/final.v $$gate > $(EQUIVALENCE_FINAL_BAD_DIR)/fanout.txt \
+	    && sed -n 's/.*diagnosis: points that differ[^:]*: //p' $(EQUIVALENCE_FINAL_BAD_DIR)/run.log | head -1 \
+	      | sed 's/ and [0-9]* more$$//' | tr ',' '\n' | sed 's/^ *//; s/:[a-z_]*$$//' | grep . > $(EQUIVALENCE_FINAL_BAD_DIR)/differ.txt \
+	    && ! grep -vxF -f $(EQUIVALENCE_FINAL_BAD_DIR)/fanout.txt $(EQUIVALENCE_FINAL_BAD_DIR)/differ.txt; } \
 	  || { echo "equivalence-final-bad: the proof failed, but not on gate $$gate"; false; }
-	@echo "equivalence-final-bad: fails as it should with gate $$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate) changed from NAND2 to NOR2, which the checker names"
+	@echo "equivalence-final-bad: fails as it should with gate $$(cat $(EQUIVALENCE_FINAL_BAD_DIR)/changed_gate) changed from NAND2 to NOR2, which the checker names or in whose fan-out lies every point that it names as differing"
 
 # The RTL proof leaves test_mode free. It must fail on a netlist whose synthesized clock gates take test_mode on
 # their test enable, as release 1.1's did: such a gate opens in capture while the RTL register holds. The bad input
@@ -95,9 +101,9 @@ equivalence-test-mode-bad: equivalence
 	@cd $(EQUIVALENCE_TEST_MODE_DIR) && { $(EQUIVALENCE_RUN) job.yaml > run.log 2>&1; echo $$? > status; }
 	@grep -h "Verdict: " $(EQUIVALENCE_TEST_MODE_DIR)/run.log | tail -1 | sed 's/.*Verdict: /equivalence-test-mode-bad: /'
 	@test "$$(cat $(EQUIVALENCE_TEST_MODE_DIR)/status)" = 1 || { echo "equivalence-test-mode-bad: the checker did not find the netlists unequal"; false; }
-	@grep -q "diagnosis: suspect: clockgate\$$_[0-9]* (sg13g2_slgcp_1)" $(EQUIVALENCE_TEST_MODE_DIR)/run.log \
+	@grep -q "diagnosis: suspect: clockgate\$$_[0-9]* (sg13g2_slgcp_1)\|diagnosis: registers without partner (clock gates): candidate clockgate\$$_[0-9]*" $(EQUIVALENCE_TEST_MODE_DIR)/run.log \
 	  || { echo "equivalence-test-mode-bad: the proof failed, but names no gate of synthesis"; false; }
-	@echo "equivalence-test-mode-bad: fails as it should with the gates of synthesis on test_mode, at $$(grep -o 'suspect: clockgate[^ ]*' $(EQUIVALENCE_TEST_MODE_DIR)/run.log | head -1 | cut -d' ' -f2)"
+	@echo "equivalence-test-mode-bad: fails as it should with the gates of synthesis on test_mode, at $$(grep -o 'clockgate\$$_[0-9]*' $(EQUIVALENCE_TEST_MODE_DIR)/run.log | head -1)"
 
 ifneq ($(ECO_CONFIG),)
 # The second revision's routed netlist against the first revision's, register by register: the rounds resize and
