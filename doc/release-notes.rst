@@ -9,6 +9,42 @@ SIGNOFF_FLAGS=--release`` in a clean clone of its commit, placed beside the proj
 record is listed in `Runs <../runs/index.rst>`__. Figures are sign-off's, on its own extraction, unless a row names
 another report.
 
+Release 1.7
+-----------
+
+Release 1.7 mends three faults of release 1.6's RTL that gave wrong data without any report at the ports, and builds
+the four layouts again from the mended RTL. The limits and the lock are unchanged.
+
+Changes since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 6199794 and 7a1e036: a TABLE write to the slot that a user points to starts that user's crossing symbols afresh
+  (specification, section Block convention); a block whose last beat the parser has taken keeps its last sample
+  word through an ingress reset; each reset's copy in the other clock domain asserts and releases just after that
+  clock's edges, through three stages whose first the pin clears, with ``ing_ready`` and the read side's
+  out-of-reset flag still cleared at once; the write pointer and the discarded-packet count enter ``clk`` through
+  three stages (interface, section Resets; specification, section Clocks and modes). ``ing_ready`` still rises on
+  the fifth ``ing_clk`` edge after a release.
+- a0a99da and 40bfdda: the bench's model follows the new carry rule, and two scenes that fail on release 1.6 run in
+  the config and ingress reset runs; the reset-release monitor follows the interface's new rule.
+- cfbe920: ``make reset-split``, a timed gate-level sweep of each reset's fall against a capture in the other
+  domain on the routed netlist, with its bad input; it is among the project checks of ``make signoff``.
+- 5b4a3db: spare plans of 69 and 81 islands, the counts that the new netlists need for reach; ECO caps 2,978 and
+  3,650.
+- c8b0c04: sign-off times the port budgets from the registers' mean on its own extraction, as the specification
+  states them; the hand-off views keep the reference register chosen on the flow's extraction.
+- 717a794: the equivalence checks' bad runs accept a proof that names the differing points in the changed gate's
+  fan-out, or a clock gate among the unpaired registers.
+- Documents: false sentences and open questions of the specification and the interface answered, and the
+  integration notes' figures taken from the present layouts.
+
+Open
+~~~~
+
+- Three SRAM clock pins of the base (and its frozen second revision) lead by 0.178 to 0.187 ns, under the 0.20 ns
+  target; the derivative's are all inside it.
+- The extra DRC rules stay outside the release run (pending row with a 'tool:' reason).
+
 Release 1.6
 -----------
 

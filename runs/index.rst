@@ -162,6 +162,35 @@ Run Commit     Stage reached                    WNS             TNS            H
                ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
                PASS, PASS; exit 0 (release      +0.376 (+0.497) 0 (0)          +0.115                      3145.0 x 1973.2 um
                1.6); main DRC rules only
+63  6617de0    base, all but bench and DRC      +0.542          0              +0.079       not read 0     2979.8 x 1871.1 um    `024-reset-domains-and-carry.rst`_
+               (fail: crossings, register
+               names)
+64  a0a99da    sign-off: bench, coverage,       none            none           none         none     none  none                  `024-reset-domains-and-carry.rst`_
+               mutants, base (fail: design,
+               fourteen runs)
+65  40bfdda    sign-off: bench, coverage,       none            none           none         none     none  none                  `024-reset-domains-and-carry.rst`_
+               mutants, base: 28 of 30, 20
+               of 20
+66  40bfdda    sign-off: bench, coverage,       none            none           none         none     none  none                  `024-reset-domains-and-carry.rst`_
+               mutants, derivative: 26 of 30,
+               15 of 20
+67  cfbe920    timed reset sweep: splits on     none            none           none         none     none  none                  `024-reset-domains-and-carry.rst`_
+               release 1.6, none on the mended
+               layouts of both tops
+68  5b4a3db    project checks of ``make         none            none           none         none     none  none                  `024-reset-domains-and-carry.rst`_
+               signoff``, four layouts (fail:
+               two equivalence bad runs)
+69  e115c82    base, ``--record`` subset        +0.542          0              +0.079       not read 0     2979.8 x 1871.1 um    `024-reset-domains-and-carry.rst`_
+               (fail: sdc, fixed reference
+               register)
+70  e115c82    base second revision,            (+0.705)        (0)            +0.079       not read 0     2979.8 x 1871.1 um    `024-reset-domains-and-carry.rst`_
+               ``--record`` subset
+71  e115c82    derivative, ``--record``         +0.128          0              +0.041       not read 0     3145.0 x 1973.2 um    `024-reset-domains-and-carry.rst`_
+               subset
+72  e115c82    derivative second revision,      (+0.202)        (0)            +0.041       not read 0     3145.0 x 1973.2 um    `024-reset-domains-and-carry.rst`_
+               ``--record`` subset
+73  c8b0c04    base, ``--record`` subset,       +0.542          0              +0.079       not read 0     2979.8 x 1871.1 um    `024-reset-domains-and-carry.rst`_
+               budgets from sign-off's mean
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -187,3 +216,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _021-spare-cells.rst: 021-spare-cells.rst
 .. _022-reset-bypass-and-hold.rst: 022-reset-bypass-and-hold.rst
 .. _023-release-run.rst: 023-release-run.rst
+.. _024-reset-domains-and-carry.rst: 024-reset-domains-and-carry.rst
