@@ -6,9 +6,9 @@ them, one per carrier. The block is flat, with no hardened partition inside it, 
 across levels. It ships in two revisions: the base at 132.48 MHz, and a second revision at 138.24 MHz made by ECO rounds
 on the base's routed database. This document gives what the chip needs to place, clock, power and time the block. The
 measured figures of a layout stand in its handed views and in the run records. Those that the chip must keep are given
-here as release 1.6 has them, each with the run that measured it. The derivative ``vetchling_lanes12``, built at 12
-lanes for the full voice load, is a block of its own; section Derivative at 12 lanes gives what differs for it, and
-section Derivative's second revision does the same for its revision at 138.24 MHz.
+here for the layouts of commit 5b4a3db, each with the run that measured it. The derivative ``vetchling_lanes12``, built
+at 12 lanes for the full voice load, is a block of its own; section Derivative at 12 lanes gives what differs for it,
+and section Derivative's second revision does the same for its revision at 138.24 MHz.
 
 Outline and pins
 ----------------
@@ -52,16 +52,18 @@ arrival at the slow, typical and fast corners at once, that is, whose largest di
 corners is least; names break ties. This is the choice of ``at_mean_arrival`` with the three corners loaded.
 ``make reference-pins`` makes it once on the routed database with the final extraction (``flow/reference_pins.tcl``)
 and writes ``build/vetchling/final/reference_pins.tcl``. The project's constraints read the pins from that file in
-every later session, and so do the flow's mode report, the handed SDCs and sign-off, whose configurations name the
-file. The handed SDCs name each revision's pins, the same in both modes.
+every later session of the flow's mode report and of the handed SDCs, which name each revision's pins, the same in
+both modes. Sign-off names no such file, so that ``at_mean_arrival`` takes the register at the mean on sign-off's own
+extraction at each corner. On the base of commit 5b4a3db the fixed register lay 34 ps from that mean at the slow
+corner (run 69), so a chip that times the handed views keeps that much for the difference between extractions.
 
 The handed netlist and SPEF, timed with the handed SDC, give the reference register's early and late arrival at every
 corner, and the midpoint of the two stands for the registers' mean. Each Liberty model gives the insertion delay at its
 corner. At the outputs, the setup check counts the budget from the reference register's late arrival, as OpenSTA times
-it (see Integration check). At the slow corner the project's clock report gives release 1.6's ``clk`` registers a mean
-arrival of 1.983 ns, with the latest sink, SRAMs included, at 2.404 ns against the limit of 3.0 ns, and the ``ing_clk``
-registers 0.728 ns, with the latest sink at 0.778 ns. The second revision has the same figures on its frozen tree (run
-62).
+it (see Integration check). At the slow corner the project's clock report gives the base's ``clk`` registers a mean
+arrival of 2.060 ns, with the latest sink, SRAMs included, at 2.504 ns against the limit of 3.0 ns, and the ``ing_clk``
+registers 0.660 ns, with the latest sink at 0.701 ns. The second revision has the same figures on its frozen tree (run
+68).
 
 Both resets are active low, assert asynchronously and are released inside the block through synchronizers in each domain
 (interface, section Resets), so the chip needs no reset synchronizer of its own. Each may be asserted alone, with the
@@ -92,8 +94,8 @@ to it.
 Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD inside the block.
 
 On the testbench's sustained workload (``+test=workload``), with each clock at its own rate, sign-off's power check
-gives release 1.6's base 120.02 mW at 7.548 ns and its second revision 124.87 mW at 7.233 ns, 905.9 and 903.2 pJ per
-core cycle, at the typical corner (1.20 V, 25 C, run 62). Glitch power is not counted, since the activity comes from a
+gives the base 120.74 mW at 7.548 ns and the second revision 125.62 mW at 7.233 ns, 911.4 and 908.6 pJ per core cycle,
+at the typical corner (1.20 V, 25 C, runs 73 and 70). Glitch power is not counted, since the activity comes from a
 simulation without cell delays. ``make power-corners`` (``-eco`` for the second revision) gives the slow and fast
 corners on the same activity, and ``make power-report`` the share of each part of the block.
 
@@ -102,13 +104,12 @@ Fill
 
 The block holds filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free site of its rows, and no decap
 cells, since they break the kit's Metal1 spacing rule. It holds no metal or active fill: the GDS has only the cells',
-SRAMs' and routing's shapes. Every configuration asks sign-off for the kit's main and extra DRC rules, and the release
-run passes the main rules on all four layouts. Sign-off leaves the extra rules out of a release of a block this size, so
-they were run on their own, with the SRAM macros' layouts in the GDS, and found no marker on any of release 1.6's four
-layouts (runs 58 to 61). The density rules are left to the chip: the kit's density deck includes the minimum density of
-TopMetal2, which the block does not use, and the block holds no fill for the others. The chip must fill Activ, GatPoly
-and Metal1 to TopMetal2 over and inside the block, outside the SRAM macros, to meet them. Sign-off did not run the
-density deck on the block.
+SRAMs' and routing's shapes. Every configuration asks sign-off for the kit's main and extra DRC rules. Sign-off leaves
+the extra rules out of a release of a block this size, so they are run on their own, with the SRAM macros' layouts in
+the GDS, and the run records give each layout's result under both sets of rules. The density rules are left to the
+chip: the kit's density deck includes the minimum density of TopMetal2, which the block does not use, and the block
+holds no fill for the others. The chip must fill Activ, GatPoly and Metal1 to TopMetal2 over and inside the block,
+outside the SRAM macros, to meet them. Sign-off did not run the density deck on the block.
 
 Timing views
 ------------
@@ -147,9 +148,9 @@ counted twice. The models leave out path exceptions given with ``-through`` or `
 so they can be tighter than the block there. The chip's clock tree should allow for the block's insertion delay that the
 models give.
 
-The handed SPEF is the flow's extraction, and sign-off extracts afresh. On its own extraction sign-off gives release
-1.6 a worst setup slack of +0.550 ns for the base at 7.548 ns and +0.580 ns for the second revision at 7.233 ns, and a
-worst hold slack of +0.069 ns for both, over both modes and every corner (run 62). The chip should keep the smaller of
+The handed SPEF is the flow's extraction, and sign-off extracts afresh. On its own extraction sign-off gives a worst
+setup slack of +0.542 ns for the base at 7.548 ns and +0.705 ns for the second revision at 7.233 ns, and a worst hold
+slack of +0.079 ns for both, over both modes and every corner (runs 73 and 70). The chip should keep the smaller of
 these and its own timing of the handed views as the block's margin.
 
 Every signal port but the clocks meets one buffer at its pin, so the chip sees one cell's input load on each input and
@@ -191,8 +192,8 @@ make targets                        ``handoff``,            ``handoff-eco``,
 reference pins                      as above                the base's registers,
                                                             chosen again on its own
                                                             database
-cells changed from the base         none                    65: 43 resized, 22 moved
-                                                            (round 1, run 62)
+cells changed from the base         none                    55: 41 resized, 14 moved
+                                                            (round 1, run 70)
 outline, pins, macros, grid, clock  as built                the base's (sign-off's
 tree                                                        frozen check and
                                                             ``make check-frozen-grid``)
@@ -209,10 +210,10 @@ cells). Each island holds two ``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg
 ==================================== ===================== =====================
 Spare cells                          ``vetchling``         ``vetchling_lanes12``
 ==================================== ===================== =====================
-islands                              66                    80
-logic cells                          726                   880
-flip-flops                           132                   160
-tie cells                            198                   240
+islands                              69                    81
+logic cells                          759                   891
+flip-flops                           138                   162
+tie cells                            207                   243
 ==================================== ===================== =====================
 
 Spare cells are named ``spare_<island>_<kind>_<n>``, and their ties ``spare_<island>_tie_<n>``.
@@ -246,26 +247,26 @@ chip's STA run, takes the register's late arrival without credit: 40.3 ps apart 
 first build, with the same register on both sides. Release 1.2 chooses the register once a revision, and makes the
 flow's report in OpenSTA.
 
-In run 62 the check found the 12 figures of each revision within 5 ps of the flow's report, with the same reference
+In run 68 the check found the 12 figures of each revision within 5 ps of the flow's report, with the same reference
 pins on both sides, and failed on all three bad inputs.
 
 Test
 ----
 
-Scan has 16 chains: chains 0 to 14 on ``clk`` with 936 to 937 flip-flops each, the spare flip-flops included, and chain
-15 on ``ing_clk`` with 872 (run 62). Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets
+Scan has 16 chains: chains 0 to 14 on ``clk`` with 940 to 941 flip-flops each, the spare flip-flops included, and chain
+15 on ``ing_clk`` with 875 (run 68). Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets
 are a quarter of the shift period at every scan port. Both resets are held inactive through shift, and the test
 procedure asserts and releases them only with the clocks stopped. In capture (``test_mode`` at 1, ``scan_en`` at 0) the
 RTL's own clock gates stay open and the gates that synthesis added follow their enables, whose sources are all scan
 flip-flops and ports, so the netlist captures what the RTL does; the equivalence chain proves this with ``test_mode``
-free (run 62).
+free (run 68).
 
 Derivative at 12 lanes
 ----------------------
 
 ``vetchling_lanes12`` is a block of its own for a chip that carries the full voice load (specification, section
 Derivative at 12 lanes). It is one revision at 132.48 MHz, with the base's ports, modes, constraints, port budgets and
-test. What differs for the chip is given here, with release 1.6's figures.
+test. What differs for the chip is given here, with the figures of its layout of commit 5b4a3db.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -291,9 +292,9 @@ Clock arrivals
 ~~~~~~~~~~~~~~
 
 The reference registers are chosen by the base's rule on the derivative's routed database, and its handed SDCs name
-them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.189 ns, with the latest sink
-at 2.494 ns, and the ``ing_clk`` registers 1.040 ns, with the latest sink at 1.104 ns (run 62). The ``clk`` mean lies
-0.206 ns later than the base's, so a chip that holds both blocks balances each to its own mean.
+them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.238 ns, with the latest sink
+at 2.586 ns, and the ``ing_clk`` registers 1.187 ns, with the latest sink at 1.262 ns (run 68). The ``clk`` mean lies
+0.178 ns later than the base's, so a chip that holds both blocks balances each to its own mean.
 
 Power feed
 ~~~~~~~~~~
@@ -309,9 +310,9 @@ VDD    13, from 75.60 to 1890.00 every 151.2           21, from 61.48 to 3085.48
 VSS    12, from 151.20 to 1814.40 every 151.2          21, from 23.68 to 3047.68 every 151.2
 ====== =============================================== ===============================================
 
-Sign-off read a worst static drop of 0.113% on them. On the workload at 3 high-rate and 20 voice users, with glitch
-power left out as for the base, its power check gives 137.75 mW at the typical corner, 1,039.7 pJ per core cycle
-(run 62).
+The run records give sign-off's static drop on them. On the workload at 3 high-rate and 20 voice users, with glitch
+power left out as for the base, its power check gives 136.92 mW at the typical corner, 1,033.4 pJ per core cycle
+(run 71).
 
 Views
 ~~~~~
@@ -322,15 +323,16 @@ its corner loaded. ``make TOP=vetchling_lanes12 views`` copies the LEF, the thre
 pin order into ``views/vetchling_lanes12/``, where sign-off's rebuilt check holds them equal to the built ones.
 
 ``make TOP=vetchling_lanes12 integration-check`` found all 12 figures within 5 ps of the flow's report, with the same
-reference pins, and failed on all three bad inputs. Sign-off gives a worst setup slack of +0.376 ns and a worst hold
-slack of +0.115 ns, which the chip keeps as for the base (run 62).
+reference pins, and failed on all three bad inputs (run 68). Sign-off gives a worst setup slack of +0.128 ns and a
+worst hold slack of +0.041 ns, which the chip keeps as for the base (run 71).
 
 Derivative's second revision
 ----------------------------
 
 ``vetchling_lanes12_eco`` is one revision of the derivative at 138.24 MHz, made by one ECO round on the derivative's
 routed database (specification, section Second revision of the derivative). It has the derivative's ports, modes,
-constraints and test, and what differs from the derivative is given here, with release 1.6's figures.
+constraints and test, and what differs from the derivative is given here, with the figures of its layout of commit
+5b4a3db.
 
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
@@ -353,8 +355,8 @@ make targets                        ``make TOP=vetchling_lanes12``         ``mak
 ``egr_data`` output delay, max
 ``egr_ready`` input delay, max      3.3966 ns                              3.25485 ns
 reference pins                      as in section Derivative at 12 lanes   chosen again on its own database
-cells changed from the derivative   none                                   88: 62 resized, 26 moved
-                                                                           (run 62)
+cells changed from the derivative   none                                   61: 48 resized, 13 moved
+                                                                           (run 72)
 outline, pins, macros, grid, clock  as built                               the derivative's (sign-off's
 tree                                                                       frozen check and ``make
                                                                            TOP=vetchling_lanes12
@@ -365,16 +367,16 @@ Clock arrivals
 ~~~~~~~~~~~~~~
 
 The reference registers are chosen by the same rule again on the second revision's routed database, and its handed
-SDCs name them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.190 ns, with the
-latest sink at 2.513 ns, and the ``ing_clk`` figures equal the derivative's (run 62).
+SDCs name them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.237 ns, with the
+latest sink at 2.586 ns, and the ``ing_clk`` figures equal the derivative's (run 68).
 
 Power
 ~~~~~
 
 The supply straps and feed points are the derivative's, 273 VDD and 252 VSS, which the second revision's sign-off
-configuration lists again. Sign-off read a worst static drop of 0.117% on them. On the workload at 7.233 ns, with
-glitch power left out as for the base, its power check gives 143.29 mW at the typical corner, 1,036.4 pJ per core cycle
-(run 62).
+configuration lists again, and the run records give sign-off's static drop on them. On the workload at 7.233 ns, with
+glitch power left out as for the base, its power check gives 142.42 mW at the typical corner, 1,030.1 pJ per core cycle
+(run 72).
 
 Views
 ~~~~~
@@ -386,5 +388,5 @@ SDCs and the pin order into ``views/vetchling_lanes12_eco/``, where sign-off's r
 built ones. Its pin file equals the derivative's except for the generator line.
 
 ``make TOP=vetchling_lanes12 integration-check-eco`` found all 12 figures within 5 ps of the flow's report, with the
-same reference pins, and failed on all three bad inputs. Sign-off gives a worst setup slack of +0.497 ns at 7.233 ns
-and a worst hold slack of +0.115 ns, which the chip keeps as for the base (run 62).
+same reference pins, and failed on all three bad inputs (run 68). Sign-off gives a worst setup slack of +0.202 ns at
+7.233 ns and a worst hold slack of +0.041 ns, which the chip keeps as for the base (run 72).

@@ -275,14 +275,14 @@ Test
 Scan is full scan with clock gating. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by location after the first global placement and the spare islands (section Spare cells) into 16 chains, each in one clock domain and none ending on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` of two kinds, which ``test_mode`` treats differently:
 
 - The RTL's own 74 gates (``clock_gate``) take ``scan_en`` OR ``test_mode`` on their test enable. With ``test_mode`` at 1 they stay open in capture as in shift, as the RTL says.
-- The 365 gates that synthesis adds in place of a register's hold multiplexer take ``scan_en`` alone. Shift opens them. In capture (``test_mode`` at 1, ``scan_en`` at 0) each follows its enable, so the register loads or holds as the RTL's multiplexer makes it, and the enable's logic is tested. Every such enable comes from scan flip-flops and ports only (``make gate-enables``): no SRAM output, latch or register outside the chains reaches one, so none is unknown in capture.
+- The 363 gates that synthesis adds in place of a register's hold multiplexer take ``scan_en`` alone. Shift opens them. In capture (``test_mode`` at 1, ``scan_en`` at 0) each follows its enable, so the register loads or holds as the RTL's multiplexer makes it, and the enable's logic is tested. Every such enable comes from scan flip-flops and ports only (``make gate-enables``): no SRAM output, latch or register outside the chains reaches one, so none is unknown in capture.
 
 SRAM enables are held off while ``scan_en`` is 1. In ``test_mode`` the asynchronous resets follow the reset pins directly. Each reset synchronizer's bypass is a multiplexer cell (``sg13g2_mux2_1``) that ``reset_sync`` instantiates, with ``test_mode`` on its select, so that in ``func`` the case analysis on ``test_mode`` cuts each reset pin from its reset tree and the pin reaches the registers only through the synchronizer's stages. A multiplexer written as logic before the clears is built by synthesis as hazard-free gates, whose consensus term keeps the reset pin beside the last stage in every mode.
 
 Size
 ----
 
-The block is planned at 81,000 cells. Synthesis of the RTL of commit dd18ad3 at ``LANES`` = 8, the netlist of runs 33 and 37, gives 80,337 cells: 76,703 logic cells, 3,600 buffers, 18 tie cells and the 16 SRAM macros. Logic cells include the 14,798 registers and 439 clock gates, the RTL's 74 and the 365 that synthesis adds. Sign-off records the 80,321 standard cells, the macros aside, as the synthesized size, and its size check compares the 76,703 logic cells with the plan (run 37).
+The block is planned at 81,000 cells. Synthesis of the RTL of commit dd18ad3 at ``LANES`` = 8, the netlist of runs 33 and 37, gives 80,337 cells: 76,703 logic cells, 3,600 buffers, 18 tie cells and the 16 SRAM macros. Logic cells include the 14,798 registers and 439 clock gates, the RTL's 74 and the 365 that synthesis adds. Sign-off records the 80,321 standard cells, the macros aside, as the synthesized size, and its size check compares the 76,703 logic cells with the plan (run 37). The netlist of the present RTL (commit 7a1e036), from which the layouts of commit 5b4a3db are built, has 80,915 cells, 14,840 of them registers, and sign-off counts 80,899 standard cells and 77,170 logic cells in it (run 73).
 
 The table splits that netlist by unit, as ``make size-report`` writes it. Synthesis flattens the design, so a cell that keeps its RTL name, as every register, every RTL clock gate and every macro does, is counted in its unit by its instance path. Every other cell, synthesis's clock gates included, goes with the unit that reads most of its output. The rows add up to the synthesized totals exactly.
 
@@ -314,7 +314,7 @@ Most registers of the edge units are storage: the ingress FIFO's 16 entries of 4
 
 The first estimate of about 33,000 cells, 0.85 mm2 after scan with more than 5,000 registers, took ``LANES`` as the parameter that sets the area, so that the lane count could bring the block to it. It left out the widths above, the 2,576 bits of buffers and queues in flip-flops, the 1,603 registers at the macros, the feedback multiplexers and the pipeline of section Designed paths. The registers alone are nearly three times the estimate's. The combiner, tree and update hold 33,192 logic cells, more than the whole estimate, and all units outside the lanes 50,268, while the lanes hold 26,435. ``LANES`` was set to 8, the lowest count, and no function was cut or added to move the count.
 
-The derivative at 12 lanes (section Derivative at 12 lanes) is planned at 99,000 cells. Its first synthesis, of the RTL of commit 4746e74, gives 98,607 cells, and the first table sets its figures beside the base's. The second splits its netlist by unit in the same way (``make TOP=vetchling_lanes12 size-report``), with every instance path under ``u_vetchling``.
+The derivative at 12 lanes (section Derivative at 12 lanes) is planned at 99,000 cells. Its first synthesis, of the RTL of commit 4746e74, gives 98,607 cells, and the first table sets its figures beside the base's. The netlist of the present RTL has 99,918 cells, 18,193 of them registers, and sign-off counts 99,902 standard cells and 95,618 logic cells in it (run 71). The second splits its netlist by unit in the same way (``make TOP=vetchling_lanes12 size-report``), with every instance path under ``u_vetchling``.
 
 =================================== ============== ===============
 Figure                              ``LANES`` = 8  ``LANES`` = 12
@@ -405,26 +405,26 @@ The islands are placed by a stage of their own (``flow/spares.tcl``) after the f
 ============================================= =================== ===================
 Figure (routed first revision)                ``vetchling``       ``vetchling_lanes12``
 ============================================= =================== ===================
-islands                                       66                  80
-spare cells (of which flip-flops)             1,056 (132)         1,280 (160)
-share of placed instances without fill        1.07%               1.06%
-control registers, largest distance           120.3 um            108.8 um
-other registers, largest distance             265.7 um            264.7 um
-mean distance, control and other registers    53.9 and 119.9 um   52.3 and 115.9 um
+islands                                       69                  81
+spare cells (of which flip-flops)             1,104 (138)         1,296 (162)
+share of placed instances without fill        1.10%               1.05%
+control registers, largest distance           121.1 um            118.7 um
+other registers, largest distance             266.3 um            253.7 um
+mean distance, control and other registers    54.4 and 115.3 um   53.4 and 111.7 um
 ============================================= =================== ===================
 
-The figures are those of ``make spare-report`` on the routed layouts of commit fc69dda; the report fails on a layout whose islands, ties, ``dont_touch`` or flip-flop pins differ from this plan, or whose registers lie beyond reach, and is seen to fail with a reach of 20 um (``make spare-report-bad``). The base takes 66 islands, since its netlist needs that many to bring every register within reach less the allowance. With the spares, ``clk`` has 14,053 registers on the base in chains 0 to 14 of 936 to 937 flip-flops, and 17,434 on the derivative in chains of 1,162 to 1,163; chain 15 keeps the 872 registers of ``ing_clk``. The core reset tree has 1,314 loads on the base and 1,425 on the derivative, four levels each. The project's power report (``make power-report``, typical corner, workload activity, on the base's routed layout of commit fc69dda) gives the 1,056 spare cells 0.762 mW, almost all of it the clock pins of the 132 flip-flops, about 5.8 uW each or 5.75 pJ a core cycle in all; the base's energy per core cycle at sign-off is 905.9 pJ with them, under the 920 pJ goal (run 57).
+The figures are those of ``make spare-report`` on the routed layouts of commit 5b4a3db (run 68); the report fails on a layout whose islands, ties, ``dont_touch`` or flip-flop pins differ from this plan, or whose registers lie beyond reach, and is seen to fail with a reach of 20 um (``make spare-report-bad``). The base takes 69 islands, since its netlist needs that many to bring every register within reach less the allowance. With the spares, ``clk`` has 14,103 registers on the base in chains 0 to 14 of 940 to 941 flip-flops, and 17,480 on the derivative in chains of 1,165 to 1,166; chain 15 keeps the 875 registers of ``ing_clk``. The core reset tree has 1,352 loads on the base and 1,460 on the derivative, four levels each. The spare cells' power, almost all of it at the clock pins of the flip-flops, is given by the project's power report (``make power-report``). With them the base's energy per core cycle at sign-off is 911.4 pJ, under the 920 pJ goal (run 73).
 
 Clock tree
 ----------
 
 The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 13,000 registers on ``clk`` (section Size), with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
 
-Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. At release 1.6 this gives 1,531 gate instances for 14,073 sinks on ``clk`` and 872 on ``ing_clk`` (run 62).
+Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. On the layout of commit 5b4a3db this gives 1,614 gate instances for 14,123 sinks on ``clk`` and 875 on ``ing_clk`` (run 68).
 
 The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
 
-Each SRAM clock pin has a buffer of its own, fed from a free-running tree buffer (one with no clock gate above it), so that the pin leads the registers' mean by 0.20 to 0.25 ns at the slow corner. At the tree stage the candidate feeds are tried with every size of the buffer. At global route and after detailed route a lead outside the target is sized again and, where no size brings it in, fed again from another tree buffer with a spare load, each try counted as its difference from the present feed on placement estimates. The routed leads of release 1.6 are 0.204 to 0.247 ns, all 20 pins inside the target, and hold into the SRAMs is met (run 62).
+Each SRAM clock pin has a buffer of its own, fed from a free-running tree buffer (one with no clock gate above it), so that the pin leads the registers' mean by 0.20 to 0.25 ns at the slow corner. At the tree stage the candidate feeds are tried with every size of the buffer. At global route and after detailed route a lead outside the target is sized again and, where no size brings it in, fed again from another tree buffer with a spare load, each try counted as its difference from the present feed on placement estimates. The routed base of commit 5b4a3db has leads of 0.178 to 0.244 ns. Three pins stay under the target: both clock pins of ``u_regeneration_a0_p0`` at 0.178 ns and ``u_residual_a0_pic1`` at 0.187 ns. Hold into the SRAMs is met (run 68).
 
 Reset distribution
 ------------------
@@ -439,7 +439,7 @@ The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's
 Second revision
 ---------------
 
-The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Spare cells carry no function and are left out of the count. The routed base of commit fc69dda has 97,623 of them besides its 1,056 spare cells, so at most 2,928 instances, 3% of 97,623 rounded down, may be added, resized, moved or removed, a removed one counting as changed (the cap was 2,937 on release 1.2's base of 97,926). The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Spare cells carry no function and are left out of the count. The routed base of commit 5b4a3db has 99,290 of them besides its 1,104 spare cells, so at most 2,978 instances, 3% of 99,290 rounded down, may be added, resized, moved or removed, a removed one counting as changed (the cap was 2,937 on release 1.2's base of 97,926). The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
 
 Derivative at 12 lanes
 ----------------------
@@ -522,28 +522,29 @@ Clock tree at 12 lanes
 
 The tree is built by the base's scripts (section Clock tree), which find the derivative's objects under its
 ``u_vetchling.`` prefix. The trunk of six ``sg13g2_buf_16`` runs from the south-west corner up the west edge and east
-to a tap at (1470.7, 827.8) um, beside the regeneration sums, and four branch buffers stand at the centroids of the
-tap's quarters. Copying the clock gates to groups of at most eight local registers gives 2,051 gate instances at
-release 1.6, for 17,454 sinks on ``clk`` (the 20 SRAM clock pins among them) and 872 on ``ing_clk`` (run 62).
+to a tap at (1486.1, 827.8) um, beside the regeneration sums, and four branch buffers stand at the centroids of the
+tap's quarters. Copying the clock gates to groups of at most eight local registers gives 2,056 gate instances on
+the layout of commit 5b4a3db, for 17,500 sinks on ``clk`` (the 20 SRAM clock pins among them) and 875 on ``ing_clk``
+(run 68).
 
 A trial tree on the first placement gave 2.665 ns of insertion and 0.536 ns of skew before the floorplan was accepted
-(run 38). On the routed derivative of release 1.6, ``make TOP=vetchling_lanes12 clock-report`` gives these figures at
-the slow corner (run 62):
+(run 38). On the routed derivative of commit 5b4a3db, ``make TOP=vetchling_lanes12 clock-report`` gives these figures
+at the slow corner (run 68):
 
 ========================================= ======================= ======================
 Figure (slow corner)                      ``vetchling_lanes12``   limit or target
 ========================================= ======================= ======================
-``clk`` insertion, latest sink            2.494 ns                at most 3.0 ns
-``clk`` skew over every sink              0.434 ns                at most 0.6 ns
-``clk`` spread of the registers           0.308 ns
-SRAM clock lead over the registers' mean  0.183 to 0.248 ns       0.20 to 0.25 ns
-``ing_clk`` insertion, skew               1.104 ns, 0.057 ns
-SRAM hold, slow and fast                  +0.350 ns, +0.130 ns
+``clk`` insertion, latest sink            2.586 ns                at most 3.0 ns
+``clk`` skew over every sink              0.473 ns                at most 0.6 ns
+``clk`` spread of the registers           0.397 ns
+SRAM clock lead over the registers' mean  0.203 to 0.248 ns       0.20 to 0.25 ns
+``ing_clk`` insertion, skew               1.262 ns, 0.038 ns
+SRAM hold, slow and fast                  +0.360 ns, +0.100 ns
 ========================================= ======================= ======================
 
 The SRAM leads are judged on the routed extraction: after detailed routing, the repair tries each size of an SRAM's
 clock buffer where it stands and then feeds it from other free-running tree buffers, routing and extracting each round.
-One pin, ``u_regeneration_a0_p0``, stays at 0.183 ns, 17 ps under the target.
+All 20 pins lie inside the target.
 
 Power grid at 12 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -551,8 +552,8 @@ Power grid at 12 lanes
 The grid is the base's (section Power grid), laid over the larger core with the same layers, widths and pitches:
 Metal1 rails, Metal5 straps across the SRAMs' supply pins, and upright TopMetal1 straps that are the block's supply
 pins. The chip's TopMetal2 straps, in VDD and VSS pairs every 151.2 um as for the base, cross them at 273 VDD and
-252 VSS feed points (``scripts/feed_points`` on the derivative's placed DEF). Sign-off read a worst static drop of
-0.113% of the supply on these points (run 62), against the limit of 3% per rail.
+252 VSS feed points (``scripts/feed_points`` on the derivative's placed DEF). Sign-off's IR drop check judges the
+static drop on these points against the limit of 3% per rail, and the run records give its figure.
 
 Second revision of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,21 +561,21 @@ Second revision of the derivative
 The derivative's second revision, ``vetchling_lanes12_eco``, runs the derivative at 138.24 MHz (7.233 ns) after ECO
 rounds on its routed database, as section Second revision does for the base. The cap counts the derivative's placed
 instances without filler and without spare cells, the 16 SRAMs included, from its routed DEF as sign-off counts them.
-The routed derivative of commit fc69dda has 119,709 of them besides its 1,280 spare cells, so at most 3,591
+The routed derivative of commit 5b4a3db has 121,674 of them besides its 1,296 spare cells, so at most 3,650
 instances, 3% rounded down, may be added, resized, moved or removed over all rounds (3,582 on release 1.3's layout). The outline, the 156 pins and their order, the 16 macros and their places, the grid and the clock
 tree above its last level stay frozen. A round that moves registers across logic restores register matching for
 equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest,
 Problem A2, section 2).
 
-Timed at 7.233 ns, release 1.6's routed derivative has +0.05 ns of setup slack in the flow's report, against +0.36 ns
-at its own period. One round resized 62 cells and moved 26, which makes 88 changed cells, with none added or removed.
-The table gives sign-off's figures (run 62).
+In the flow's report the routed derivative of commit 5b4a3db has -0.18 ns of setup slack at 7.233 ns, against +0.13 ns
+at its own period (run 68). One round resized 48 cells and moved 13, which makes 61 changed cells, with none added or
+removed. The table gives sign-off's figures (runs 71 and 72).
 
 ======================================== ========================= =========================
 Figure                                   ``vetchling_lanes12``     ``vetchling_lanes12_eco``
 ======================================== ========================= =========================
 ``clk`` period                           7.548 ns                  7.233 ns
-cells changed from the derivative        none                      88 of 3,591
-setup slack, worst                       +0.376 ns                 +0.497 ns
-hold slack, worst                        +0.115 ns                 +0.115 ns
+cells changed from the derivative        none                      61 of 3,650
+setup slack, worst                       +0.128 ns                 +0.202 ns
+hold slack, worst                        +0.041 ns                 +0.041 ns
 ======================================== ========================= =========================
