@@ -12,8 +12,24 @@ another report.
 Release 1.7
 -----------
 
-Release 1.7 mends three faults of release 1.6's RTL that gave wrong data without any report at the ports, and builds
+Release 1.7 is commit b32e368, signed off by run 74. It mends three faults of release 1.6's RTL that gave wrong data without any report at the ports, and builds
 the four layouts again from the mended RTL. The limits and the lock are unchanged.
+
+Sign-off
+~~~~~~~~
+
+In run 74 (record `Release 1.7: the mended RTL's four layouts <../runs/025-release-run.rst>`__) a clean clone of
+commit b32e368, placed beside the project's locked limits with ``build/`` an empty cache folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` once, without a stop (14,869 s). ``make signoff`` ended with exit 0:
+
+- ``SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
+
+The release leaves the kit's extra DRC rules out, as sign-off does for a release of over 10,000 cells; a sign-off run
+of its own on the base's layout (run 75, same DEF MD5) found no marker in 862 rules. The other three layouts were not
+run with the extra rules.
 
 Changes since release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~

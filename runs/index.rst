@@ -191,6 +191,12 @@ Run Commit     Stage reached                    WNS             TNS            H
                ``--record`` subset
 73  c8b0c04    base, ``--record`` subset,       +0.542          0              +0.079       not read 0     2979.8 x 1871.1 um    `024-reset-domains-and-carry.rst`_
                budgets from sign-off's mean
+74  b32e368    ``make signoff``, clean clone,   +0.542 (+0.705) 0 (0)          +0.079       not read 0     2979.8 x 1871.1 um    `025-release-run.rst`_
+               ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
+               PASS, PASS; exit 0 (release      +0.128 (+0.202) 0 (0)          +0.041                      3145.0 x 1973.2 um
+               1.7); main DRC rules only
+75  5b4a3db    base, DRC with the extra rules:  +0.542          0              +0.079       not read 0     2979.8 x 1871.1 um    `025-release-run.rst`_
+               no marker
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -217,3 +223,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _022-reset-bypass-and-hold.rst: 022-reset-bypass-and-hold.rst
 .. _023-release-run.rst: 023-release-run.rst
 .. _024-reset-domains-and-carry.rst: 024-reset-domains-and-carry.rst
+.. _025-release-run.rst: 025-release-run.rst

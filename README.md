@@ -26,17 +26,32 @@ The base's routed layout of commit 5b4a3db, its 69 spare islands marked in magen
 | SRAM clock pins outside 0.20 to 0.25 ns (4) | design target, none | 3 of 20 | 3 of 20 | 0 of 20 | 0 of 20 |
 | Scan chains shifting on the routed netlist | 16 | 16 | 16 | 16 | 16 |
 | Reset captures split by a timed sweep (4) | none | none | not run | none | not run |
+| Static IR drop, worst rail | at most 3% | 0.115% | 0.120% | 0.117% | 0.122% |
+| DRC main rules, LVS, antennas | clean | clean | clean | clean | clean |
+| DRC extra rules (5) | clean | clean (run 75) | not run | not run | not run |
 | Routed netlist proved equal to the RTL | proved | proved | proved | proved | proved |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
-Figures are sign-off's, on its own extraction, from the runs with `--record` on the layouts of commit 5b4a3db (runs 70 to 73) and the bench runs 65 and 66, unless marked (4), which are the project's checks on the same layouts (run 68; the sweep is run 67). (1) The derivative's energy is recorded without a bound. (2) The plan's first estimate of about 33,000 cells left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros, and was corrected at RTL freeze (specification, section Size). (3) The derivative's outline has a goal of its own, at most 6,206,000 um2. The ECO caps are 3% of each first revision's placed instances without filler and spares. Sign-off of the release, IR drop, DRC and LVS follow in the release run's record.
+Figures are sign-off's, on its own extraction, from the release run of release 1.7 (run 74), unless marked (4), which are the project's checks in the same run (the sweep runs on the first revisions). (1) The derivative's energy is recorded without a bound. (2) The plan's first estimate of about 33,000 cells left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros, and was corrected at RTL freeze (specification, section Size). (3) The derivative's outline has a goal of its own, at most 6,206,000 um2. The ECO caps are 3% of each first revision's placed instances without filler and spares. (5) A sign-off run without `--release` on the release's base layout (run 75), since a release leaves the extra rules out; the other three layouts were not run with them.
+
+## Release 1.7
+
+Release 1.7 is commit b32e368. In run 74 ([runs/025-release-run.rst](runs/025-release-run.rst)) a clean clone beside the locked limits ran `make signoff SIGNOFF_FLAGS=--release` once, in 14,869 s, with exit 0:
+
+- `SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults`
+- `SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults`
+- `SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults`
+- `SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults`
+
+Every project check passed on the four routed netlists and failed on its bad inputs, the timed reset sweep among them.
 
 ## Since release 1.6
 
-Release 1.6 (commit 21fcd94, run 62) is superseded: its RTL took stale carry words after a record rewrite, lost a block's last sample word at an ingress reset just after the packet's last beat, and let each reset's copy in the other clock domain clear registers in mid-cycle that the other reset alone clears. The mend is one change of the RTL (commits 6199794 and 7a1e036), laid out once by a new run of all four configurations rather than by spare cells ([runs/024-reset-domains-and-carry.rst](runs/024-reset-domains-and-carry.rst)). The bench runs `+test=config+carry_rewrite` and `+test=ingress_reset+last_beat_reset` and the timed gate-level sweep `make reset-split` fail on release 1.6 and pass on the mended RTL. Changes and earlier releases: [doc/release-notes.rst](doc/release-notes.rst).
+Release 1.6 (commit 21fcd94, run 62) is superseded by release 1.7: its RTL took stale carry words after a record rewrite, lost a block's last sample word at an ingress reset just after the packet's last beat, and let each reset's copy in the other clock domain clear registers in mid-cycle that the other reset alone clears. The mend is one change of the RTL (commits 6199794 and 7a1e036), laid out once by a new run of all four configurations rather than by spare cells ([runs/024-reset-domains-and-carry.rst](runs/024-reset-domains-and-carry.rst)). The bench runs `+test=config+carry_rewrite` and `+test=ingress_reset+last_beat_reset` and the timed gate-level sweep `make reset-split` fail on release 1.6 and pass on the mended RTL. Changes and earlier releases: [doc/release-notes.rst](doc/release-notes.rst).
 
 ## What stays open
 
-- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells although every configuration asks for them, so they run in sign-off runs of their own on the release's layouts. The row stands in `signoff/pending` with a reason that starts with 'tool:'.
+- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells although every configuration asks for them, so they run in sign-off runs of their own on the release's layouts: the base's passed (run 75), the other three were not run in time for this release. The row stands in `signoff/pending` with a reason that starts with 'tool:'.
 - Three SRAM clock pins of the base lead by 0.178 and 0.187 ns, under the design target of 0.20 to 0.25 ns, and so do those of its second revision on the frozen tree. Hold into the SRAMs is met. The rows stand in `signoff/pending`. The derivative's 20 pins lie inside the target.
 - The derivative meets its mutant bars at exactly 26 of 30 and 15 of 20. Its survivors are argued in [doc/verification.rst](doc/verification.rst); one argument rests on traces, not on a proof.
 - The timed reset sweep runs at the slow corner and one phase of the two clocks, on the first revisions; metastability is not modelled.
