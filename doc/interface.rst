@@ -38,7 +38,7 @@ Both streams use a valid/ready handshake. A beat is transferred on a rising cloc
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ing_rst_n`` the ingress domain. Both assert asynchronously and are released through a two-stage synchronizer in their own domain, so the logic leaves reset on the second rising edge of its clock after the pin rises. In the other domain, where each pin resets one side of the ingress FIFO, the pin is taken through three stages whose first it clears at once, even with that clock stopped. That side then enters reset on the second edge of its clock after the pin falls and leaves it on the third after the pin rises.
+``rst_n`` resets the core domain and ``ing_rst_n`` the ingress domain. Both assert asynchronously and are released through a two-stage synchronizer in their own domain, so the logic leaves reset on the second rising edge of its clock after the pin rises. In the other domain, where each pin resets one side of the ingress FIFO, the pin is taken through three stages whose first it clears at once, even with that clock stopped. That side then enters reset on the second edge of its clock after the pin falls and leaves it on the third after the pin rises. Two parts of the FIFO's write side are cleared by ``rst_n`` at once and stay clear until that third edge: ``ing_ready`` and the write pointer, so that the read side, which a core reset of any length releases on the second ``clk`` edge after ``rst_n`` rises, never reads words written before the reset.
 
 ================================ ============================================================
 Condition                        Seen at the ports

@@ -250,7 +250,7 @@ Two modes are signed off. In ``func`` the clocks run at their own rates with ``s
 
 The only crossings are the ingress FIFO's Gray pointers, its discarded-packet count, and the two resets. The write pointer and the count enter ``clk`` through three stages, the read pointer enters ``ing_clk`` through two. Each crossing is bounded by a maximum delay of 7.0 ns, under the faster core period of either revision.
 
-Each reset pin clears its own domain at once and is released there through two stages. In the other domain the pin clears only the first of three stages, even with that clock stopped, so the copy there asserts and releases just after that clock's edges, and no register that survives one reset sees the other reset's clear between two of its edges. Two registers take the other reset at once as well, because they must act while its clock is stopped: ``ing_ready``, which is low while either pin is low, and the read side's out-of-reset flag, which holds ``ing_ready`` low until the read side has been through an ingress reset. The write pointer and the discarded-packet count are cleared by the ingress reset at once, and their third stage in ``clk`` lets the change reach the read side no sooner than the ``clk`` copy of that reset, which clears the read side.
+Each reset pin clears its own domain at once and is released there through two stages. In the other domain the pin clears only the first of three stages, even with that clock stopped, so the copy there asserts and releases just after that clock's edges, and no register that survives one reset sees the other reset's clear between two of its edges. Three parts take the other reset at once as well, because they must act while its clock is stopped or before its copy arrives: ``ing_ready``, which is low while either pin is low; the FIFO's write pointer, which the core reset clears at once as it clears the read side, so that a read side released after a short core reset, before the ``ing_clk`` copy has reached the write side, reads a pointer of zero and never the pointer from before the reset; and the read side's out-of-reset flag, which holds ``ing_ready`` low until the read side has been through an ingress reset. The write pointer feeds no register that survives a core reset. The write pointer and the discarded-packet count are cleared by the ingress reset at once, and their third stage in ``clk`` lets the change reach the read side no sooner than the ``clk`` copy of that reset, which clears the read side.
 
 Port budgets
 ~~~~~~~~~~~~

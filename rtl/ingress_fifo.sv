@@ -29,16 +29,23 @@ module ingress_fifo (
     return binary;
   endfunction
 
-  // either reset empties the fifo on both sides. each side's copy of the other reset changes on its own edges
+  // either reset empties the fifo on both sides. each side's copy of the other reset changes on its own edges.
+  // two write-side parts also take the core reset at once: ing_ready, and the write pointer, the one write-side
+  // state that the read side reads. a read side that a short core reset restarts before the aligned copy reaches
+  // the write side then finds the pointer already at zero, never the pointer from before the reset. the pointer
+  // feeds no register that survives a core reset; the words at its old and new address are read again only after
+  // they are written anew
   logic write_reset_n;
+  logic pointer_reset_n;
   logic read_reset_n;
   logic ready_reset_n;
   logic alive_reset_n;
 
-  assign write_reset_n = ingress_reset_n & core_reset_ingress_n;
-  assign read_reset_n  = core_reset_n & ingress_reset_core_n;
-  assign ready_reset_n = ingress_reset_n & core_reset_ready_n;
-  assign alive_reset_n = read_reset_n & ingress_reset_alive_n;
+  assign write_reset_n   = ingress_reset_n & core_reset_ingress_n;
+  assign pointer_reset_n = write_reset_n & core_reset_ready_n;
+  assign read_reset_n    = core_reset_n & ingress_reset_core_n;
+  assign ready_reset_n   = ingress_reset_n & core_reset_ready_n;
+  assign alive_reset_n   = read_reset_n & ingress_reset_alive_n;
 
   logic [48:0] memory [DEPTH];
 
@@ -144,8 +151,8 @@ module ingress_fifo (
     end
   end
 
-  always_ff @(posedge ing_clk or negedge write_reset_n) begin
-    if (!write_reset_n) begin
+  always_ff @(posedge ing_clk or negedge pointer_reset_n) begin
+    if (!pointer_reset_n) begin
       write_binary <= '0;
       write_gray   <= '0;
     end else if (write_beat) begin

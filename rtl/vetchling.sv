@@ -26,9 +26,10 @@ module vetchling #(
   // resets
   // each pin clears its own domain at once. its copy in the other domain asserts and releases just after that
   // domain's edges, so that no register that survives the one reset sees the other's clear between two of its
-  // edges. two registers take the other reset at once as well, since they must act with that clock stopped:
-  // ing_ready, which the interface holds low while either pin is low, and the read side's out-of-reset flag, which
-  // keeps ing_ready low until the read side has been through the ingress reset
+  // edges. three parts take the other reset at once as well, since they must act with that clock stopped or
+  // before that clock's copy: ing_ready, which the interface holds low while either pin is low, the fifo's write
+  // pointer, which the read side reads as soon as a core reset releases it, and the read side's out-of-reset flag,
+  // which keeps ing_ready low until the read side has been through the ingress reset
   logic core_reset_n;
   logic ingress_reset_n;
   logic ingress_reset_core_n;
