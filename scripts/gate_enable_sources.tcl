@@ -17,7 +17,7 @@ if {![llength $gates]} {
 }
 
 # start points of a pin's fan-in: ports, and output pins of registers, macros, ties and latches, found by walking
-# back through combinational cells
+# back through combinational cells, the delay cells (sg13g2_dlygate*) among them
 proc fanin_starts {pin} {
   set starts {}
   set seen [dict create]
@@ -42,7 +42,7 @@ proc fanin_starts {pin} {
     set driver [lindex $drivers 0]
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
-    if {[string match RM_IHPSG13_* [get_property $cell ref_name]] || [regexp {^sg13g2_(s?df|dl|s?lgcp|tie)} $master]} {
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp|tie)} $master]} {
       lappend starts [list pin $driver]
       continue
     }
