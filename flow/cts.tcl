@@ -38,7 +38,8 @@ puts "cts: $copies copies of clock gates"
 source flow/clock_trunk.tcl
 
 # tree below the tap, with the Liberty fanout limit of 8 at the leaves
-clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_buffer $cts_leaf_buffer {*}$cts_tool_options
 
 # clock gates and the reset tree have new loads, so their nets are buffered again
 estimate_parasitics -placement

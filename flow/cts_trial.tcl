@@ -4,7 +4,8 @@ source flow/open.tcl
 source flow/clock_trunk.tcl
 
 # tree below the tap, with the Liberty fanout limit of 8 at the leaves
-clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size {*}$cts_tool_options
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_buffer $cts_leaf_buffer {*}$cts_tool_options
 
 # the tree builder moves clock gates toward their registers, so their enables are buffered again
 estimate_parasitics -placement

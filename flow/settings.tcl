@@ -137,6 +137,11 @@ set trunk_layers Metal4-Metal5
 set clock_branches 4
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
+# the cell that drives each cluster of registers. Left to the tree builder, the leaves were sized to the libraries'
+# slew aim wherever the rows had room: the base built from commit 08ba163 took sg13g2_buf_8 for 1,169 of its 2,386
+# leaves (359 in release 1.7) and its energy per cycle came to 920.5 pJ in sign-off, over the bound of 920. With
+# sg13g2_buf_4 the tree builder still balances the levels above against the leaves it is given
+set cts_leaf_buffer sg13g2_buf_4
 set max_clock_fanout 8
 set cts_tool_options {}
 set macro_lead_target {0.20 0.25}
