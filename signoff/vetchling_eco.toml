@@ -118,14 +118,14 @@ sources.VSS = [
 start = "build/vetchling/final/vetchling.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# At most 3% of the base's 99,290 placed instances without filler and without the 1,104 spare cells, which carry no
+# At most 3% of the base's 99,842 placed instances without filler and without the 1,104 spare cells, which carry no
 # function (the 16 SRAMs included; the kit's rows need no tap cells), may be added, resized, moved or removed over all
-# rounds (specification, section Second revision). The count is that of the base built from the RTL of commit 7a1e036,
-# as scripts/eco_changes gives it.
+# rounds (specification, section Second revision). The count is that of the base built from the RTL of commit 08ba163
+# with the clock tree of commit 41a17c5, as scripts/eco_changes gives it.
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
-max = 2978
+max = 2995
 
 # The second revision's hand-off views, written by make handoff-eco and copied by make views-eco.
 [[rebuilt]]
