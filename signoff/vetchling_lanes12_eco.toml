@@ -118,14 +118,14 @@ sources.VSS = [
 start = "build/vetchling_lanes12/final/vetchling_lanes12.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 
-# At most 3% of the derivative's 121,674 placed instances without filler and without the 1,296 spare cells, which
+# At most 3% of the derivative's 121,858 placed instances without filler and without the 1,296 spare cells, which
 # carry no function (the 16 SRAMs included), counted by scripts/eco_changes from its routed DEF built from the RTL of
-# commit 7a1e036 as sign-off counts them, may be added, resized, moved or removed over all rounds (specification,
-# section Second revision of the derivative).
+# commit 08ba163 with the clock tree of commit 41a17c5, as sign-off counts them, may be added, resized, moved or
+# removed over all rounds (specification, section Second revision of the derivative).
 [[goal]]
 figure = "eco_changed_cells"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
-max = 3650
+max = 3655
 
 # The second revision's hand-off views, written by make TOP=vetchling_lanes12 handoff-eco and copied by views-eco.
 [[rebuilt]]
