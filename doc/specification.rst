@@ -407,24 +407,24 @@ Figure (routed first revision)                ``vetchling``       ``vetchling_la
 ============================================= =================== ===================
 islands                                       69                  81
 spare cells (of which flip-flops)             1,104 (138)         1,296 (162)
-share of placed instances without fill        1.10%               1.05%
-control registers, largest distance           121.1 um            118.7 um
-other registers, largest distance             266.3 um            253.7 um
-mean distance, control and other registers    54.4 and 115.3 um   53.4 and 111.7 um
+share of placed instances without fill        1.09%               1.05%
+control registers, largest distance           114.4 um            109.6 um
+other registers, largest distance             253.8 um            263.9 um
+mean distance, control and other registers    54.2 and 114.0 um   50.7 and 117.3 um
 ============================================= =================== ===================
 
-The figures are those of ``make spare-report`` on the routed layouts of commit 5b4a3db (run 68); the report fails on a layout whose islands, ties, ``dont_touch`` or flip-flop pins differ from this plan, or whose registers lie beyond reach, and is seen to fail with a reach of 20 um (``make spare-report-bad``). The base takes 69 islands, since its netlist needs that many to bring every register within reach less the allowance. With the spares, ``clk`` has 14,103 registers on the base in chains 0 to 14 of 940 to 941 flip-flops, and 17,480 on the derivative in chains of 1,165 to 1,166; chain 15 keeps the 875 registers of ``ing_clk``. The core reset tree has 1,352 loads on the base and 1,460 on the derivative, four levels each. The spare cells' power, almost all of it at the clock pins of the flip-flops, is given by the project's power report (``make power-report``). With them the base's energy per core cycle at sign-off is 911.4 pJ, under the 920 pJ goal (run 73).
+The figures are those of ``make spare-report`` on the routed layouts of commit 41a17c5 (run 82); the report fails on a layout whose islands, ties, ``dont_touch`` or flip-flop pins differ from this plan, or whose registers lie beyond reach, and is seen to fail with a reach of 20 um (``make spare-report-bad``). The base takes 69 islands, since its netlist needs that many to bring every register within reach less the allowance. With the spares, ``clk`` has 14,103 registers on the base in chains 0 to 14 of 940 to 941 flip-flops, and 17,480 on the derivative in chains of 1,165 to 1,166; chain 15 keeps the 875 registers of ``ing_clk``. The core reset tree has 1,352 loads on the base and 1,460 on the derivative, four levels each. The spare cells' power, almost all of it at the clock pins of the flip-flops, is given by the project's power report (``make power-report``). With them the base's energy per core cycle at sign-off is 899.8 pJ, under the 920 pJ goal (run 83).
 
 Clock tree
 ----------
 
 The core clock tree starts at the south-west corner. A hand-placed trunk of ``sg13g2_buf_16`` about every 500 um, routed on Metal5 and Metal4 with double width and spacing, reaches a tap point beside the regeneration sums, since the macros block the lower layers at the centre of the die. Below it the Liberty fanout limit of 8, which binds clock cells too, gives about five levels to the more than 13,000 registers on ``clk`` (section Size), with the clock gates one level above the leaves, one for each lane and unit. Insertion is estimated at 2.6 to 3.0 ns at the slow corner against the limit of 3.0 ns, so a trial tree is built on the first placement and measured before the floorplan is accepted.
 
-Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. On the layout of commit 5b4a3db this gives 1,614 gate instances for 14,123 sinks on ``clk`` and 875 on ``ing_clk`` (run 68).
+Each clock gate is copied until every copy drives at most eight registers lying within 150 um (half perimeter), so that the tree below a gate stays local. Gates whose registers were cut by count alone spread them over up to 1.8 mm, and with the resistance of the vias counted their registers came 0.3 ns late. A copy's group grows from the register furthest from the centroid of those left, by its nearest neighbours, so that registers lying together share a copy. The tap feeds four ``sg13g2_buf_16`` branches, each placed at the centroid of a quarter of the tap's loads, and the tree builder grows a tree below each branch. Every cluster of registers is driven by an ``sg13g2_buf_4``, and the tree builder sizes and balances the levels above against those leaves. Leaves that it sizes itself are ``sg13g2_buf_8`` wherever the rows have room, at about 1 uW more each, which the energy bound does not leave room for (runs 77 and 82). The routed layout of commit 41a17c5 has 1,518 gate instances for 14,123 sinks on ``clk`` and 875 on ``ing_clk`` (run 82).
 
 The skew budget of 0.6 ns over every sink, macros included, is shared as 0.25 ns of designed macro lead, 0.30 ns of spread among the registers and 0.05 ns of margin. The ``ing_clk`` tree stays in the west, where its registers are. The last level of the tree is where useful skew may be added by the ECO rounds, since everything above it stays frozen.
 
-Each SRAM clock pin has a buffer of its own, fed from a free-running tree buffer (one with no clock gate above it), so that the pin leads the registers' mean by 0.20 to 0.25 ns at the slow corner. At the tree stage the candidate feeds are tried with every size of the buffer. At global route and after detailed route a lead outside the target is sized again and, where no size brings it in, fed again from another tree buffer with a spare load, each try counted as its difference from the present feed on placement estimates. The routed base of commit 5b4a3db has leads of 0.178 to 0.244 ns. Three pins stay under the target: both clock pins of ``u_regeneration_a0_p0`` at 0.178 ns and ``u_residual_a0_pic1`` at 0.187 ns. Hold into the SRAMs is met (run 68).
+Each SRAM clock pin has a buffer of its own, fed from a free-running tree buffer (one with no clock gate above it), so that the pin leads the registers' mean by 0.20 to 0.25 ns at the slow corner. At the tree stage the candidate feeds are tried with every size of the buffer. At global route and after detailed route a lead outside the target is sized again and, where no size brings it in, fed again from another tree buffer with a spare load, each try counted as its difference from the present feed on placement estimates. The routed base of commit 41a17c5 has leads of 0.198 to 0.248 ns. Three pins stay under the target by 1 to 2 ps: ``u_regeneration_a1_p0`` at 0.198 ns and both clock pins of ``u_regeneration_a1_p1`` at 0.198 and 0.199 ns. Hold into the SRAMs is met, +0.340 ns at the slow corner and +0.100 ns at the fast (run 82).
 
 Reset distribution
 ------------------
@@ -439,7 +439,7 @@ The grid has Metal1 rails, horizontal Metal5 straps that also cross every SRAM's
 Second revision
 ---------------
 
-The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Spare cells carry no function and are left out of the count. The routed base of commit 5b4a3db has 99,290 of them besides its 1,104 spare cells, so at most 2,978 instances, 3% of 99,290 rounded down, may be added, resized, moved or removed, a removed one counting as changed (the cap was 2,937 on release 1.2's base of 97,926). The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
+The next stepping runs the block at 138.24 MHz (7.233 ns), the receiver's common clock. The base is built for it from the start: the RTL pipeline is sized for 7.233 ns, the macro clock lead for that period, and the outline's 52% leaves room for ECO cells. ECO rounds on the routed base may resize, buffer, move and retime, within 3% of the instances over all rounds. The instances counted are the base's placed instances without filler cells: its standard cells, clock and repair buffers included, and the 16 SRAMs (the kit's rows need no tap cells). Spare cells carry no function and are left out of the count. The routed base of commit 41a17c5 has 99,842 of them besides its 1,104 spare cells, so at most 2,995 instances, 3% of 99,842 rounded down, may be added, resized, moved or removed, a removed one counting as changed (the cap was 2,937 on release 1.2's base of 97,926). The outline, pins, macros, grid and the clock tree above its last level stay frozen. A round that moves registers across logic restores register matching for equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest, Problem A2, section 2).
 
 Derivative at 12 lanes
 ----------------------
@@ -523,28 +523,30 @@ Clock tree at 12 lanes
 The tree is built by the base's scripts (section Clock tree), which find the derivative's objects under its
 ``u_vetchling.`` prefix. The trunk of six ``sg13g2_buf_16`` runs from the south-west corner up the west edge and east
 to a tap at (1486.1, 827.8) um, beside the regeneration sums, and four branch buffers stand at the centroids of the
-tap's quarters. Copying the clock gates to groups of at most eight local registers gives 2,056 gate instances on
-the layout of commit 5b4a3db, for 17,500 sinks on ``clk`` (the 20 SRAM clock pins among them) and 875 on ``ing_clk``
-(run 68).
+tap's quarters. Copying the clock gates to groups of at most eight local registers gives 2,119 gate instances on
+the routed layout of commit 41a17c5, for 17,500 sinks on ``clk`` (the 20 SRAM clock pins among them) and 875 on
+``ing_clk`` (run 82).
 
 A trial tree on the first placement gave 2.665 ns of insertion and 0.536 ns of skew before the floorplan was accepted
-(run 38). On the routed derivative of commit 5b4a3db, ``make TOP=vetchling_lanes12 clock-report`` gives these figures
-at the slow corner (run 68):
+(run 38). On the routed derivative of commit 41a17c5, ``make TOP=vetchling_lanes12 clock-report`` gives these figures
+at the slow corner (run 82):
 
 ========================================= ======================= ======================
 Figure (slow corner)                      ``vetchling_lanes12``   limit or target
 ========================================= ======================= ======================
-``clk`` insertion, latest sink            2.586 ns                at most 3.0 ns
-``clk`` skew over every sink              0.473 ns                at most 0.6 ns
-``clk`` spread of the registers           0.397 ns
-SRAM clock lead over the registers' mean  0.203 to 0.248 ns       0.20 to 0.25 ns
-``ing_clk`` insertion, skew               1.262 ns, 0.038 ns
-SRAM hold, slow and fast                  +0.360 ns, +0.100 ns
+``clk`` insertion, latest sink            2.471 ns                at most 3.0 ns
+``clk`` skew over every sink              0.401 ns                at most 0.6 ns
+``clk`` spread of the registers           0.322 ns
+SRAM clock lead over the registers' mean  0.157 to 0.245 ns       0.20 to 0.25 ns
+``ing_clk`` insertion, skew               1.041 ns, 0.034 ns
+SRAM hold, slow and fast                  +0.310 ns, +0.130 ns
 ========================================= ======================= ======================
 
 The SRAM leads are judged on the routed extraction: after detailed routing, the repair tries each size of an SRAM's
 clock buffer where it stands and then feeds it from other free-running tree buffers, routing and extracting each round.
-All 20 pins lie inside the target.
+Five pins stay under the target: both of ``u_vetchling.u_regeneration_a0_p1`` (0.157 and 0.163 ns), both of
+``u_vetchling.u_regeneration_a1_p1`` (0.169 and 0.171 ns) and one of ``u_vetchling.u_regeneration_a0_p0`` (0.184 ns).
+Hold into the SRAMs is met.
 
 Power grid at 12 lanes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -561,21 +563,21 @@ Second revision of the derivative
 The derivative's second revision, ``vetchling_lanes12_eco``, runs the derivative at 138.24 MHz (7.233 ns) after ECO
 rounds on its routed database, as section Second revision does for the base. The cap counts the derivative's placed
 instances without filler and without spare cells, the 16 SRAMs included, from its routed DEF as sign-off counts them.
-The routed derivative of commit 5b4a3db has 121,674 of them besides its 1,296 spare cells, so at most 3,650
+The routed derivative of commit 41a17c5 has 121,858 of them besides its 1,296 spare cells, so at most 3,655
 instances, 3% rounded down, may be added, resized, moved or removed over all rounds (3,582 on release 1.3's layout). The outline, the 156 pins and their order, the 16 macros and their places, the grid and the clock
 tree above its last level stay frozen. A round that moves registers across logic restores register matching for
 equivalence as described in "Sequential Equivalence Checking for Synthesis-Retimed Circuit" (2008 IC/CAD Contest,
 Problem A2, section 2).
 
-In the flow's report the routed derivative of commit 5b4a3db has -0.18 ns of setup slack at 7.233 ns, against +0.13 ns
-at its own period (run 68). One round resized 48 cells and moved 13, which makes 61 changed cells, with none added or
-removed. The table gives sign-off's figures (runs 71 and 72).
+In the flow's report the routed derivative of commit 41a17c5 has +0.04 ns of setup slack at 7.233 ns, against +0.34 ns
+at its own period (run 82). One round resized 125 cells and moved 58, which makes 183 changed cells, with none added or
+removed. The table gives sign-off's figures (runs 85 and 86).
 
 ======================================== ========================= =========================
 Figure                                   ``vetchling_lanes12``     ``vetchling_lanes12_eco``
 ======================================== ========================= =========================
 ``clk`` period                           7.548 ns                  7.233 ns
-cells changed from the derivative        none                      61 of 3,650
-setup slack, worst                       +0.128 ns                 +0.202 ns
-hold slack, worst                        +0.041 ns                 +0.041 ns
+cells changed from the derivative        none                      183 of 3,655
+setup slack, worst                       +0.428 ns                 +0.441 ns
+hold slack, worst                        +0.099 ns                 +0.099 ns
 ======================================== ========================= =========================
