@@ -6,7 +6,7 @@ them, one per carrier. The block is flat, with no hardened partition inside it, 
 across levels. It ships in two revisions: the base at 132.48 MHz, and a second revision at 138.24 MHz made by ECO rounds
 on the base's routed database. This document gives what the chip needs to place, clock, power and time the block. The
 measured figures of a layout stand in its handed views and in the run records. Those that the chip must keep are given
-here for the layouts of commit 5b4a3db, each with the run that measured it. The derivative ``vetchling_lanes12``, built
+here for the layouts of commit 41a17c5, each with the run that measured it. The derivative ``vetchling_lanes12``, built
 at 12 lanes for the full voice load, is a block of its own; section Derivative at 12 lanes gives what differs for it,
 and section Derivative's second revision does the same for its revision at 138.24 MHz.
 
@@ -61,9 +61,9 @@ The handed netlist and SPEF, timed with the handed SDC, give the reference regis
 corner, and the midpoint of the two stands for the registers' mean. Each Liberty model gives the insertion delay at its
 corner. At the outputs, the setup check counts the budget from the reference register's late arrival, as OpenSTA times
 it (see Integration check). At the slow corner the project's clock report gives the base's ``clk`` registers a mean
-arrival of 2.060 ns, with the latest sink, SRAMs included, at 2.504 ns against the limit of 3.0 ns, and the ``ing_clk``
-registers 0.660 ns, with the latest sink at 0.701 ns. The second revision has the same figures on its frozen tree (run
-68).
+arrival of 2.168 ns, with the latest sink, SRAMs included, at 2.489 ns against the limit of 3.0 ns, and the ``ing_clk``
+registers 0.852 ns, with the latest sink at 0.903 ns. The second revision has the same figures on its frozen tree (run
+82).
 
 Both resets are active low, assert asynchronously and are released inside the block through synchronizers in each domain
 (interface, section Resets), so the chip needs no reset synchronizer of its own. Each may be asserted alone, with the
@@ -94,8 +94,8 @@ to it.
 Each SRAM's ``VDD!`` and ``VDDARRAY!`` join VDD inside the block.
 
 On the testbench's sustained workload (``+test=workload``), with each clock at its own rate, sign-off's power check
-gives the base 120.74 mW at 7.548 ns and the second revision 125.62 mW at 7.233 ns, 911.4 and 908.6 pJ per core cycle,
-at the typical corner (1.20 V, 25 C, runs 73 and 70). Glitch power is not counted, since the activity comes from a
+gives the base 119.21 mW at 7.548 ns and the second revision 124.04 mW at 7.233 ns, 899.8 and 897.2 pJ per core cycle,
+at the typical corner (1.20 V, 25 C, runs 83 and 84). Glitch power is not counted, since the activity comes from a
 simulation without cell delays. ``make power-corners`` (``-eco`` for the second revision) gives the slow and fast
 corners on the same activity, and ``make power-report`` the share of each part of the block.
 
@@ -149,8 +149,8 @@ so they can be tighter than the block there. The chip's clock tree should allow 
 models give.
 
 The handed SPEF is the flow's extraction, and sign-off extracts afresh. On its own extraction sign-off gives a worst
-setup slack of +0.542 ns for the base at 7.548 ns and +0.705 ns for the second revision at 7.233 ns, and a worst hold
-slack of +0.079 ns for both, over both modes and every corner (runs 73 and 70). The chip should keep the smaller of
+setup slack of +0.562 ns for the base at 7.548 ns and +0.531 ns for the second revision at 7.233 ns, and a worst hold
+slack of +0.097 ns for both, over both modes and every corner (runs 83 and 84). The chip should keep the smaller of
 these and its own timing of the handed views as the block's margin.
 
 Every signal port but the clocks meets one buffer at its pin, so the chip sees one cell's input load on each input and
@@ -192,8 +192,8 @@ make targets                        ``handoff``,            ``handoff-eco``,
 reference pins                      as above                the base's registers,
                                                             chosen again on its own
                                                             database
-cells changed from the base         none                    55: 41 resized, 14 moved
-                                                            (round 1, run 70)
+cells changed from the base         none                    71: 55 resized, 16
+                                                            moved (round 1, run 82)
 outline, pins, macros, grid, clock  as built                the base's (sign-off's
 tree                                                        frozen check and
                                                             ``make check-frozen-grid``)
@@ -247,26 +247,26 @@ chip's STA run, takes the register's late arrival without credit: 40.3 ps apart 
 first build, with the same register on both sides. Release 1.2 chooses the register once a revision, and makes the
 flow's report in OpenSTA.
 
-In run 68 the check found the 12 figures of each revision within 5 ps of the flow's report, with the same reference
+In run 82 the check found the 12 figures of each revision within 5 ps of the flow's report, with the same reference
 pins on both sides, and failed on all three bad inputs.
 
 Test
 ----
 
 Scan has 16 chains: chains 0 to 14 on ``clk`` with 940 to 941 flip-flops each, the spare flip-flops included, and chain
-15 on ``ing_clk`` with 875 (run 68). Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets
+15 on ``ing_clk`` with 875 (run 82). Shift runs at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The tester budgets
 are a quarter of the shift period at every scan port. Both resets are held inactive through shift, and the test
 procedure asserts and releases them only with the clocks stopped. In capture (``test_mode`` at 1, ``scan_en`` at 0) the
 RTL's own clock gates stay open and the gates that synthesis added follow their enables, whose sources are all scan
 flip-flops and ports, so the netlist captures what the RTL does; the equivalence chain proves this with ``test_mode``
-free (run 68).
+free (run 82).
 
 Derivative at 12 lanes
 ----------------------
 
 ``vetchling_lanes12`` is a block of its own for a chip that carries the full voice load (specification, section
 Derivative at 12 lanes). It is one revision at 132.48 MHz, with the base's ports, modes, constraints, port budgets and
-test. What differs for the chip is given here, with the figures of its layout of commit 5b4a3db.
+test. What differs for the chip is given here, with the figures of its layout of commit 41a17c5.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -292,9 +292,9 @@ Clock arrivals
 ~~~~~~~~~~~~~~
 
 The reference registers are chosen by the base's rule on the derivative's routed database, and its handed SDCs name
-them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.238 ns, with the latest sink
-at 2.586 ns, and the ``ing_clk`` registers 1.187 ns, with the latest sink at 1.262 ns (run 68). The ``clk`` mean lies
-0.178 ns later than the base's, so a chip that holds both blocks balances each to its own mean.
+them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.198 ns, with the latest sink
+at 2.471 ns, and the ``ing_clk`` registers 0.975 ns, with the latest sink at 1.041 ns (run 82). The ``clk`` mean lies
+0.030 ns later than the base's, so a chip that holds both blocks balances each to its own mean.
 
 Power feed
 ~~~~~~~~~~
@@ -311,8 +311,8 @@ VSS    12, from 151.20 to 1814.40 every 151.2          21, from 23.68 to 3047.68
 ====== =============================================== ===============================================
 
 The run records give sign-off's static drop on them. On the workload at 3 high-rate and 20 voice users, with glitch
-power left out as for the base, its power check gives 136.92 mW at the typical corner, 1,033.4 pJ per core cycle
-(run 71).
+power left out as for the base, its power check gives 137.10 mW at the typical corner, 1,034.8 pJ per core cycle
+(run 85).
 
 Views
 ~~~~~
@@ -323,8 +323,8 @@ its corner loaded. ``make TOP=vetchling_lanes12 views`` copies the LEF, the thre
 pin order into ``views/vetchling_lanes12/``, where sign-off's rebuilt check holds them equal to the built ones.
 
 ``make TOP=vetchling_lanes12 integration-check`` found all 12 figures within 5 ps of the flow's report, with the same
-reference pins, and failed on all three bad inputs (run 68). Sign-off gives a worst setup slack of +0.128 ns and a
-worst hold slack of +0.041 ns, which the chip keeps as for the base (run 71).
+reference pins, and failed on all three bad inputs (run 82). Sign-off gives a worst setup slack of +0.428 ns and a
+worst hold slack of +0.099 ns, which the chip keeps as for the base (run 85).
 
 Derivative's second revision
 ----------------------------
@@ -332,7 +332,7 @@ Derivative's second revision
 ``vetchling_lanes12_eco`` is one revision of the derivative at 138.24 MHz, made by one ECO round on the derivative's
 routed database (specification, section Second revision of the derivative). It has the derivative's ports, modes,
 constraints and test, and what differs from the derivative is given here, with the figures of its layout of commit
-5b4a3db.
+41a17c5.
 
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
@@ -355,8 +355,8 @@ make targets                        ``make TOP=vetchling_lanes12``         ``mak
 ``egr_data`` output delay, max
 ``egr_ready`` input delay, max      3.3966 ns                              3.25485 ns
 reference pins                      as in section Derivative at 12 lanes   chosen again on its own database
-cells changed from the derivative   none                                   61: 48 resized, 13 moved
-                                                                           (run 72)
+cells changed from the derivative   none                                   183: 125 resized, 58 moved
+                                                                           (run 82)
 outline, pins, macros, grid, clock  as built                               the derivative's (sign-off's
 tree                                                                       frozen check and ``make
                                                                            TOP=vetchling_lanes12
@@ -367,16 +367,16 @@ Clock arrivals
 ~~~~~~~~~~~~~~
 
 The reference registers are chosen by the same rule again on the second revision's routed database, and its handed
-SDCs name them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.237 ns, with the
-latest sink at 2.586 ns, and the ``ing_clk`` figures equal the derivative's (run 68).
+SDCs name them. At the slow corner the clock report gives the ``clk`` registers a mean arrival of 2.197 ns, with the
+latest sink at 2.473 ns, and the ``ing_clk`` figures equal the derivative's (run 82).
 
 Power
 ~~~~~
 
 The supply straps and feed points are the derivative's, 273 VDD and 252 VSS, which the second revision's sign-off
 configuration lists again, and the run records give sign-off's static drop on them. On the workload at 7.233 ns, with
-glitch power left out as for the base, its power check gives 142.42 mW at the typical corner, 1,030.1 pJ per core cycle
-(run 72).
+glitch power left out as for the base, its power check gives 142.61 mW at the typical corner, 1,031.5 pJ per core cycle
+(run 86).
 
 Views
 ~~~~~
@@ -388,5 +388,5 @@ SDCs and the pin order into ``views/vetchling_lanes12_eco/``, where sign-off's r
 built ones. Its pin file equals the derivative's except for the generator line.
 
 ``make TOP=vetchling_lanes12 integration-check-eco`` found all 12 figures within 5 ps of the flow's report, with the
-same reference pins, and failed on all three bad inputs (run 68). Sign-off gives a worst setup slack of +0.202 ns at
-7.233 ns and a worst hold slack of +0.041 ns, which the chip keeps as for the base (run 72).
+same reference pins, and failed on all three bad inputs (run 82). Sign-off gives a worst setup slack of +0.441 ns at
+7.233 ns and a worst hold slack of +0.099 ns, which the chip keeps as for the base (run 86).
