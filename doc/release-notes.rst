@@ -9,6 +9,25 @@ SIGNOFF_FLAGS=--release`` in a clean clone of its commit, placed beside the proj
 record is listed in `Runs <../runs/index.rst>`__. Figures are sign-off's, on its own extraction, unless a row names
 another report.
 
+Changes since release 1.7
+-------------------------
+
+These changes are not yet released: no clean-clone release run has signed them off.
+
+- 08ba163: the core reset clears the ingress FIFO's write pointer at once as well as through its aligned
+  ``ing_clk`` copy, so that a core reset shorter than about two ``ing_clk`` cycles no longer lets the read side
+  replay up to 32 old beats as new packets (interface, section Resets; specification, section Clocks and modes).
+- 358b380: the bench scene ``short_core_reset``, run as ``+test=core_reset+short_core_reset``, sweeps a core reset
+  pulse from 0.3 ns to three ``ing_clk`` cycles at 8 and 12 lanes; it fails on release 1.7's RTL and passes on the
+  mended RTL.
+- 0b3a864: the gate-enable check walks through delay cells instead of taking them for latches.
+- 41a17c5: ``sg13g2_buf_4`` drives every cluster of registers in the clock tree; with the tree builder's own leaf
+  sizing the base built from commit 08ba163 came to 920.53 pJ a cycle, over its bound of 920.
+- fd797fe and 2268559: ECO caps of 2,995 and 3,655 instances, 3% of the new first revisions' counts.
+
+The four layouts of commit 41a17c5 and their records are in `A short core reset, the clock tree's leaves, and the
+four layouts again <../runs/026-short-core-reset.rst>`__.
+
 Release 1.7
 -----------
 

@@ -197,6 +197,27 @@ Run Commit     Stage reached                    WNS             TNS            H
                1.7); main DRC rules only
 75  5b4a3db    base, DRC with the extra rules:  +0.542          0              +0.079       not read 0     2979.8 x 1871.1 um    `025-release-run.rst`_
                no marker
+76  08ba163    four layouts, flow's report      +0.71 (+0.68)   0 (0)          +0.08        0        0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+77  358b380    base, ``--record`` subset        +0.813          0              +0.103       not read 0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+               (fail: goals, 920.53 pJ)
+78  358b380    base second revision,            (+0.733)        (0)            +0.103       not read 0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+               ``--record`` subset
+79  358b380    derivative, ``--record``         +0.598          0              +0.110       not read 0     3145.0 x 1973.2 um    `026-short-core-reset.rst`_
+               subset
+80  358b380    derivative second revision,      (+0.466)        (0)            +0.106       not read 0     3145.0 x 1973.2 um    `026-short-core-reset.rst`_
+               ``--record`` subset
+81  342ab95    four layouts, slew aim 0.105     +0.44 (+0.16)   0 (0)          -0.02        0        0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+               ns (flow's report; stopped)
+82  41a17c5    four layouts, ``sg13g2_buf_4``   +0.47 (+0.45)   0 (0)          +0.10        0        0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+               leaves; project checks
+83  2268559    base, ``--record`` subset        +0.562          0              +0.097       not read 0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+               (routing rules timed out)
+84  2268559    base second revision,            (+0.531)        (0)            +0.097       not read 0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+               ``--record`` (rules timed out)
+85  2268559    derivative, ``--record``         +0.428          0              +0.099       not read 0     3145.0 x 1973.2 um    `026-short-core-reset.rst`_
+               (rules timed out)
+86  2268559    derivative second revision,      (+0.441)        (0)            +0.099       not read 0     3145.0 x 1973.2 um    `026-short-core-reset.rst`_
+               ``--record`` subset
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -224,3 +245,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _023-release-run.rst: 023-release-run.rst
 .. _024-reset-domains-and-carry.rst: 024-reset-domains-and-carry.rst
 .. _025-release-run.rst: 025-release-run.rst
+.. _026-short-core-reset.rst: 026-short-core-reset.rst
