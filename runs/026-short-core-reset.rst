@@ -86,12 +86,13 @@ Runs
   check of one tile had not ended after its time-out on a machine running the project checks, the record runs and
   the niced extra-rule DRC runs together; ``routing`` passed on the derivative's second revision.
 - Run 87: ``signoff run`` with ``--release`` of each configuration in the working checkout at commit ee5f1d4 on
-  run 82's build, started after the record runs. The second revisions' runs were stopped: the derivative's by the
+  run 82's build, started after the record runs (not a clean-clone release run). The base ended ``SIGNOFF PASS
+  vetchling: 31 passed; not applicable: frozen, levels, faults`` in 5,707 s (``runs/excerpts/run87-vetchling-
+  signoff.txt``): lines 98.4%, branches 97.3%, mutants 28 of 30 and 20 of 20, IR drop 0.151%, no DRC marker, clock
+  power 27.42 mW, record within 2% of the record run. The second revisions' runs were stopped: the derivative's by the
   kernel's out-of-memory killer with four runs, their DRC decks and the project checks on the machine, the base's by
-  hand to keep memory for the first revisions. When this record was written the base had passed every check that had
-  ended (lock, rebuilt, design, size, structure, crossings, placement, antenna, equiv, grid, coverage, parasitics,
-  electrical, slack, corners, power, rtl; frozen N/A) and the derivative eleven (lvs among them); mutants, gatesim, IR
-  drop, DRC, clocks, bench, routing, sdc, goals and record had not ended.
+  hand to keep memory for the first revisions. The derivative's run had not ended when this record was written; it
+  had passed every check that had ended.
 
 ========================= ============= ============= ============== ============ ============================
 Configuration             DEF MD5       setup, worst  hold, worst    energy       ECO changes
