@@ -91,8 +91,11 @@ Runs
   signoff.txt``): lines 98.4%, branches 97.3%, mutants 28 of 30 and 20 of 20, IR drop 0.151%, no DRC marker, clock
   power 27.42 mW, record within 2% of the record run. The second revisions' runs were stopped: the derivative's by the
   kernel's out-of-memory killer with four runs, their DRC decks and the project checks on the machine, the base's by
-  hand to keep memory for the first revisions. The derivative's run had not ended when this record was written; it
-  had passed every check that had ended.
+  hand to keep memory for the first revisions. The derivative ended ``SIGNOFF PASS vetchling_lanes12: 31 passed; not
+  applicable: frozen, levels, faults`` in 7,308 s (``runs/excerpts/run87-vetchling_lanes12-signoff.txt``): lines
+  98.4%, branches 97.3%, mutants 26 of 30 and 15 of 20 with the nine survivors that the verification document lists
+  at 12 lanes (1, 2, 7, 21, 91, 98, 99, 104, 108), IR drop 0.135%, no DRC marker, LVS clean. The base's survivors are
+  22 and 26, as before. The second revisions were not run again.
 
 ========================= ============= ============= ============== ============ ============================
 Configuration             DEF MD5       setup, worst  hold, worst    energy       ECO changes

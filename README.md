@@ -24,13 +24,13 @@ The base's routed layout of commit 41a17c5, its 69 spare islands marked in magen
 | SRAM clock pins outside 0.20 to 0.25 ns (4) | design target, none | 3 of 20 | 3 of 20 | 5 of 20 | 5 of 20 |
 | Scan chains shifting on the routed netlist (4) | 16 | 16 | 16 | 16 | 16 |
 | Reset captures split by a timed sweep (4) | none | none | not run | none | not run |
-| Bench lines, branches (5) | 90%, 90% | 98.4%, 97.3% | not run | not ended | not run |
-| Mutants caught, all and control (5) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | not run | not ended | not run |
-| Static IR drop, worst rail (5) | at most 3% | 0.151% | not run | not ended | not run |
-| DRC main rules, LVS, antennas (5) | clean | clean | not run | not ended | not run |
-| Sign-off with the release bars (5) | SIGNOFF PASS | PASS | not run | not ended | not run |
+| Bench lines, branches (5) | 90%, 90% | 98.4%, 97.3% | not run | 98.4%, 97.3% | not run |
+| Mutants caught, all and control (5) | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | not run | 26 of 30, 15 of 20 | not run |
+| Static IR drop, worst rail (5) | at most 3% | 0.151% | not run | 0.135% | not run |
+| DRC main rules, LVS, antennas (5) | clean | clean | not run | clean | not run |
+| Sign-off with the release bars (5) | SIGNOFF PASS | PASS | not run | PASS | not run |
 
-Figures are sign-off's, on its own extraction, from the record runs of the four layouts of commit 41a17c5 (runs 83 to 86, [runs/026-short-core-reset.rst](runs/026-short-core-reset.rst)), unless marked (4), which are the project's checks on the same layouts (run 82; the sweep runs on the first revisions). (1) The derivative's energy is recorded without a bound. (2) The plan's first estimate of about 33,000 cells left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros, and was corrected at RTL freeze (specification, section Size). (3) The derivative's outline has a goal of its own, at most 6,206,000 um2. The ECO caps are 3% of each first revision's placed instances without filler and spares. (5) Sign-off runs of every check with the release bars, in the working checkout at commit ee5f1d4 on these layouts (run 87; not a clean-clone release): the base ended `SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults`; the derivative's run had not ended when this table was written, and the second revisions' runs were stopped for memory, one by the kernel's out-of-memory killer. The kit's extra DRC rules were not run on these layouts.
+Figures are sign-off's, on its own extraction, from the record runs of the four layouts of commit 41a17c5 (runs 83 to 86, [runs/026-short-core-reset.rst](runs/026-short-core-reset.rst)), unless marked (4), which are the project's checks on the same layouts (run 82; the sweep runs on the first revisions). (1) The derivative's energy is recorded without a bound. (2) The plan's first estimate of about 33,000 cells left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros, and was corrected at RTL freeze (specification, section Size). (3) The derivative's outline has a goal of its own, at most 6,206,000 um2. The ECO caps are 3% of each first revision's placed instances without filler and spares. (5) Sign-off runs of every check with the release bars, in the working checkout at commit ee5f1d4 on these layouts (run 87; not a clean-clone release): `SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults`. The second revisions' runs were stopped for memory, one by the kernel's out-of-memory killer, and not run again; their record runs (84, 86) passed slack, power, frozen, goals and the rest of their subset. The kit's extra DRC rules were not run on these layouts.
 
 ## Releases
 
