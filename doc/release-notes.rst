@@ -9,10 +9,30 @@ SIGNOFF_FLAGS=--release`` in a clean clone of its commit, placed beside the proj
 record is listed in `Runs <../runs/index.rst>`__. Figures are sign-off's, on its own extraction, unless a row names
 another report.
 
-Changes since release 1.7
--------------------------
+Release 1.8
+-----------
 
-These changes are not yet released: no clean-clone release run has signed them off.
+Release 1.8 is commit 09361ac, signed off by run 88. It mends a fault of release 1.7's RTL that gave wrong data
+without any report at the ports, and builds the four layouts again from the mended RTL. The limits and the lock are
+unchanged.
+
+Sign-off
+~~~~~~~~
+
+In run 88 (record `Release 1.8: the short core reset mend's four layouts <../runs/027-release-run.rst>`__) a clean
+clone of commit 09361ac, placed beside the project's locked limits with ``build/`` an empty cache folder, ran ``make
+signoff SIGNOFF_FLAGS=--release`` once, without a stop (11,489 s). ``make signoff`` ended with exit 0:
+
+- ``SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
+
+The release leaves the kit's extra DRC rules out, as sign-off does for a release of over 10,000 cells; a sign-off run
+of its own on the base's layout (run 89, same DEF MD5) found no marker in 862 rules.
+
+Changes since release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - 08ba163: the core reset clears the ingress FIFO's write pointer at once as well as through its aligned
   ``ing_clk`` copy, so that a core reset shorter than about two ``ing_clk`` cycles no longer lets the read side

@@ -114,3 +114,6 @@ and takes 11.6 pJ a cycle less; the derivative gained 0.30 ns of setup and 58 ps
 
 Not run: a clean-clone release run of these commits, the kit's extra DRC rules on these layouts (the base's two runs
 were started niced and killed with the machine's other runs), and the timed reset sweep on the second revisions.
+
+The clean-clone release run of these layouts (release 1.8, run 88) and the extra-rule runs that followed are in
+`Release 1.8: the short core reset mend's four layouts <027-release-run.rst>`__.

@@ -218,6 +218,18 @@ Run Commit     Stage reached                    WNS             TNS            H
                (rules timed out)
 86  2268559    derivative second revision,      (+0.441)        (0)            +0.099       not read 0     3145.0 x 1973.2 um    `026-short-core-reset.rst`_
                ``--record`` subset
+87  ee5f1d4    both first revisions, whole      +0.562          0              +0.097       not read 0     2979.8 x 1871.1 um    `026-short-core-reset.rst`_
+               sign-off ``--release`` in the    derivative      derivative     derivative                  derivative
+               working checkout: PASS, PASS     +0.428          0              +0.099                      3145.0 x 1973.2 um
+88  09361ac    ``make signoff``, clean clone,   +0.562 (+0.531) 0 (0)          +0.097       not read 0     2979.8 x 1871.1 um    `027-release-run.rst`_
+               ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
+               PASS, PASS; exit 0 (release      +0.428 (+0.441) 0 (0)          +0.099                      3145.0 x 1973.2 um
+               1.8); main DRC rules only
+89  09361ac    base, DRC with the extra rules:  +0.562          0              +0.097       not read 0     2979.8 x 1871.1 um    `027-release-run.rst`_
+               no marker
+91  09361ac    bench: short core reset at       none            none           none         none     none  none                  `027-release-run.rst`_
+               7.548 and 7.233 ns, mended and
+               release 1.7 RTL
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -246,3 +258,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _024-reset-domains-and-carry.rst: 024-reset-domains-and-carry.rst
 .. _025-release-run.rst: 025-release-run.rst
 .. _026-short-core-reset.rst: 026-short-core-reset.rst
+.. _027-release-run.rst: 027-release-run.rst
