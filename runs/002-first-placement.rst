@@ -30,16 +30,16 @@ Trial clock tree
 
 The trunk of ``sg13g2_buf_16`` from the south-west corner reaches the tap beside the regeneration sums, and the tree builder completes the levels below it.
 
-============================================ =================== ===========
-Figure                                       Measured            Limit
-============================================ =================== ===========
-``clk`` insertion delay                      2.231 ns            3.0 ns
-``clk`` skew over every sink, macros in      0.323 ns            0.6 ns
-register spread                              0.098 ns            0.30 ns
-macro lead over the registers' mean          0.184 to 0.281 ns   0.20 to 0.25 ns
+============================================ ==================== ===========
+Figure                                       Measured             Limit
+============================================ ==================== ===========
+``clk`` insertion delay                      2.231 ns             3.0 ns
+``clk`` skew over every sink, macros in      0.323 ns             0.6 ns
+register spread                              0.098 ns             0.30 ns
+macro lead over the registers' mean          0.184 to 0.281 ns    0.20 to 0.25 ns
 ``ing_clk`` insertion, skew                  0.750 ns, 0.013 ns
 port register spread, ``clk``, ``ing_clk``   0.010 ns, 0.009 ns
 SRAM input hold at slow, fast                -0.760 ns, -0.620 ns
-============================================ =================== ===========
+============================================ ==================== ===========
 
 443 of the 912 SRAM data and address pins miss hold at the slow corner and 460 at the fast one, as the plan expected before its delay cells are in. Two of the 16 macros lead by less than 0.20 ns and one by more than 0.25 ns. The clock gates sit two to four buffer levels above their registers instead of one. Behind the trial tree, shift mode meets hold (+0.10 ns slow, +0.01 ns fast) but misses the 7.0 ns bound on ``rst_n`` by 0.36 ns, because the reset leaves as a chain of about 35 buffers. These are the inputs of the clock tree and routing stage.

@@ -50,8 +50,8 @@ Test                                 release 1.6 (commit 21fcd94)               
 ==================================== =========================================== =============================================
 ``+test=config+carry_rewrite``       fails, 1,392 errors (block 103 SYMBOLS      passes, 8 and 12 lanes
                                      beat 1 first), 8 and 12 lanes
-``+test=ingress_reset+last_beat_     fails, 4 errors at 8 lanes and 3 at 12:     passes; blocks of the first 8 or 9 steps
-reset``                              blocks of three steps run with a stale      dropped and counted, the others run whole
+``+test=ingress_reset+``             fails, 4 errors at 8 lanes and 3 at 12:     passes; blocks of the first 8 or 9 steps
+``last_beat_reset``                  blocks of three steps run with a stale      dropped and counted, the others run whole
                                      last word, and the read side's release
                                      one ``clk`` edge early
 ``make reset-split`` (timed          102 of 401 steps split the header take,     no split in either scene, base and derivative

@@ -1,5 +1,5 @@
 A short core reset, the clock tree's leaves, and the four layouts again (runs 76 to 87)
-======================================================================================
+=======================================================================================
 
 Fault
 -----
@@ -39,8 +39,8 @@ each followed by one SAMPLES packet that must run with mask 0.
 ================================ ============================================== =========================
 Run                              release 1.7's RTL (commit b32e368)             RTL of commit 08ba163
 ================================ ============================================== =========================
-``+test=core_reset+short_core_   fails at 8 lanes (14 of 30 blocks with user u  passes, 8 and 12 lanes
-reset +seed=1``                  enabled, pulses of 0.3 to 8.4 ns) and at 12
+``+test=core_reset+``            fails at 8 lanes (14 of 30 blocks with user u  passes, 8 and 12 lanes
+``short_core_reset +seed=1``     enabled, pulses of 0.3 to 8.4 ns) and at 12
                                  (15 of 30)
 ``+test=core_reset +seed=1``     passes                                         passes, 8 and 12 lanes
 ================================ ============================================== =========================
