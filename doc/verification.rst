@@ -145,7 +145,7 @@ Run                               What it covers
 
 The ``carry_rewrite`` and ``last_beat_reset`` scenes test the RTL changes of commit 6199794. Since the sign-off bench list holds at most twelve runs, each follows an older scene in one run, with the mask cleared between them: ``+test=config+carry_rewrite +seed=1`` and ``+test=ingress_reset+last_beat_reset +seed=1``. Both runs fail on the RTL of release 1.6 (commit 21fcd94) at 8 and 12 lanes, and pass on the present RTL. In ``+test=carry_rewrite`` release 1.6 adds the carry words of block 101 to symbol 0 of block 103 and those of block 104 to block 105, and in block 203 the words of block 201 to symbols 24 to 30 and that of block 202 to symbol 31. The stage 2 carry words formed in blocks 103 and 105 then change blocks 104 and 106 as well. In the ``last_beat_reset`` scene the RTL drops the blocks of the first 8 or 9 steps, up to about 30 ns after the transfer, and runs the others. Release 1.6 drops those of the first 10 or 11 and runs the blocks of the next three steps with a stale last word (antenna 1, chip 255).
 
-The ``short_core_reset`` scene tests the rule of the interface (section Resets) that a core reset of any width, down to a pulse with no clock edge inside it, resets all core state and leaves the mask at zero. It follows the core reset run in ``+test=core_reset+short_core_reset +seed=1``. On the RTL of release 1.7 (commit b32e368) the run fails at 8 and 12 lanes. In the simulator the blocks of 14 steps at 8 lanes and 15 at 12, all with pulses of 0.3 to 8.4 ns, ran with user u enabled (17 SYMBOLS beats, every RESIDUAL beat apart from the samples, 1,072 cycles against the schedule's 537), and each of their STATUS packets counts one dropped block; the other pulses up to 8.4 ns and every pulse from 10.05 ns up gave mask 0. Verilator stops the run at the scoreboard's first error, the 1,072 cycles of the first step's block. On the RTL of commit 08ba163 the run passes at both lane counts with all 30 blocks at mask 0, and ``+test=core_reset +seed=1`` alone passes as well. The joined run ends at about 810 us of simulated time, of which the scene takes about 575 us. In the sign-off bench check (``signoff run signoff/vetchling.toml --only design,bench`` and the same with ``signoff/vetchling_lanes12.toml``), on a copy of this tree with the RTL of commit 08ba163, every run passed at both lane counts, and Verilator 5.046 took 2.6 s for the joined run at 8 lanes and 3.1 s at 12 against the limit of 20 s a run.
+The ``short_core_reset`` scene tests the rule of the interface (section Resets) that a core reset of any width, down to a pulse with no clock edge inside it, resets all core state and leaves the mask at zero. It follows the core reset run in ``+test=core_reset+short_core_reset +seed=1``. On the RTL of release 1.7 (commit b32e368) the run fails at 8 and 12 lanes. In the simulator the blocks of 14 steps at 8 lanes and 15 at 12, all with pulses of 0.3 to 8.4 ns, ran with user u enabled (17 SYMBOLS beats, every RESIDUAL beat apart from the samples, 1,072 cycles against the schedule's 537), and each of their STATUS packets counts one dropped block; the other pulses up to 8.4 ns and every pulse from 10.05 ns up gave mask 0. Verilator stops the run at the scoreboard's first error, the 1,072 cycles of the first step's block. On the RTL of commit 08ba163 the run passes at both lane counts with all 30 blocks at mask 0, and ``+test=core_reset +seed=1`` alone passes as well. The joined run ends at about 810 us of simulated time, of which the scene takes about 575 us. In the sign-off bench check (``signoff run signoff/vetchling.toml --only design,bench`` and the same with ``signoff/vetchling_lanes12.toml``), on a copy of this tree with the RTL of commit 08ba163, every run passed at both lane counts, and Verilator 5.046 took 2.6 s for the joined run at 8 lanes and 3.1 s at 12 against the limit of 20 s a run. The bench list runs the scene with ``clk`` at the first revision's period alone. Run by hand at the second revision's period of 7.233 ns as well, and with seeds 2 and 3 (run 91, in the run record of release 1.8), it gave mask 0 in every step on the RTL of release 1.8, at 8 and 12 lanes, and on the RTL of release 1.7 15 of 30 blocks with the user enabled at 7.233 ns at both lane counts (14 at 8 lanes and 7.548 ns, whatever the seed). The seed changes the samples but not the pulse times, so each period tests one fixed set of 30 pulse phases.
 
 In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 
