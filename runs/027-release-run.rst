@@ -1,4 +1,4 @@
-Release 1.8: the short core reset mend's four layouts (runs 88 to 92)
+Release 1.8: the short core reset mend's four layouts (runs 88 to 93)
 =====================================================================
 
 Run 88 ran ``make signoff SIGNOFF_FLAGS=--release`` once in a clean clone of commit 09361ac, made in an empty folder
@@ -39,14 +39,15 @@ Bench lines 98.4% and branches 97.3% in each configuration. Mutants: the base's 
 the verification document. The derivative's nine survivors (1, 2, 7, 21, 91, 98, 99, 104 and 108, with 10, 12 and 31
 set aside by rule) are the nine that the verification document's table lists at 12 lanes.
 
-Extra rules (runs 89 and 90)
-----------------------------
+Extra rules (runs 89, 90, 92 and 93)
+------------------------------------
 
 The release leaves the kit's extra DRC rules out, as sign-off does for a release of over 10,000 cells. ``signoff run
 signoff/vetchling.toml --only drc`` without ``--release``, niced beside the release run with three jobs, ran the main
 and extra rules on the base's layout (same DEF MD5) in 6,633 s: 862 rules, no marker in any of the nine decks
-(run 89, ``runs/excerpts/run89-extra-rules.txt``). Run 90 ran the same on the base's second revision and run 92 on the derivative, from the working checkout on the
-same layouts; neither had ended at this record.
+(run 89, ``runs/excerpts/run89-extra-rules.txt``). Run 90 ran the same on the base's second revision (DEF MD5 72520974...) in 6,230 s: 862 rules, no marker
+(``runs/excerpts/run90-extra-rules.txt``). Runs 92 and 93 run them on the derivative's two layouts from the working
+checkout; neither had ended at this record.
 
 The short core reset at the second revision's clock (run 91)
 ------------------------------------------------------------

@@ -227,6 +227,8 @@ Run Commit     Stage reached                    WNS             TNS            H
                1.8); main DRC rules only
 89  09361ac    base, DRC with the extra rules:  +0.562          0              +0.097       not read 0     2979.8 x 1871.1 um    `027-release-run.rst`_
                no marker
+90  09361ac    base second revision, DRC with   (+0.531)        (0)            +0.097       not read 0     2979.8 x 1871.1 um    `027-release-run.rst`_
+               the extra rules: no marker
 91  09361ac    bench: short core reset at       none            none           none         none     none  none                  `027-release-run.rst`_
                7.548 and 7.233 ns, mended and
                release 1.7 RTL
