@@ -231,7 +231,8 @@ SIGNOFF_FLAGS ?=
 BASE_CHECKS := spare-report spare-report-bad gate-enables gate-enables-bad scan-shift-final reset-xcheck-final checks-selftest-final clock-report \
   clock-report-bad integration-check integration-check-bad reset-split reset-split-bad
 ECO_CHECKS := eco-spare-report eco-scan-shift eco-reset-xcheck eco-checks-selftest eco-clock-report eco-clock-report-bad check-frozen-grid \
-  check-frozen-grid-bad eco-gate-enables eco-gate-enables-bad integration-check-eco integration-check-bad-eco
+  check-frozen-grid-bad eco-gate-enables eco-gate-enables-bad integration-check-eco integration-check-bad-eco reset-split-eco \
+  reset-split-eco-bad
 DERIVATIVE := vetchling_lanes12
 
 SIGNOFF_JOBS := 6

@@ -48,9 +48,10 @@ Target                                          What it checks
 ``equivalence-final``                           the routed netlist is proved equal to the RTL through the stitched
                                                 netlist, with ``scan_en`` at 0 and ``test_mode`` free
 ``equivalence-revisions``                       the second revision's routed netlist is proved equal to the first's
-``reset-split``                                 in a timed gate-level sweep of the first revision (slow corner, SDF
-                                                from the routed database), no reset's fall splits a capture in the
-                                                other clock domain
+``reset-split``, ``reset-split-eco``            in a timed gate-level sweep of the first revision, or of the second
+                                                with ``clk`` at its period (slow corner, SDF from the routed
+                                                database), no reset's fall splits a capture in the other clock
+                                                domain
 =============================================== ==================================================================
 
 Each check has a bad-input run of its own, a target ending in ``-bad`` or a self-test for the scan and reset checks, and ``make signoff`` runs those of the routed netlists too.

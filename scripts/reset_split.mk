@@ -1,19 +1,25 @@
 # timed gate-level sweep of each reset against a capture in the other domain, included by Makefile after its own variables
 
-SPLIT_DIR ?= $(BUILD)/reset_split
+# SPLIT_BUILD and SPLIT_PERIOD name the routed database and its core period: the first revision's by default, the
+# second revision's in reset-split-eco.
+SPLIT_BUILD ?= $(BUILD)
+SPLIT_PERIOD ?= $(PERIOD)
+SPLIT_DIR ?= $(SPLIT_BUILD)/reset_split
 SPLIT_CORNER := slow
 SPLIT_THREADS := 4
 SPLIT_NETLIST = $(SPLIT_DIR)/$(TOP).v
 SPLIT_SDF = $(SPLIT_DIR)/$(TOP).sdf
-SPLIT_RUN = SIMULATOR=$(SIMULATOR) scripts/reset_split --threads $(SPLIT_THREADS)
+SPLIT_CORE_PS = $(shell $(PYTHON_EXE) -c 'print(round($(SPLIT_PERIOD) * 1000))')
+SPLIT_RUN = SIMULATOR=$(SIMULATOR) scripts/reset_split --threads $(SPLIT_THREADS) --core-ps $(SPLIT_CORE_PS)
 
-.PHONY: reset-split reset-split-bad
+.PHONY: reset-split reset-split-bad reset-split-eco reset-split-eco-bad
 
 # netlist and delays from the same routed database, at one corner
 $(SPLIT_SDF): private THREADS := $(SPLIT_THREADS)
-$(SPLIT_SDF): $(BUILD)/final.done flow/write_sdf.tcl
+$(SPLIT_SDF): $(SPLIT_BUILD)/final.done flow/write_sdf.tcl
 	@mkdir -p $(SPLIT_DIR)
-	@CORNERS=$(SPLIT_CORNER) SDF_NETLIST=$(abspath $(SPLIT_NETLIST)) SDF_FILE=$(abspath $@) $(LAYOUT_RUN) flow/write_sdf.tcl \
+	@BUILD_DIR=$(abspath $(SPLIT_BUILD)) PERIOD=$(SPLIT_PERIOD) CORNERS=$(SPLIT_CORNER) SDF_NETLIST=$(abspath $(SPLIT_NETLIST)) \
+	  SDF_FILE=$(abspath $@) $(LAYOUT_RUN) flow/write_sdf.tcl \
 	  > $(SPLIT_DIR)/write_sdf.log 2>&1 || { tail -20 $(SPLIT_DIR)/write_sdf.log; false; }
 	@test -s $(SPLIT_NETLIST) || { echo "reset_split: FAIL no netlist beside $@"; false; }
 
@@ -38,3 +44,7 @@ reset-split-bad: $(SPLIT_SDF)
 	  || { tail -20 $(SPLIT_DIR)/bypassed.log; false; }
 	@grep -E "^reset_split: (samples|discard): |SPLIT" $(SPLIT_DIR)/bypassed.log
 	@echo "reset_split: fails as it should with both aligned copies bypassed to their first stage"
+
+# the same sweep and bad input on the second revision's routed database, with clk at its period
+reset-split-eco reset-split-eco-bad:
+	@$(MAKE) --no-print-directory $(subst -eco,,$@) SPLIT_BUILD=$(ECO_BUILD) SPLIT_PERIOD=$(ECO_PERIOD)
