@@ -60,3 +60,16 @@ at 8 lanes and at 12 (7.233 ns, seed 2), on the RTL of commit 09361ac and on rel
 7.548 ns and 15 at 7.233 ns, at 8 lanes and at 12, and the run failed each time. The seed changes the samples but not
 the pulse times, so the outcome of each step was the same for every seed at one period: the scene tests the phases
 that its 30 steps give at each period, not a random spread of them.
+
+The second revisions' timed reset sweep (run 94)
+------------------------------------------------
+
+The release run swept the first revisions alone. ``make reset-split-eco`` and ``make reset-split-eco-bad``, new after
+the release, run the timed sweep and its bad input on each second revision's routed database with ``clk`` at
+7.233 ns (``scripts/reset_split --core-ps``). Run 94 ran them from the working checkout on release 1.8's second
+revisions (``runs/excerpts/run94-reset-split-eco.txt``): no step of either scene split a capture at 8 or 12 lanes,
+and the bypassed copies split 56 and 23 steps on the base and 64 and 18 on the derivative, the first revisions'
+counts in run 88. The discard scene counted 11,271 and 8,287 timing-check violations, against 3,585 and 4,558 on the
+first revisions, almost all on the egress packer's registers under the core reset's clear; they are counted and not
+judged (verification document, section Reset capture with cell and wire delays). Given a ``clk`` period of 0 ps the script fails. ``make
+signoff`` runs both targets from the next release on.

@@ -232,6 +232,9 @@ Run Commit     Stage reached                    WNS             TNS            H
 91  09361ac    bench: short core reset at       none            none           none         none     none  none                  `027-release-run.rst`_
                7.548 and 7.233 ns, mended and
                release 1.7 RTL
+94  035ba28    both second revisions, timed     none            none           none         none     none  none                  `027-release-run.rst`_
+               reset sweep at 7.233 ns: no
+               split; bad input splits
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
