@@ -1,4 +1,4 @@
-Release 1.8: the short core reset mend's four layouts (runs 88 to 93)
+Release 1.8: the short core reset mend's four layouts (runs 88 to 94)
 =====================================================================
 
 Run 88 ran ``make signoff SIGNOFF_FLAGS=--release`` once in a clean clone of commit 09361ac, made in an empty folder
@@ -46,8 +46,9 @@ The release leaves the kit's extra DRC rules out, as sign-off does for a release
 signoff/vetchling.toml --only drc`` without ``--release``, niced beside the release run with three jobs, ran the main
 and extra rules on the base's layout (same DEF MD5) in 6,633 s: 862 rules, no marker in any of the nine decks
 (run 89, ``runs/excerpts/run89-extra-rules.txt``). Run 90 ran the same on the base's second revision (DEF MD5 72520974...) in 6,230 s: 862 rules, no marker
-(``runs/excerpts/run90-extra-rules.txt``). Runs 92 and 93 run them on the derivative's two layouts from the working
-checkout; neither had ended at this record.
+(``runs/excerpts/run90-extra-rules.txt``). Run 92 ran the same on the derivative's layout (DEF MD5 6f73dfc0...) in 7,291 s: 862 rules,
+no marker (``runs/excerpts/run92-extra-rules.txt``). Run 93, on the derivative's second revision, had not ended at
+this record.
 
 The short core reset at the second revision's clock (run 91)
 ------------------------------------------------------------
