@@ -29,8 +29,7 @@ signoff SIGNOFF_FLAGS=--release`` once, without a stop (11,489 s). ``make signof
 - ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
 
 The release leaves the kit's extra DRC rules out, as sign-off does for a release of over 10,000 cells; sign-off runs
-of their own on the base's two layouts and the derivative's first (runs 89, 90 and 92, same DEF MD5) found no
-marker in 862 rules.
+of their own on all four layouts (runs 89, 90, 92 and 93, same DEF MD5) found no marker in 862 rules.
 
 Changes since release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~

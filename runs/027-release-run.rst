@@ -47,8 +47,9 @@ signoff/vetchling.toml --only drc`` without ``--release``, niced beside the rele
 and extra rules on the base's layout (same DEF MD5) in 6,633 s: 862 rules, no marker in any of the nine decks
 (run 89, ``runs/excerpts/run89-extra-rules.txt``). Run 90 ran the same on the base's second revision (DEF MD5 72520974...) in 6,230 s: 862 rules, no marker
 (``runs/excerpts/run90-extra-rules.txt``). Run 92 ran the same on the derivative's layout (DEF MD5 6f73dfc0...) in 7,291 s: 862 rules,
-no marker (``runs/excerpts/run92-extra-rules.txt``). Run 93, on the derivative's second revision, had not ended at
-this record.
+no marker (``runs/excerpts/run92-extra-rules.txt``), and run 93 on the derivative's second revision (DEF MD5
+f6cdb883...) in 7,308 s: 862 rules, no marker (``runs/excerpts/run93-extra-rules.txt``). All four layouts of release
+1.8 are clean in the kit's main and extra rules.
 
 The short core reset at the second revision's clock (run 91)
 ------------------------------------------------------------

@@ -234,6 +234,8 @@ Run Commit     Stage reached                    WNS             TNS            H
                release 1.7 RTL
 92  09361ac    derivative, DRC with the extra   +0.428          0              +0.099       not read 0     3145.0 x 1973.2 um    `027-release-run.rst`_
                rules: no marker
+93  09361ac    derivative second revision, DRC  (+0.441)        (0)            +0.099       not read 0     3145.0 x 1973.2 um    `027-release-run.rst`_
+               with the extra rules: no marker
 94  035ba28    both second revisions, timed     none            none           none         none     none  none                  `027-release-run.rst`_
                reset sweep at 7.233 ns: no
                split; bad input splits

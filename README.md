@@ -30,7 +30,7 @@ The base's routed layout of commit 41a17c5, its 69 spare islands marked in magen
 | DRC main rules, LVS, antennas (5) | clean | clean | clean | clean | clean |
 | Sign-off with the release bars (5) | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
-Figures are sign-off's, on its own extraction, from the record runs of the four layouts of commit 41a17c5 (runs 83 to 86, [runs/026-short-core-reset.rst](runs/026-short-core-reset.rst)), unless marked (4), which are the project's checks on the same layouts (run 82; the sweep of the first revisions also in the release run, run 88). (1) The derivative's energy is recorded without a bound. (2) The plan's first estimate of about 33,000 cells left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros, and was corrected at RTL freeze (specification, section Size). (3) The derivative's outline has a goal of its own, at most 6,206,000 um2. The ECO caps are 3% of each first revision's placed instances without filler and spares. (5) Release 1.8's clean-clone run of every check with the release bars (run 88, [runs/027-release-run.rst](runs/027-release-run.rst)), on layouts with the same DEF MD5 as the record runs'. The kit's extra DRC rules, which a release of this size leaves out, found no marker on three of the four layouts (runs 89, 90 and 92); see What stays open. (6) `make reset-split-eco` on the second revisions with `clk` at 7.233 ns, after the release run (run 94).
+Figures are sign-off's, on its own extraction, from the record runs of the four layouts of commit 41a17c5 (runs 83 to 86, [runs/026-short-core-reset.rst](runs/026-short-core-reset.rst)), unless marked (4), which are the project's checks on the same layouts (run 82; the sweep of the first revisions also in the release run, run 88). (1) The derivative's energy is recorded without a bound. (2) The plan's first estimate of about 33,000 cells left out the datapath widths, the buffers and queues in flip-flops and the registers at the macros, and was corrected at RTL freeze (specification, section Size). (3) The derivative's outline has a goal of its own, at most 6,206,000 um2. The ECO caps are 3% of each first revision's placed instances without filler and spares. (5) Release 1.8's clean-clone run of every check with the release bars (run 88, [runs/027-release-run.rst](runs/027-release-run.rst)), on layouts with the same DEF MD5 as the record runs'. The kit's extra DRC rules, which a release of this size leaves out, found no marker on any of the four layouts (runs 89, 90, 92 and 93); see What stays open. (6) `make reset-split-eco` on the second revisions with `clk` at 7.233 ns, after the release run (run 94).
 
 ## Releases
 
@@ -45,7 +45,7 @@ Release 1.8 mends a fault of release 1.7 (commit b32e368, run 74): release 1.7's
 
 ## What stays open
 
-- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells although every configuration asks for them, so they run in sign-off runs of their own: on release 1.8's base layout, its second revision and the derivative 862 rules found no marker (runs 89, 90 and 92); the run on the derivative's second revision had not ended at this record. The row stands in `signoff/pending` with a reason that starts with 'tool:'.
+- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells although every configuration asks for them, so they run in sign-off runs of their own: on all four layouts of release 1.8 862 rules found no marker (runs 89, 90, 92 and 93). The row stands in `signoff/pending` with a reason that starts with 'tool:'.
 - SRAM clock pins under the design target of 0.20 to 0.25 ns of lead: three of the base's at 0.198 to 0.199 ns and five of the derivative's at 0.157 to 0.184 ns, the same on each second revision's frozen tree. Hold into the SRAMs is met. The rows stand in `signoff/pending`.
 - The derivative meets its mutant bars at exactly 26 of 30 and 15 of 20. Its survivors are argued in [doc/verification.rst](doc/verification.rst); one argument rests on traces, not on a proof.
 - The timed reset sweep runs at the slow corner and one phase of the two clocks; release 1.8's run swept the first revisions alone, and the second revisions' sweep (no split, run 94) ran after it. Metastability is not modelled.
