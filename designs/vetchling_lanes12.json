@@ -70,7 +70,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=config+carry_rewrite +seed=1",
-      "+test=overflow +seed=1",
+      "+test=overflow+buffer_order +seed=1",
       "+test=core_reset+short_core_reset +seed=1",
       "+test=ingress_reset+last_beat_reset +seed=1",
       "+test=saturation +seed=1",

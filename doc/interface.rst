@@ -187,7 +187,8 @@ SELECT of two users to one slot                   accepted, both users read the 
 MASK after a TABLE packet                         takes effect only after the table write
 SAMPLES with no free input buffer                 discarded, counted as a dropped block
 SAMPLES while the previous block still runs       written to the free input buffer, waits
-two SAMPLES packets waiting                       the third one is dropped until a block starts
+two SAMPLES packets waiting                       the one that arrived first starts first, and a third
+                                                  is dropped until a block starts
 core and ingress reset together                   both domains reset, reset STATUS packet follows
 ``egr_ready`` falls with a beat offered           beat held, neither lost nor repeated
 block start and a SELECT in the same cycle        order free: the SELECT counts for this block or the next

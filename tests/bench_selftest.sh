@@ -1,7 +1,8 @@
 #!/bin/bash
 # bench_selftest.sh [WORK]: the ingress reset run passes on the RTL and fails on a copy in which the core-side copy
-# of the ingress reset leaves reset one clk edge early, with the bench's message on the rise of ing_ready, and the
-# saturation run passes the STATUS cycle check and fails it with the expected cycle counts shifted up
+# of the ingress reset leaves reset one clk edge early, with the bench's message on the rise of ing_ready; the
+# saturation run passes the STATUS cycle check and fails it with the expected cycle counts shifted up; and the buffer
+# order scene passes on the RTL and fails on a copy whose parser starts the later of two waiting blocks first
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TOP=${TOP:-$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')}
@@ -30,6 +31,7 @@ if [ ${#rtl[@]} -eq 0 ] || [ -z "$bench_top" ] || [ ${#bench[@]} -eq 0 ] || [ -z
 fi
 run=("${defines[@]}" +test=ingress_reset +seed=1 +period_ns=$period)
 schedule_run=("${defines[@]}" +test=saturation +seed=1 +period_ns=$period)
+order_run=("${defines[@]}" +test=buffer_order +seed=1 +period_ns=$period)
 
 # the mutated copy: u_ingress_reset_core alone takes an aligned synchronizer that releases from its second stage
 cp rtl/*.sv "$work/rtl/"
@@ -45,6 +47,24 @@ if [ "$(grep -c '^      \.A0 (third_stage),' "$work/rtl/reset_sync.sv")" != 1 ] 
   exit 1
 fi
 mutated=("${rtl[@]/#rtl\//$work/rtl/}")
+
+# the second mutated copy: the parser's line that marks the other input buffer as waiting tests for any other state,
+# so that of two waiting blocks the one that arrived later starts first
+mkdir -p "$work/order_rtl"
+cp rtl/*.sv "$work/order_rtl/"
+order_line='      other_waiting[b] = (buffer_state[1-b] == BUFFER_WAITING) & ~start_taken[1-b];'
+if [ "$(grep -cxF "$order_line" rtl/packet_parser.sv)" != 1 ]; then
+  echo "bench_selftest: FAIL the parser's waiting-buffer line was not found once"
+  exit 1
+fi
+sed -i 's/^\(      other_waiting\[b\] = (buffer_state\[1-b\] \)==\( BUFFER_WAITING) & ~start_taken\[1-b\];\)$/\1!=\2/' \
+  "$work/order_rtl/packet_parser.sv"
+if [ "$(grep -cxF "${order_line/==/!=}" "$work/order_rtl/packet_parser.sv")" != 1 ] \
+  || [ "$(diff rtl/packet_parser.sv "$work/order_rtl/packet_parser.sv" | grep -c '^[<>]')" != 2 ]; then
+  echo "bench_selftest: FAIL the second mutated copy was not written"
+  exit 1
+fi
+reordered=("${rtl[@]/#rtl\//$work/order_rtl/}")
 
 failures=0
 
@@ -99,8 +119,33 @@ else
   failures=$((failures + 1))
 fi
 
+# the buffer order scene, which must reach both rounds on the RTL
+tools/gate_sim "$work/order" "$bench_top" "${models[@]}" "${rtl[@]}" "${bench[@]}" "${order_run[@]}" > "$work/order.log" 2>&1
+status=$?
+if [ $status -eq 0 ] && [ "$(grep -v '^\s*$' "$work/order.log" | tail -1)" = "BENCH PASS" ] \
+  && [ "$(grep -c "^buffer order round [01]: egress held until" "$work/order.log")" = 2 ]; then
+  echo "bench_selftest: the RTL passes test=buffer_order,seed=1"
+  grep "^buffer order round" "$work/order.log" | sed 's/^/  /'
+else
+  echo "bench_selftest: FAIL the RTL ended test=buffer_order,seed=1 with exit code $status, or without both rounds"
+  tail -8 "$work/order.log" | sed 's/^/  /'
+  failures=$((failures + 1))
+fi
+
+tools/gate_sim "$work/reordered" "$bench_top" "${models[@]}" "${reordered[@]}" "${bench[@]}" "${order_run[@]}" \
+  > "$work/reordered.log" 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -q "buffer order round 0: block [0-9]* did not run" "$work/reordered.log"; then
+  echo "bench_selftest: the later block started first fails as it should, with exit code $status"
+  grep "ERROR" "$work/reordered.log" | head -3 | sed 's/^/  /'
+else
+  echo "bench_selftest: FAIL the later block started first ended with exit code $status, without the expected message"
+  tail -8 "$work/reordered.log" | sed 's/^/  /'
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
-  echo "bench_selftest: FAIL $failures of 4 cases"
+  echo "bench_selftest: FAIL $failures of 6 cases"
   exit 1
 fi
 echo "bench_selftest: PASS"
