@@ -141,11 +141,32 @@ Run                               What it covers
                                   0, a SYMBOLS header alone, a RESIDUAL packet equal to the samples and no other egress
                                   packet, and the model must predict the same. The run prints the steps, widths and
                                   outcomes in step order as ``0`` (mask 0), ``u`` (a user enabled) and ``x``
+``buffer_order`` scene            two blocks waiting at once, one in each input buffer. With ``egr_ready`` held low, a block
+                                  that ends frees its input buffer and offers its STATUS packet, and the next block cannot
+                                  start before the packer has read that block's SYMBOLS packet, so a third SAMPLES packet
+                                  fills the freed buffer while the second waits. In round 0 the second block arrives while
+                                  the first runs in input buffer 0 and waits in buffer 1; in round 1 both arrive after the
+                                  first has ended, and the second waits in buffer 0. ``egr_ready`` rises 0.5 us after the
+                                  third block's words can have been parsed (1.5 us after its last beat), and the block that
+                                  arrived first must start first: every block must run, and the STATUS packets must come in
+                                  the order of the SAMPLES packets. The run prints each round's times as ``buffer order
+                                  round``
 ================================= ===========================================================================================
 
 The ``carry_rewrite`` and ``last_beat_reset`` scenes test the RTL changes of commit 6199794. Since the sign-off bench list holds at most twelve runs, each follows an older scene in one run, with the mask cleared between them: ``+test=config+carry_rewrite +seed=1`` and ``+test=ingress_reset+last_beat_reset +seed=1``. Both runs fail on the RTL of release 1.6 (commit 21fcd94) at 8 and 12 lanes, and pass on the present RTL. In ``+test=carry_rewrite`` release 1.6 adds the carry words of block 101 to symbol 0 of block 103 and those of block 104 to block 105, and in block 203 the words of block 201 to symbols 24 to 30 and that of block 202 to symbol 31. The stage 2 carry words formed in blocks 103 and 105 then change blocks 104 and 106 as well. In the ``last_beat_reset`` scene the RTL drops the blocks of the first 8 or 9 steps, up to about 30 ns after the transfer, and runs the others. Release 1.6 drops those of the first 10 or 11 and runs the blocks of the next three steps with a stale last word (antenna 1, chip 255).
 
 The ``short_core_reset`` scene tests the rule of the interface (section Resets) that a core reset of any width, down to a pulse with no clock edge inside it, resets all core state and leaves the mask at zero. It follows the core reset run in ``+test=core_reset+short_core_reset +seed=1``. On the RTL of release 1.7 (commit b32e368) the run fails at 8 and 12 lanes. In the simulator the blocks of 14 steps at 8 lanes and 15 at 12, all with pulses of 0.3 to 8.4 ns, ran with user u enabled (17 SYMBOLS beats, every RESIDUAL beat apart from the samples, 1,072 cycles against the schedule's 537), and each of their STATUS packets counts one dropped block; the other pulses up to 8.4 ns and every pulse from 10.05 ns up gave mask 0. Verilator stops the run at the scoreboard's first error, the 1,072 cycles of the first step's block. On the RTL of commit 08ba163 the run passes at both lane counts with all 30 blocks at mask 0, and ``+test=core_reset +seed=1`` alone passes as well. The joined run ends at about 810 us of simulated time, of which the scene takes about 575 us. In the sign-off bench check (``signoff run signoff/vetchling.toml --only design,bench`` and the same with ``signoff/vetchling_lanes12.toml``), on a copy of this tree with the RTL of commit 08ba163, every run passed at both lane counts, and Verilator 5.046 took 2.6 s for the joined run at 8 lanes and 3.1 s at 12 against the limit of 20 s a run. The bench list runs the scene with ``clk`` at the first revision's period alone. Run by hand at the second revision's period of 7.233 ns as well, and with seeds 2 and 3 (run 91, in the run record of release 1.8), it gave mask 0 in every step on the RTL of release 1.8, at 8 and 12 lanes, and on the RTL of release 1.7 15 of 30 blocks with the user enabled at 7.233 ns at both lane counts (14 at 8 lanes and 7.548 ns, whatever the seed). The seed changes the samples but not the pulse times, so each period tests one fixed set of 30 pulse phases.
+
+The ``buffer_order`` scene tests the rule of the interface (section Where requests meet) that of two waiting blocks the one whose SAMPLES packet came first starts first. It follows the overflow run in ``+test=overflow+buffer_order +seed=1``. Before it, no run of the bench had both input buffers waiting at once. With the parser instrumented outside ``rtl/`` to print the state of both buffers whenever a buffer's 512 words were complete, the twelve runs with the scene gave 181 such events at 8 lanes and 186 at 12, and only the scene's two, one in each round, had the other buffer waiting: in round 0 buffer 0 completed while buffer 1 waited, in round 1 buffer 1 while buffer 0 waited. In the overflow run egress runs again before a third block has filled the buffer that the first block freed, so the second block starts first in any case. A copy of the RTL whose parser takes the other buffer as waiting when it is in any other state (``other_waiting`` in ``packet_parser``, ``!=`` for ``==``) starts the later of two waiting blocks first, and passes the twelve runs without the scene at 8 and 12 lanes (sign-off's bench check on a copy of commit 1ea6b12 with that line changed). With the scene, the joined run fails on that copy at 8 and 12 lanes and the other eleven pass; the scene alone fails in the simulator too. In round 0 the STATUS packet of the third block comes first, so the scoreboard takes the second block as dropped while a buffer was free and expects a dropped block in the counters, and the second block's STATUS packet later names a block that can no longer run. The scene alone at 8 lanes, in the simulator, prints:
+
+.. code-block:: none
+
+   ERROR at 86.194 us: block 2 (ingress packet 9 (SAMPLES)) was dropped although at most 1 block held an input buffer
+   ERROR at 86.194 us: STATUS 1000030903000000: counters since reset are 0 dropped blocks, 0 dropped packets,
+   0 refused, expected 1..1, 0..0, 0..0 with 0..0 either blocks or packets
+   ERROR at 90.497 us: buffer order round 0: block 2 did not run
+
+``tests/bench_selftest.sh`` builds that copy and keeps the scene in the simulator, beside a run of the unchanged RTL that must pass both rounds. The scene adds about 220 us of simulated time to the overflow run (503 us in all at 8 lanes, 1.6 s in Verilator). In the sign-off check of bench, coverage and mutants on the tree of commit 4b9ab81 (run 95) every run passed at both lane counts, coverage rose to 98.481% of lines (1,880 of 1,909) and 97.549% of branches (796 of 816) at 8 lanes and 98.482% (1,881 of 1,910) and 97.552% (797 of 817) at 12, and the mutant draws gave the same figures as before: 28 of 30 and 20 of 20 at 8 lanes, 26 of 30 and 15 of 20 at 12, with the same survivors.
 
 In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 

@@ -239,6 +239,10 @@ Run Commit     Stage reached                    WNS             TNS            H
 94  035ba28    both second revisions, timed     none            none           none         none     none  none                  `027-release-run.rst`_
                reset sweep at 7.233 ns: no
                split; bad input splits
+95  4b9ab81    sign-off: bench, coverage,       none            none           none         none     none  none                  `028-buffer-order.rst`_
+               mutants, both tops; buffer order
+               scene fails on the faulty parser
+               line
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -268,3 +272,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _025-release-run.rst: 025-release-run.rst
 .. _026-short-core-reset.rst: 026-short-core-reset.rst
 .. _027-release-run.rst: 027-release-run.rst
+.. _028-buffer-order.rst: 028-buffer-order.rst
