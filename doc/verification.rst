@@ -166,7 +166,7 @@ The ``buffer_order`` scene tests the rule of the interface (section Where reques
    0 refused, expected 1..1, 0..0, 0..0 with 0..0 either blocks or packets
    ERROR at 90.497 us: buffer order round 0: block 2 did not run
 
-``tests/bench_selftest.sh`` builds that copy and keeps the scene in the simulator, beside a run of the unchanged RTL that must pass both rounds. The scene adds about 220 us of simulated time to the overflow run (503 us in all at 8 lanes, 1.6 s in Verilator). In the sign-off check of bench, coverage and mutants on the tree of commit 4b9ab81 (run 95) every run passed at both lane counts, coverage rose to 98.481% of lines (1,880 of 1,909) and 97.549% of branches (796 of 816) at 8 lanes and 98.482% (1,881 of 1,910) and 97.552% (797 of 817) at 12, and the mutant draws gave the same figures as before: 28 of 30 and 20 of 20 at 8 lanes, 26 of 30 and 15 of 20 at 12, with the same survivors.
+Round 1 alone, on a copy of the bench that leaves round 0 out, fails on the faulty copy as well. Run by hand at seeds 1 to 5, with ``clk`` at 7.548 and at 7.233 ns, at 8 and 12 lanes, the scene passes on the RTL in all 20 runs and fails on the faulty copy in all 20 (run 95). ``tests/bench_selftest.sh`` builds that copy and keeps the scene in the simulator, beside a run of the unchanged RTL that must pass both rounds. The scene adds about 220 us of simulated time to the overflow run (503 us in all at 8 lanes, 1.6 s in Verilator). In the sign-off check of bench, coverage and mutants on the tree of commit 4b9ab81 (run 95) every run passed at both lane counts, coverage rose to 98.481% of lines (1,880 of 1,909) and 97.549% of branches (796 of 816) at 8 lanes and 98.482% (1,881 of 1,910) and 97.552% (797 of 817) at 12, and the mutant draws gave the same figures as before: 28 of 30 and 20 of 20 at 8 lanes, 26 of 30 and 15 of 20 at 12, with the same survivors.
 
 In the sign-off bench check at 8 lanes the twelve runs took 8.4 s of simulation together in Verilator on commit 1de9154, on a machine busy with other work (7.1 s for the bench of commit 6079785 in an earlier check on the same machine), and the workload run measured ``bench_block_cycles`` at 7,752 against the limit of 8,192.
 

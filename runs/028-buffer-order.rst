@@ -49,4 +49,10 @@ aside by rule. ``tests/bench_selftest.sh`` (``make bench-selftest``, part of ``m
 the RTL, which passes both rounds, and on a copy with the faulty line, which fails in round 0. The joined run took
 503 us of simulated time at 8 lanes, against 280 us for the overflow run alone, and 1.6 s in Verilator.
 
+The scene alone was also run by hand with sign-off's bench builds, at seeds 1 to 5 and at both core periods (7.548
+and 7.233 ns), at 8 and 12 lanes: all 20 runs pass on the RTL of commit 4b9ab81, and all 20 fail on the faulty copy
+with the second block of round 0 not run. Round 0's failure leaves the scoreboard out of step, so round 1 is not
+judged in those runs; a copy of the bench that runs round 1 alone fails on the faulty copy too (8 lanes, seeds 1 and
+2, with the second block of round 1 not run).
+
 ``runs/excerpts/run95-buffer-order.txt`` holds the lines of these runs.
