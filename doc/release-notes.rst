@@ -9,6 +9,44 @@ SIGNOFF_FLAGS=--release`` in a clean clone of its commit, placed beside the proj
 record is listed in `Runs <../runs/index.rst>`__. Figures are sign-off's, on its own extraction, unless a row names
 another report.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit f6968bb, signed off by run 96. It keeps release 1.8's RTL and layouts and adds a bench scene
+for a parser fault that no test of release 1.8 could show. The limits and the lock are unchanged.
+
+Sign-off
+~~~~~~~~
+
+In run 96 (record `Release 1.9: the buffer order scene <../runs/029-release-run.rst>`__) a clean clone of commit
+f6968bb, placed beside the project's locked limits with ``build/`` an empty cache folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` once, without a stop (10,422 s). ``make signoff`` ended with exit 0:
+
+- ``SIGNOFF PASS vetchling: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_eco: 32 passed; not applicable: levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12: 31 passed; not applicable: frozen, levels, faults``
+- ``SIGNOFF PASS vetchling_lanes12_eco: 32 passed; not applicable: levels, faults``
+
+The four routed DEFs have the MD5 of release 1.8's. The release leaves the kit's extra DRC rules out, as sign-off
+does for a release of over 10,000 cells; on these four layouts sign-off runs of their own found no marker in 862
+rules (runs 89, 90, 92 and 93, release 1.8's).
+
+Changes since release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 4b9ab81: the bench scene ``buffer_order``, run as ``+test=overflow+buffer_order`` at 8 and 12 lanes, holds
+  egress so that two blocks wait at once, one in each input buffer, in both orders, and checks that every block
+  runs and that the STATUS packets come in the order of the SAMPLES packets. No run of release 1.8's bench had both
+  buffers waiting, so a packet parser that starts the later of two waiting blocks first passed all of them; the
+  scene fails on such a parser and passes on the RTL (record `The buffer order scene
+  <../runs/028-buffer-order.rst>`__, run 95). The bench self-test runs the scene on the RTL and on such a copy. The
+  interface states the order (section Where requests meet).
+- 035ba28: ``make reset-split-eco`` and ``make reset-split-eco-bad`` sweep reset timing on each second revision's
+  routed database with ``clk`` at 7.233 ns, and ``make signoff`` runs them; release 1.8's second revisions had been
+  swept by hand after its release run (run 94).
+- Bench lines and branches: 98.481% and 97.549% at 8 lanes, 98.482% and 97.552% at 12 (run 96), against 98.4% and
+  97.3% in run 88.
+
 Release 1.8
 -----------
 

@@ -507,4 +507,4 @@ The samples split of release 1.6 spans 2 ns because the fall of ``beat_valid`` r
 
 ``make reset-split`` took 51 s, of which about 8 s wrote the netlist and SDF with four threads and 40 s ran the four simulations. ``make reset-split-bad`` took 39 s with the SDF already written, and the sweep of release 1.6's layout 36 s. On the rebuilt layout, with other runs sharing the machine, the two targets took 80 s and 65 s. The run covers one corner, the largest delays of the slow corner, and one phase of the two clocks.
 
-``make reset-split-eco`` and ``make reset-split-eco-bad`` run the same sweep and bad input on the second revision's routed database, with ``clk`` at its period of 7.233 ns (``scripts/reset_split --core-ps``, which fails on a period that is not positive). On release 1.8's second revisions (run 94, in the run record of release 1.8) neither scene split a capture in any of its 401 steps, at 8 or 12 lanes, and the bypassed copies split 56 and 23 steps on the base and 64 and 18 on the derivative, the counts of the first revisions. The discard scene counted 11,271 timing-check violations on the base's second revision and 8,287 on the derivative's, against 3,585 and 4,558 on the first revisions, almost all on the egress packer's registers, which the core reset holds cleared; they are counted and not judged, as above. ``make signoff`` runs both targets from release 1.8 on; release 1.8's own run swept the first revisions alone.
+``make reset-split-eco`` and ``make reset-split-eco-bad`` run the same sweep and bad input on the second revision's routed database, with ``clk`` at its period of 7.233 ns (``scripts/reset_split --core-ps``, which fails on a period that is not positive). On release 1.8's second revisions (run 94, in the run record of release 1.8) neither scene split a capture in any of its 401 steps, at 8 or 12 lanes, and the bypassed copies split 56 and 23 steps on the base and 64 and 18 on the derivative, the counts of the first revisions. The discard scene counted 11,271 timing-check violations on the base's second revision and 8,287 on the derivative's, against 3,585 and 4,558 on the first revisions, almost all on the egress packer's registers, which the core reset holds cleared; they are counted and not judged, as above. ``make signoff`` runs both targets after release 1.8; release 1.8's own run swept the first revisions alone, and release 1.9's run (run 96) swept all four routed databases with the same counts of split steps and of timing-check violations as runs 88 and 94.

@@ -243,6 +243,10 @@ Run Commit     Stage reached                    WNS             TNS            H
                mutants, both tops; buffer order
                scene fails on the faulty parser
                line
+96  f6968bb    ``make signoff``, clean clone,   +0.562 (+0.531) 0 (0)          +0.097       not read 0     2979.8 x 1871.1 um    `029-release-run.rst`_
+               ``--release``: PASS, PASS,       derivative      derivative     derivative                  derivative
+               PASS, PASS; exit 0 (release      +0.428 (+0.441) 0 (0)          +0.099                      3145.0 x 1973.2 um
+               1.9); main DRC rules only
 === ========== ================================ =============== ============== ============ ======== ===== ===================== ==========================
 
 .. _001-cell-count.rst: 001-cell-count.rst
@@ -273,3 +277,4 @@ Run Commit     Stage reached                    WNS             TNS            H
 .. _026-short-core-reset.rst: 026-short-core-reset.rst
 .. _027-release-run.rst: 027-release-run.rst
 .. _028-buffer-order.rst: 028-buffer-order.rst
+.. _029-release-run.rst: 029-release-run.rst
